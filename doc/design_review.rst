@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan, each working concrete cases through it. Every finding below was shown with a
+failing case, and the plan was changed before any RTL was written. Findings R15 to R17
+come from a second reading of the plan and were settled in the interface specification
+before the units they touch were built.
+
+The last column names the testbench run (``+test=NAME``), the script or the sign-off
+check that covers each finding. A run named there must fail if the fix is removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The serializer select and ``div_sync_`` taken from the divider registers at the
+       clock root, about 4 ns ahead of the serializer, miss hold at the fast corner by
+       about 1.2 ns and deliver the streams in the order 1, 2, 3, 0. Reset release
+       reaches near and far registers on different edges.
+     - high
+     - Only the dividers, their synchronizer and the clock muxes are clocked at the root.
+       A stream-phase counter on the clk_dsp tree, aligned from a clk_sym toggle
+       register, drives the select, the stream-0 marker and ``div_sync_``. The domain
+       reset is released from the clk_sym tree.
+     - ``+test=divider`` (stream order at every lane), ``+test=reset_dsp``; flat hold
+       and removal at both corners
+   * - R2
+     - Shifting 0011 with ``rst_n`` high puts a 0 into a reset synchronizer, which
+       resets every register, the chains included.
+     - high
+     - In test mode both domain resets come straight from their ports through bypass
+       muxes, and synchronizer flops stay out of the chains.
+     - scan shift simulation of every chain at both levels
+   * - R3
+     - ``rst_ring_n`` clears request, address and data while clk_upd already holds the
+       request, so register 0x00 is written with 0. An ``rst_n`` just after a request
+       completes it into a freshly reset register file.
+     - high
+     - Request and acknowledge registers are reset by either reset, each synchronized
+       into its own domain. The payload is not reset. A request starts only with the
+       acknowledge low, and the node reports a datapath in reset.
+     - ``+test=reset_ring``, ``+test=reset_dsp``
+   * - R4
+     - Memories power up random and ``rpt_ready`` rises at once, so the first report
+       updates an unknown accumulator and X reaches the outputs.
+     - high
+     - Tap banks reset to zero. After reset the engine clears both memories, writes
+       identity master taps, loads every lane and arms the first swap before raising
+       ``rpt_ready``.
+     - four-state reset simulation; ``+test=reset_dsp``; gate-level runs from random
+       and all-ones starts
+   * - R5
+     - (8191, 8191) rotated by 45 degrees gives (0, 11584), which wraps to (0, -4800)
+       in 14 bits.
+     - high
+     - The rotator saturates to ±8191 after rounding.
+     - ``+test=saturate``
+   * - R6
+     - With one pipeline stage more or fewer, the clk_sym edge takes a partial sum. A
+       one-cycle swap-done pulse on clk_dsp is missed by clk_upd.
+     - high
+     - A result register, loaded on the last-stream word and held for four cycles, is
+       read by clk_sym. Every status that crosses clocks is a level or a toggle.
+     - ``+test=swap``, ``+test=workload``; the latency table holds for T from 2 to 4
+   * - R7
+     - The loop phase moves during the report round trip, so the engine de-rotates a
+       past window with the present phase and the update points away from the gradient.
+     - high
+     - Each input capture stores, in its spare byte, the phase that the same-numbered
+       lane applies to that sample, and the engine de-rotates each error by it.
+     - ``+test=capture`` with moving phase words, checked against the model
+   * - R8
+     - An arm from clk_upd that lands between the input register and the rotator makes
+       the input capture record frame F+1 and the lanes frame F.
+     - medium
+     - The capture flag is set at the input register on the frame strobe and travels on
+       ``bc_`` with it. Each lane starts its capture when the flag reaches its output.
+     - ``+test=arm_sweep``
+   * - R9
+     - A difference of mean arrivals hides a 1.1 ns skew between the serializer and an
+       input register.
+     - medium
+     - The skew script takes launch minus capture arrival on every timed path between
+       clk_dsp and each divided clock, both ways, both corners, flat.
+     - clock insertion and skew script, also run once on a copy with planted skew
+   * - R10
+     - Dividers reset by the synchronized reset change one edge late, and free-running
+       dividers stay X in a four-state simulation.
+     - medium
+     - The root synchronizer resets the dividers into the state one cycle before a common
+       edge. The domains leave reset on a common edge N = 6 or 7 clk_dsp edges after
+       ``rst_n`` is sampled high.
+     - ``+test=divider`` (release at many offsets); four-state reset simulation
+   * - R11
+     - Port registers at 3.5 ns against neighbours balanced to 5.1 ns leave a report
+       input 1.6 ns less than sign-off assumes.
+     - medium
+     - Every register of the three synchronous clocks is clocked between 4.4 and 5.1 ns
+       at the slow corner.
+     - clock insertion script (minimum, mean and maximum per clock and per interface)
+   * - R12
+     - Lane clock pins 1.2 to 2.0 mm from the root bring insertion to about 4 ns, and a
+       clk_dsp cycle leaves about 4.4 ns of logic.
+     - medium
+     - Trunks on Metal5 and TopMetal1, with 1.0, 1.4 and 2.0 ns budgeted to the clock
+       block, the top trunk and the lane.
+     - clock trees of the placed lane and top; transfer setup slack
+   * - R13
+     - A core sized for 52% from synthesized area ends at 57 to 59% after the tree and
+       repair.
+     - medium
+     - The core is sized from the expected routed area, and T is set against placed
+       cells.
+     - floorplan check in CI; utilization of the routed lane
+   * - R14
+     - In shift mode the divided clocks skip the divider while clk_dsp keeps its
+       matching delay, and chain links between domains miss hold by up to 1.1 ns.
+     - medium
+     - The bypass muxes take the root after the balancing delay. Chains are ordered by
+       clock domain with a lockup latch at each change, and ring flops have a chain of
+       their own.
+     - shift-mode hold at the fast corner, flat; scan shift simulation
+   * - R15
+     - A new arm accepted while the engine still waits for a window's reports lets port A
+       overwrite the window, so reports are correlated with samples of the next window
+       and de-rotated by the wrong phase, and a read can meet a write at one address.
+     - high
+     - An arm request stays pending until the engine has ended the update that uses the
+       current window. The closed levels of all eight captures clear when a request is
+       accepted.
+     - ``+test=capture`` (arm while a window is held)
+   * - R16
+     - A loop that loses lock inside the window and regains it before the engine runs
+       passes the lock check, and its row absorbs a false phase. A good window is thrown
+       away if lock is lost after it closes.
+     - high
+     - Each loop keeps a lock-lost record over the window, aligned with the stored
+       phases, and the engine holds the update of a row whose record is set.
+     - ``+test=lock_lost``
+   * - R17
+     - A gap in ``in_valid`` could enter the delay line but be skipped by the captures,
+       so the engine correlates a delayed tap with the wrong sample.
+     - medium
+     - A cycle with ``in_valid`` low enters the delay line and every capture as a zero
+       sample and counts as one index, and ``in_frame`` is ignored in it.
+     - ``+test=gaps``
+
+Points left open by the review
+------------------------------
+
+The review left some points to the designers, and the specification settles them. A
+window lacks ``x(n0-1)`` to ``x(n0-T+1)`` for its first T-1 correlations, and the engine
+counts those terms as zero. Reports carry their window index and a last flag, and a
+report taken while no window is closed is dropped and counted. The timing of scan capture
+is not asked for by the requirements and is not constrained. At T = 3 the lane is wider
+than the 710 um below which the output capture macro would no longer fit unrotated.

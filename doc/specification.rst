@@ -1,0 +1,228 @@
+amazonite-prc specification
+===========================
+
+amazonite-prc is the transmit spatial precoder of a line-of-sight MIMO backhaul
+transceiver for 56 MHz channels, with two antennas by two polarizations. It sits between
+the modulator on its west edge and the DAC interface on its east edge. Four symbol streams
+of 12-bit I/Q pass through a 4x4 matrix of complex FIR filters with T taps per path,
+which cancels the spatial and cross-polar crosstalk of the link. Each result is then
+rotated by a tracked per-antenna phase correction, and four 14-bit I/Q streams leave on
+the east edge. The filter coefficients are computed on the block by an update engine from
+the far receiver's channel reports, which arrive on the north edge. Per-antenna
+phase-tracking loops follow the RF LO monitor's phase words, and the engine uses their
+phases and lock state to constrain its update.
+
+The block is built in IHP SG13G2 at 170 MHz as a top level, ``prc_top``, that holds four
+hardened copies of one partition, ``prc_lane``. The ports, formats and arithmetic are
+given in the Interface chapter, which is exact enough to verify from.
+
+Levels and units
+----------------
+
+==========  ============  ===================  ==========================================================
+Level       Module        Instances            Units
+==========  ============  ===================  ==========================================================
+Top         ``prc_top``   1                    clock and reset block, input registers, serializer,
+                                               broadcast register, four input captures, four
+                                               phase-tracking loops, output gather, ring node, register
+                                               file, update engine with its tap and estimate memories
+Partition   ``prc_lane``  ``u_lane0`` to       broadcast input register, delay line, active and shadow
+                          ``u_lane3``          tap banks, 4T real multipliers, tap sum, accumulator,
+                                               result register, rotator, output capture
+==========  ============  ===================  ==========================================================
+
+Lane k computes output stream k. The serializer sends input streams 0 to 3 in four
+consecutive clk_dsp cycles, and the same word reaches all four lanes in the same cycle.
+Each lane multiplies the current sample of the stream and its T-1 predecessors by its
+taps for that stream, adds the T products and accumulates over the four streams. One
+output sample per lane leaves every four clk_dsp cycles, which is 42.5 MS/s per stream
+and 170 MS/s in all, whatever T is.
+
+T is set in the design package. It was planned at 3 and may be 2 to 4. It is chosen
+once, from the placed cell count, to bring the lane nearest 18,000 placed cells.
+
+Clocks and modes
+----------------
+
+==============  ===================================  ==========  ============  ===========================================
+Clock           Source                               Period      Setup unc.    Contents
+==============  ===================================  ==========  ============  ===========================================
+``clk_dsp``     port, south edge                     5.882 ns    0.177 ns      serializer, stream phase, broadcast, delay
+                                                                               line, multipliers, accumulator
+``clk_sym``     divide-by-4 of the root              23.528 ns   0.706 ns      west and east ports, input registers,
+                                                                               phase loops, rotator, gather, capture
+                                                                               writes, domain reset
+``clk_upd``     divide-by-2 of the root              11.764 ns   0.353 ns      report port, engine, shadow taps, capture
+                                                                               reads, register file
+``clk_ring``    port, north edge                     40.0 ns     1.2 ns        ring node only, asynchronous to all others
+``scan_clk``    port, south edge                     50.0 ns     1.5 ns        every register in shift mode
+==============  ===================================  ==========  ============  ===========================================
+
+Setup uncertainty is 3% of each period and hold uncertainty 0.05 ns on every clock. The
+functional mode is ``func``. In the scan shift mode, ``shift``, ``test_mode`` and
+``scan_en`` are high and every clock of both levels is taken from ``scan_clk``.
+
+clk_dsp and scan_clk meet in one clock mux at the south centre of the top, whose output is
+the root. Only the divider registers, their reset synchronizer and the clock muxes are
+clocked at the root. The root drives the clk_dsp tree through a balancing buffer, and the
+two divider registers, each followed by a bypass mux. clk_sym and clk_upd are generated
+clocks on those mux outputs, because the tree builder does not accept a generated clock
+on a register pin. In test mode the bypass muxes select the root after the balancing
+buffer, so the three trees stay matched in shift. clk_ring passes through a matching mux.
+No logic reads the divider registers: a clk_sym toggle register, sampled on the clk_dsp
+tree, aligns the stream-phase counter, which drives the serializer select, the stream-0
+marker and the ``div_sync_`` outputs.
+
+Every crossing among clk_dsp, clk_sym and clk_upd is timed as a single-cycle path, and
+every transfer starts and ends at a register. A status that crosses between clocks is a
+level or a toggle. Paths between clk_ring and the rest cross through synchronizers and
+the ring node's four-phase handshake only.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neighbours balance their interface flops to 5.1 ns, so every register and macro clock
+pin of clk_dsp, clk_sym and clk_upd, the root group aside, is clocked between 4.4 and
+5.1 ns after the ``clk_dsp`` pin at the slow corner. A neighbour then sees at most 0.7 ns
+of skew against the block. The lanes' clock pins lie 1.2 to 2.0 mm from the root, so the
+trunks run on Metal5 and TopMetal1 with large buffers. The insertion budget is:
+
+=====================================  ==========
+Segment                                Budget
+=====================================  ==========
+pin, clock mux, balancing, divider     1.0 ns
+top trunk to a lane's clock pins       1.4 ns
+inside a lane                          2.0 ns
+total                                  4.4 ns
+=====================================  ==========
+
+Skew is judged per path: for every timed path between clk_dsp and clk_sym or clk_upd, in
+both directions and at both corners, the launch clock arrival minus the capture clock
+arrival on the flat design must be at most 0.7 ns, and so must the spread within each
+domain. Balancing is done per site, with the root delay at the top and a trunk to each
+lane.
+
+Timing budget
+~~~~~~~~~~~~~
+
+A clk_dsp cycle of 5.882 ns loses 0.177 ns to uncertainty, about 0.9 ns to a scan flop's
+clock-to-output and setup, and about 0.25 ns to the 5% on-chip variation of a full path,
+which leaves about 4.4 ns of logic at the slow corner. A transfer into clk_sym loses the
+capture clock's 0.706 ns and up to 0.7 ns of crossing skew instead, which leaves about
+3.2 ns. A 12 by 16 multiplier takes about 4 ns, so it is split into partial products with
+compression to two rows, and the final addition. The accumulator loop is the only path
+that closes on itself at 170 MHz: its adder stands alone in its cycle, and the tap sum
+stays in carry-save form until it. The two-port SRAM read takes about 6.6 ns at the slow
+corner, so every read port is registered next to its macro on clk_upd (11.764 ns).
+
+Resets
+------
+
+``rst_n`` resets clk_dsp, clk_sym and clk_upd together, since they share the divider.
+``rst_ring_n`` resets the ring node alone. The timing of both, the stated count N and
+what the first access after each does are given in the Interface chapter (Reset). A
+two-stage synchronizer at the root releases the dividers, and a two-stage synchronizer
+on clk_sym releases the domain reset, so all three domains leave reset on one common
+edge. Each lane retimes the domain reset by two clk_sym stages of equal depth in every
+lane. In test mode both domain resets come from their ports through bypass muxes, and
+the synchronizer flops are kept out of the scan chains.
+
+Datapath
+--------
+
+The stages, their clocks and their edges are tabled in the Interface chapter (Latency).
+A sample taken at the west pins leaves at the east pins 7 clk_sym cycles later on every
+stream, within the specification's limit of 8. A phase word first affects the output
+that leaves 7 clk_sym cycles later, within the limit of 7. The result register makes the
+transfer into clk_sym independent of the pipeline depth, which changes with T: the
+result of the last stream must be loaded by clk_dsp edge E+15, and is read on edge E+16.
+
+The active and shadow tap banks each hold 4T complex 16-bit taps. The engine writes the
+shadow bank on clk_upd and toggles the swap request. The active bank is loaded from the
+shadow bank at the first output sample of the next frame, so all 4T products of every
+output sample come from one bank. The lane answers with a level equal to the request, and
+the engine does not write the shadow bank between the request and that answer.
+
+A capture is armed in the register file and starts at the input register on the next
+valid frame strobe, where it sets the capture flag. The flag travels with the frame strobe
+on ``bc_`` and through the lane pipeline, so each lane's output capture starts with
+output sample 0 of the same frame. The engine reads a window only when all eight
+captures report it closed, and a new arm waits until the engine releases the window.
+
+Memories
+--------
+
+======================  =====================================  ======  ===================  ===================
+Instance                Macro                                  Level   Write                Read
+======================  =====================================  ======  ===================  ===================
+``u_capture``, a lane   RM_IHPSG13_2P_512x32_c2_bm_bist        lane    A, clk_sym, output   B, clk_upd, engine
+``u_in_cap0`` to 3      RM_IHPSG13_2P_512x32_c2_bm_bist        top     A, clk_sym, sample   B, clk_upd, engine
+``u_tap_mem``           RM_IHPSG13_1P_256x64_c2_bm_bist        top     clk_upd              clk_upd
+``u_est_mem``           RM_IHPSG13_1P_256x64_c2_bm_bist        top     clk_upd              clk_upd
+======================  =====================================  ======  ===================  ===================
+
+That makes ten macros. The macros have no collision logic, and no window is written
+while it is read. BIST inputs are tied inactive, and ``A_DLY`` and ``B_DLY`` are tied
+high. Each macro sits behind a wrapper, as do the clock gates (``sg13g2_slgcp_1``), the
+clock muxes and the synchronizers.
+
+Floorplan
+---------
+
+The planned sizes below come from about 19 um2 per synthesized cell and 20% growth for
+scan, clock tree and repair. Utilization counts standard cells and macros over the core,
+on the routed database.
+
+Lane
+~~~~
+
+A lane holds about 410,000 um2 of routed cells and one 685.5 by 219.8 um macro
+(150,700 um2), about 560,000 um2 in all. At 52% that needs 1,077,000 um2 of core, which
+at 1.6:1 is about 820 um wide and 1310 um tall. The macro sits unrotated at the north
+edge with its pins, all on its lower edge, facing south into the logic. The lane's pins
+are all on its south edge, the clocks at the centre and the ``bc_`` pins beside them.
+Lane signals use Metal1 to Metal5. The grid has Metal5 straps, which also cross the
+macro's Metal4 supply pins, and TopMetal1, on which the lane's supply pins lie.
+
+Top
+~~~
+
+The four lanes stand in a row along the north part of the block, 20 um apart, which
+leaves three channels. With 20 um margins the core is about 4 x 820 + 3 x 20 + 2 x 20 =
+3380 um wide, so at 1.5:1 it is about 2255 um tall, and the band below the lanes is
+about 905 um. The four input captures sit along the south edge, two on each side of a
+central gap that holds the clock block and the south pins, with their pins facing north.
+The engine and its two memories take the centre of the band, the input registers and
+phase loops the west end, and the gather and output registers the east end. The
+serializer and broadcast register sit at the band's north centre, below the lanes'
+``bc_`` pins. The report signals come down the centre channel and the ring signals down
+the channel between lanes 2 and 3, about 1.3 mm of wire at 85 and 25 MHz. Top signals use
+Metal1 to TopMetal1. The top's grid uses Metal5 and TopMetal1 in the band and TopMetal2
+across the whole block, whose straps cross the lanes' TopMetal1 pins.
+
+Power
+~~~~~
+
+The static IR drop limit of 3% per rail is shared between the levels, since their drops
+add: 1.5% at the lane and 1.5% at the top.
+
+Test
+----
+
+Full scan and clock gating are designed in. The scan ports stand in the RTL of both
+levels, with their outputs tied low until the chains are stitched. Flops are swapped for
+scan flops after the floorplan and stitched by location after global placement. A chain
+holds at most 500 flops and is ordered by clock domain, with a lockup latch
+(``sg13g2_dllrq_1``) at each change of domain. The ring flops have a chain of their own,
+no chain ends on a synchronizer's first stage, and ``scan_en`` is distributed by a buffer
+tree. Each lane has five chains and the top four, 24 in all at the top's ports.
+
+Verification
+------------
+
+A bit-accurate reference model (``model/prc_model_pkg.sv``) implements the Interface
+chapter. The self-checking testbench of ``prc_top`` drives only its ports and checks every
+judged output cycle against the model. Its runs are listed in the review table of the
+Design review chapter, next to the findings that they cover. The sustained workload run
+measures the throughput, which must be at most 4.0 clk_dsp cycles per output sample of
+one stream, and gives the activity for power.
