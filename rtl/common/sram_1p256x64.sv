@@ -1,0 +1,47 @@
+module sram_1p256x64 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic        read_enable;
+  logic [63:0] macro_rdata;
+  logic        read_pending;
+  logic [63:0] rd_data_q;
+
+  // no write-through, so a write leaves the read data alone
+  assign read_enable = en & ~we;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK      (clk),
+    .A_MEN      (en),
+    .A_WEN      (we),
+    .A_REN      (read_enable),
+    .A_ADDR     (addr),
+    .A_DIN      (wdata),
+    .A_DLY      (1'b1),
+    .A_DOUT     (macro_rdata),
+    .A_BM       ({64{1'b1}}),
+    .A_BIST_CLK (1'b0),
+    .A_BIST_EN  (1'b0),
+    .A_BIST_MEN (1'b0),
+    .A_BIST_WEN (1'b0),
+    .A_BIST_REN (1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN (64'd0),
+    .A_BIST_BM  (64'd0)
+  );
+
+  always_ff @(posedge clk) begin
+    read_pending <= read_enable;
+    if (read_pending) begin
+      rd_data_q <= macro_rdata;
+    end
+  end
+
+  assign rdata = rd_data_q;
+
+endmodule
