@@ -184,8 +184,9 @@ resolves low). During reset clk_sym and clk_upd are stopped low, ``out_valid``,
 Each lane retimes the domain reset by two clk_sym stages, so all lanes leave reset on the
 same edge, two clk_sym cycles after the top.
 
-The first input sample taken is the one at the first clk_sym edge after the domains leave
-reset. The filter history and the captures start from zero at that sample. Outputs become
+The first input sample taken is the one at the second clk_sym edge after the domains leave
+reset, the first edge at which the lanes have also left reset. Samples offered earlier
+are dropped. The filter history and the captures start from zero at that sample. Outputs become
 valid 7 clk_sym cycles after the first valid input sample, as in normal operation.
 
 ``rst_ring_n`` resets the ring node alone, through its own two-stage synchronizer on
@@ -241,12 +242,22 @@ Bit    Status field    Meaning
 =====  ==============  =========================================================================
 
 A status with done clear and no other bit means that the answer came too late for this
-frame. A write may still have been made, so software reads it back.
+frame. A write may still have been made, so software reads it back. An access to an
+unmapped address answers 0x90 (done and bad address). The reset status is given when the
+datapath is in reset as byte 3 arrives, and busy when a request or acknowledge is still up
+then. Bytes 10 and 11 are 0x00 for a write and whenever done is clear.
+
+The node keeps track of frame boundaries through either reset alone, so a frame that a
+reset interrupts, or whose header arrives while the node is in reset, leaves as 0x00 for
+all its remaining bytes, and the next header is recognized. The frame tracker itself is
+reset only while both resets are asserted, so ``rst_n`` and ``rst_ring_n`` must be
+asserted together at power-up.
 
 Registers
 ---------
 
-All registers are 16 bits and sit in clk_upd. Writes to read-only registers are ignored.
+All registers are 16 bits and sit in clk_upd. Writes to read-only registers are ignored,
+and bits not listed read as 0.
 
 ========  ===========  ====  ========  =============================================================
 Address   Name         Mode  Reset     Fields
@@ -330,7 +341,9 @@ clear, for every s and t::
     d     = est' >>> MU
     h'    = sat(h - d - (over[k] ? h >>> 3 : 0), 16)       (I and Q apart)
 
-and ``est`` and ``h`` take the new values. Rows that are held keep ``h`` and ``est``.
+and ``est`` and ``h`` take the new values. UPDATE_EN, MU, SMOOTH and LEVEL are taken when
+the last report is processed and hold for the whole update, so a ring write during an
+update acts on the next one. Rows that are held keep ``h`` and ``est``.
 Every accumulator is cleared. The engine then loads all master taps into the lanes' shadow
 banks, arms a swap, waits until every lane reports it, releases the window, and counts the
 update. Reports offered meanwhile wait, since ``rpt_ready`` is low.
