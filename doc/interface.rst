@@ -41,8 +41,8 @@ Port                Dir    Clock      Function
 ``rst_ring_n``      in     async      ring node reset, low active
 ``test_mode``       in     static     high in shift mode, low in functional mode
 ``scan_en``         in     scan_clk   scan shift enable
-``scan_in[23:0]``   in     scan_clk   chain inputs (table below)
-``scan_out[23:0]``  out    scan_clk   chain outputs
+``scan_in[29:0]``   in     scan_clk   chain inputs (table below)
+``scan_out[29:0]``  out    scan_clk   chain outputs
 ``in_i[47:0]``      in     clk_sym    in-phase samples, stream s in bits 12s+11 to 12s
 ``in_q[47:0]``      in     clk_sym    quadrature samples, same layout
 ``in_valid``        in     clk_sym    samples valid
@@ -65,8 +65,8 @@ Port                Dir    Clock      Function
 The three ``div_sync_`` outputs are equal. Each is high in stream slot 3, that is in the
 clk_dsp cycle that ends on a common edge, and low in the other slots and during reset.
 
-Scan chains: ``scan_in[5k+j]`` and ``scan_out[5k+j]`` are chain ``j`` of lane ``k`` (k from
-0 to 3, j from 0 to 4). Bits 20 to 22 are the top's own chains and bit 23 is the ring
+Scan chains: ``scan_in[6k+j]`` and ``scan_out[6k+j]`` are chain ``j`` of lane ``k`` (k from
+0 to 3, j from 0 to 5). Bits 24 to 28 are the top's own chains and bit 29 is the ring
 node's chain.
 
 Input samples
@@ -362,8 +362,8 @@ Port                   Dir    Clock      Function
 ``rst_n``              in     async      domain reset from the top, low active
 ``test_mode``          in     static     shift mode: reset retiming bypassed
 ``scan_en``            in     scan_clk   scan shift enable
-``scan_in[4:0]``       in     scan_clk   chain inputs
-``scan_out[4:0]``      out    scan_clk   chain outputs
+``scan_in[5:0]``       in     scan_clk   chain inputs
+``scan_out[5:0]``      out    scan_clk   chain outputs
 ``bc_data[23:0]``      in     clk_dsp    ``{x_i, x_q}`` of the stream in this slot
 ``bc_valid``           in     clk_dsp    sample valid
 ``bc_frame``           in     clk_dsp    frame strobe

@@ -215,7 +215,8 @@ scan flops after the floorplan and stitched by location after global placement. 
 holds at most 500 flops and is ordered by clock domain, with a lockup latch
 (``sg13g2_dllrq_1``) at each change of domain. The ring flops have a chain of their own,
 no chain ends on a synchronizer's first stage, and ``scan_en`` is distributed by a buffer
-tree. Each lane has five chains and the top four, 24 in all at the top's ports.
+tree. At T = 3 a lane has about 2,560 flops, more than the plan's 2,300, so it has six
+chains. The top has five chains of its own and the ring chain, 30 in all at its ports.
 
 Verification
 ------------

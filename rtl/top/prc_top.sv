@@ -6,8 +6,8 @@ module prc_top (
   input  logic        rst_ring_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [23:0] scan_in,
-  output logic [23:0] scan_out,
+  input  logic [29:0] scan_in,
+  output logic [29:0] scan_out,
   input  logic [47:0] in_i,
   input  logic [47:0] in_q,
   input  logic        in_valid,
@@ -85,7 +85,7 @@ module prc_top (
   logic [3:0]   lane_frame;
 
   // the top's own chains and the ring chain are stitched after placement
-  assign scan_out[23:20] = 4'b0000;
+  assign scan_out[29:24] = 6'b000000;
 
   // clocks and resets
   clock_reset u_clock_reset (
@@ -282,8 +282,8 @@ module prc_top (
     .rst_n         (rst_domain_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[4:0]),
-    .scan_out      (scan_out[4:0]),
+    .scan_in       (scan_in[5:0]),
+    .scan_out      (scan_out[5:0]),
     .bc_data       (bc_data),
     .bc_valid      (bc_valid),
     .bc_frame      (bc_frame),
@@ -313,8 +313,8 @@ module prc_top (
     .rst_n         (rst_domain_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[9:5]),
-    .scan_out      (scan_out[9:5]),
+    .scan_in       (scan_in[11:6]),
+    .scan_out      (scan_out[11:6]),
     .bc_data       (bc_data),
     .bc_valid      (bc_valid),
     .bc_frame      (bc_frame),
@@ -344,8 +344,8 @@ module prc_top (
     .rst_n         (rst_domain_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[14:10]),
-    .scan_out      (scan_out[14:10]),
+    .scan_in       (scan_in[17:12]),
+    .scan_out      (scan_out[17:12]),
     .bc_data       (bc_data),
     .bc_valid      (bc_valid),
     .bc_frame      (bc_frame),
@@ -375,8 +375,8 @@ module prc_top (
     .rst_n         (rst_domain_n),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
-    .scan_in       (scan_in[19:15]),
-    .scan_out      (scan_out[19:15]),
+    .scan_in       (scan_in[23:18]),
+    .scan_out      (scan_out[23:18]),
     .bc_data       (bc_data),
     .bc_valid      (bc_valid),
     .bc_frame      (bc_frame),
