@@ -1,0 +1,48 @@
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+
+proc sram_views {name} {
+    global sram_dir
+    return [dict create \
+        lef $sram_dir/lef/$name.lef \
+        slow $sram_dir/lib/${name}_slow_1p08V_125C.lib \
+        fast $sram_dir/lib/${name}_fast_1p32V_m55C.lib]
+}
+
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# cell classes
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set synth_dont_use_cells [concat $dont_use_cells sg13g2_sdf*]
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set buffer_cell sg13g2_buf_2
+set fanout_limit 8
+set lockup_latch sg13g2_dllrq_1
+set scan_equivalents {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+# tracks on the cells' own grid
+# The platform's Metal1 to Metal5 tracks miss the cells' pin grid. Routing on these
+# pitches took a third of the time.
+proc make_kit_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+set rc_script $platform_dir/setRC.tcl

@@ -1,0 +1,56 @@
+set design prc_lane
+set rtl_files [concat \
+    rtl/prc_pkg.sv \
+    [lsort [glob -nocomplain rtl/common/*.sv]] \
+    [lsort [glob -nocomplain rtl/lane/*.sv]]]
+set macros [list RM_IHPSG13_2P_512x32_c2_bm_bist]
+set clock_ports {clk_dsp clk_sym clk_upd}
+
+# floorplan
+# The core holds the placed cells of the first run, 5% more for the clock tree and
+# routing repairs, and the macro at 52% utilization and 1.6:1.
+set core_width 784.0
+set core_height 1254.0
+set core_margin 5.0
+set macro_halo 20.0
+set macro_orientation R0
+
+# pins, west to east along the south edge
+set pin_layer Metal4
+set pin_pitch 2.88
+set pin_group_gap 14.4
+set pin_groups {
+    rot   {rot_phase[*]}
+    tap   {tap_we tap_addr[*] tap_data[*] tap_swap tap_swap_done}
+    bc    {bc_first bc_cap bc_frame bc_valid bc_data[*]}
+    test  {scan_in[*] scan_en test_mode}
+    clock {rst_n clk_upd clk_dsp clk_sym}
+    scan  {scan_out[*]}
+    cap   {cap_re cap_clear cap_closed cap_addr[*] cap_rdata[*]}
+    out   {out_valid out_frame out_i[*] out_q[*]}
+}
+set clock_pin_gap 9.6
+
+# power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 37.8
+set top_strap_offset 10.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 5.0
+set grid_halo 2.0
+
+# scan
+set scan_chains 6
+set scan_chain_limit 500
+set scan_domain_order {clk_dsp clk_upd clk_sym}
+set scan_band_height 30.0
+
+# placement
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set place_density 0.62
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set setup_margin 0.0
+set report_paths 5

@@ -1,0 +1,208 @@
+# scan chains by location
+proc serpentine {items band} {
+    set keyed {}
+    foreach item $items {
+        lassign $item object x y
+        set row [expr {int(floor($y / $band))}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $item]
+    }
+    set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+    return [lmap entry $keyed {lindex $entry 2}]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                 [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc clock_port {net} {
+    global clock_gate_cells
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        set input [expr {$master in $clock_gate_cells ? "CLK" : "A"}]
+        if {[$driver findITerm $input] eq "NULL"} {
+            return ""
+        }
+        set net [[$driver findITerm $input] getNet]
+    }
+    return ""
+}
+
+proc new_net {name} {
+    return [odb::dbNet_create [block] [unique_name $name]]
+}
+
+proc unique_name {base} {
+    global name_count
+    incr name_count
+    while {[[block] findNet ${base}_$name_count] ne "NULL" || [[block] findInst ${base}_$name_count] ne "NULL"} {
+        incr name_count
+    }
+    return ${base}_$name_count
+}
+
+proc new_cell {master_name base location} {
+    set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] [unique_name $base]]
+    $inst setLocation [dbu [lindex $location 0]] [dbu [lindex $location 1]]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc output_net {inst} {
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+        $q connect [new_net scan_q]
+    }
+    return [$q getNet]
+}
+
+# fan-out tree by location, built from the leaves up
+proc buffer_tree {root_net pins} {
+    global buffer_cell fanout_limit scan_band_height
+    set level $pins
+    set depth 0
+    while {[llength $level] > $fanout_limit} {
+        set next {}
+        set ordered [serpentine $level [expr {$scan_band_height * (1 << $depth)}]]
+        for {set start 0} {$start < [llength $ordered]} {incr start $fanout_limit} {
+            set group [lrange $ordered $start [expr {$start + $fanout_limit - 1}]]
+            set x 0.0
+            set y 0.0
+            foreach item $group {
+                set x [expr {$x + [lindex $item 1]}]
+                set y [expr {$y + [lindex $item 2]}]
+            }
+            set location [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+            set buffer [new_cell $buffer_cell scan_en_buf $location]
+            set net [new_net scan_en_net]
+            [$buffer findITerm X] connect $net
+            foreach item $group {
+                [lindex $item 0] connect $net
+            }
+            lappend next [list [$buffer findITerm A] {*}$location]
+        }
+        set level $next
+        incr depth
+    }
+    foreach item $level {
+        [lindex $item 0] connect $root_net
+    }
+    return $depth
+}
+
+set scan_masters [dict values $scan_equivalents]
+set domains [dict create]
+foreach domain $scan_domain_order {
+    dict set domains $domain {}
+}
+foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    }
+    set domain [clock_port [[$inst findITerm CLK] getNet]]
+    if {![dict exists $domains $domain]} {
+        fail "scan flop [$inst getName] is clocked from '$domain', which has no place in the chain order"
+    }
+    dict lappend domains $domain [list $inst {*}[centre_of $inst]]
+}
+
+set order {}
+foreach domain $scan_domain_order {
+    foreach item [serpentine [dict get $domains $domain] $scan_band_height] {
+        lappend order [list [lindex $item 0] $domain]
+    }
+}
+set flop_count [llength $order]
+# An overfull chain is built all the same and left to the floorplan check, so that the
+# placement can still be judged.
+if {$flop_count > $scan_chains * $scan_chain_limit} {
+    puts "scan: $flop_count flops exceed $scan_chains chains of $scan_chain_limit"
+}
+
+# chains of equal length
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $flop_count / $scan_chains}]
+    set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
+    set members [lrange $order $first $last]
+    # A chain that ends on a synchronizer's first stage would sample a metastable
+    # value into scan_out, so such a flop trades places with its neighbour.
+    set end [expr {[llength $members] - 1}]
+    if {[string match *stage1* [[lindex $members $end 0] getName]]} {
+        set members [lreplace $members [expr {$end - 1}] $end [lindex $members $end] [lindex $members [expr {$end - 1}]]]
+    }
+    lappend chains $members
+}
+
+set tie_master [lindex $tie_high 0]
+set tie_pin [lindex $tie_high 1]
+set lockups 0
+set chain_index 0
+foreach members $chains {
+    set source [[[block] findBTerm "scan_in\[$chain_index\]"] getNet]
+    if {$source eq "NULL"} {
+        set source [new_net scan_in_net]
+        [[block] findBTerm "scan_in\[$chain_index\]"] connect $source
+    }
+    set previous ""
+    foreach member $members {
+        lassign $member inst domain
+        if {$previous ne "" && [lindex $previous 1] ne $domain} {
+            set launch [lindex $previous 0]
+            set location [centre_of $launch]
+            set latch [new_cell $lockup_latch scan_lockup $location]
+            set tie [new_cell $tie_master scan_lockup_tie $location]
+            set tie_net [new_net scan_lockup_high]
+            [$tie findITerm $tie_pin] connect $tie_net
+            [$latch findITerm RESET_B] connect $tie_net
+            [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+            [$latch findITerm D] connect $source
+            set source [new_net scan_lockup_q]
+            [$latch findITerm Q] connect $source
+            incr lockups
+        }
+        [$inst findITerm SCD] connect $source
+        set source [output_net $inst]
+        set previous $member
+    }
+
+    set port [[block] findBTerm "scan_out\[$chain_index\]"]
+    set tied_net [$port getNet]
+    $port disconnect
+    set port_net [new_net scan_out_net]
+    $port connect $port_net
+    set iterms [$tied_net getITerms]
+    if {[llength [$tied_net getBTerms]] == 0 && [llength $iterms] == 1
+            && [[[lindex $iterms 0] getInst] getMaster] eq [[ord::get_db] findMaster [lindex $tie_low 0]]} {
+        odb::dbInst_destroy [[lindex $iterms 0] getInst]
+        odb::dbNet_destroy $tied_net
+    }
+    set buffer [new_cell $buffer_cell scan_out_buf [centre_of [lindex $members end 0]]]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $port_net
+    puts "scan chain $chain_index: [llength $members] flops, from [[lindex $members 0 0] getName] to [[lindex $members end 0] getName]"
+    incr chain_index
+}
+
+# scan enable
+set enable_pins {}
+foreach member $order {
+    set inst [lindex $member 0]
+    lappend enable_pins [list [$inst findITerm SCE] {*}[centre_of $inst]]
+}
+set enable_net [[[block] findBTerm scan_en] getNet]
+set depth [buffer_tree $enable_net $enable_pins]
+puts "scan: $flop_count flops in $scan_chains chains, $lockups lockup latches, scan_en tree of $depth levels"
