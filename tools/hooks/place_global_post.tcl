@@ -1,0 +1,2 @@
+# The run record ends a strict run on these checks.
+check_run -last {clocked timed}

@@ -1,0 +1,51 @@
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQ_TOOL := eqcheck
+
+PNR_FLAGS = -threads $(THREADS) -no_splash -exit
+
+# synthesis of one level into $(LEVEL_DIR)/synth.v
+define synthesize
+	mkdir -p $(LEVEL_DIR)/reports $(LEVEL_DIR)/logs
+	rm -rf $(LEVEL_DIR)/synth_stages
+	FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_$(1)) \
+	SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) SYNTH_OUT=$(LEVEL_DIR)/synth.v \
+	SYNTH_STAGES=$(LEVEL_DIR)/synth_stages SYNTH_REPORTS=$(LEVEL_DIR)/reports \
+	$(SYNTH_TOOL) tools/synth.tcl 2> $(LEVEL_DIR)/logs/synth.log
+endef
+
+# one layout stage, flow/$(2).tcl, for level $(1)
+define layout
+	mkdir -p $(LEVEL_DIR)/logs
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(LEVEL_DIR) FLOW_SDC=$(SDC_$(1)) FLOW_THREADS=$(THREADS) \
+	FLOW_HOOKS=tools/hooks $(PNR_TOOL) $(PNR_FLAGS) \
+	$(if $(filter 1,$(STRICT)),--no-guess $(if $(PNR_ALLOW),--allow $(PNR_ALLOW)) --run-record $(LEVEL_DIR)/logs/$(2).run.json) \
+	-log $(LEVEL_DIR)/logs/$(2).log flow/$(2).tcl > /dev/null
+endef
+
+# floorplan check on a saved stage
+define check_layout
+	FLOW_LEVEL=$(1) CHECK_LAYOUT=$(2) $(PNR_TOOL) $(PNR_FLAGS) scripts/check_floorplan.tcl \
+	2>&1 | grep -E '^(PASS|FAIL|floorplan check)'; exit $${PIPESTATUS[0]}
+endef
+
+# layout picture from a DEF, by OpenROAD's GUI without a display
+define picture
+	FLOW_LEVEL=$(1) PICTURE_DEF=$(2) PICTURE_PNG=$(3) QT_QPA_PLATFORM=offscreen \
+	openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(LEVEL_DIR)/logs/picture.log 2>&1
+endef
+
+# equivalence of the placed netlist with the RTL, scan held off
+# The checker refuses paths through links and inputs in its own folder, so it runs in
+# the resolved build folder with its inputs one level down.
+define equivalence
+	rm -rf $(LEVEL_DIR)/eqcheck && mkdir -p $(LEVEL_DIR)/eqcheck/in
+	FLOW_LEVEL=$(1) FLOW_RESULTS=$(LEVEL_DIR) EQ_DIR=$(LEVEL_DIR)/eqcheck \
+	$(PNR_TOOL) $(PNR_FLAGS) tools/eq_netlist.tcl > $(LEVEL_DIR)/logs/eq_netlist.log 2>&1
+	FLOW_LEVEL=$(1) EQ_DIR=$(LEVEL_DIR)/eqcheck \
+	$(SYNTH_TOOL) tools/eq_reference.tcl 2> $(LEVEL_DIR)/logs/eq_reference.log
+	cp -r $(LEVEL_DIR)/synth_stages $(LEVEL_DIR)/eqcheck/in/stages
+	FLOW_LEVEL=$(1) tclsh tools/eq_job.tcl $(LEVEL_DIR)/eqcheck/job.yaml $(THREADS)
+	cd $$(realpath $(LEVEL_DIR)/eqcheck) && $(EQ_TOOL) --config job.yaml > ../logs/eqcheck.log 2>&1; \
+	  status=$$?; tail -4 ../logs/eqcheck.log; exit $$status
+endef
