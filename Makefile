@@ -78,6 +78,90 @@ eqcheck-lane: $(LANE_DIR)/place.odb
 clean-lane:
 	rm -rf $(LANE_DIR)
 
+# abstract views of the lane for the top
+# The views are written from the placed lane for now. LANE_VIEW_STAGE moves them to a
+# later stage once the lane is routed.
+LANE_VIEWS := $(LANE_DIR)/views
+LANE_VIEW_STAGE ?= place
+LANE_VIEW_SDC := $(LANE_VIEWS)/prc_lane_views.sdc
+
+$(LANE_VIEW_SDC): $(SDC_prc_lane)
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_VIEWS)/views.sum: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(LANE_VIEW_SDC) FORCE
+	$(call content_sum,$< $(LANE_VIEW_SDC) $(LANE_SETTINGS) flow/views.tcl)
+
+$(LANE_VIEWS)/prc_lane_%.lib: $(LANE_VIEWS)/views.sum
+	$(call timing_view,prc_lane,$*,$(LANE_VIEW_STAGE),$(LANE_VIEW_SDC))
+
+$(LANE_VIEWS)/prc_lane.lef: $(LANE_VIEWS)/prc_lane_slow.lib
+
+views-lane: $(LANE_VIEWS)/prc_lane.lef $(LANE_VIEWS)/prc_lane_slow.lib \
+	$(LANE_VIEWS)/prc_lane_typ.lib $(LANE_VIEWS)/prc_lane_fast.lib
+
+# top level, with the lanes as hardened blocks
+TOP_DIR := $(BUILD)/prc_top
+SDC_prc_top ?= constraints/prc_top_func.sdc
+RTL_prc_top := rtl/prc_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/common/*.svh)) rtl/lane/prc_lane.sv \
+	$(sort $(wildcard rtl/top/*.sv))
+TOP_SETTINGS := flow/common.tcl flow/ihp-sg13g2.tcl flow/prc_top.cfg.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+TOP_BLOCK_VIEWS := $(LANE_VIEWS)/prc_lane.lef $(LANE_VIEWS)/prc_lane_slow.lib
+
+$(TOP_DIR)/%: LEVEL_DIR := $(TOP_DIR)
+
+$(TOP_DIR)/synth.sum: $(LANE_VIEWS)/prc_lane_slow.lib FORCE
+	$(call content_sum,$(RTL_prc_top) $(SDC_prc_top) $< tools/synth.tcl flow/ihp-sg13g2.tcl flow/prc_top.cfg.tcl)
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
+	$(call synthesize,prc_top)
+
+$(TOP_DIR)/floorplan.sum: $(TOP_DIR)/synth.v $(TOP_BLOCK_VIEWS) FORCE
+	$(call content_sum,$< $(TOP_BLOCK_VIEWS) $(SDC_prc_top) $(TOP_SETTINGS) flow/floorplan_top.tcl \
+	  flow/macros_top.tcl flow/pins_top.tcl flow/regions_top.tcl flow/scan_swap.tcl)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sum
+	$(call layout,prc_top,floorplan_top)
+
+$(TOP_DIR)/pdn.sum: $(TOP_DIR)/floorplan.odb FORCE
+	$(call content_sum,$< $(TOP_SETTINGS) flow/pdn_top.tcl)
+
+$(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.sum
+	$(call layout,prc_top,pdn_top)
+
+$(TOP_DIR)/place_global.sum: $(TOP_DIR)/pdn.odb FORCE
+	$(call content_sum,$< $(SDC_prc_top) $(TOP_SETTINGS) flow/place_global.tcl flow/scan_stitch.tcl)
+
+$(TOP_DIR)/place_global.odb: $(TOP_DIR)/place_global.sum
+	$(call layout,prc_top,place_global)
+
+$(TOP_DIR)/place.sum: $(TOP_DIR)/place_global.odb FORCE
+	$(call content_sum,$< $(SDC_prc_top) $(TOP_SETTINGS) flow/place.tcl)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.sum
+	$(call layout,prc_top,place)
+
+$(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/picture.tcl
+	$(call picture,prc_top,$(TOP_DIR)/place.def,$@)
+
+.PHONY: views-lane synth-top floorplan-top pdn-top place-global-top place-top picture-top \
+	check-floorplan-top clean-top
+
+synth-top: $(TOP_DIR)/synth.v
+floorplan-top: $(TOP_DIR)/floorplan.odb
+pdn-top: $(TOP_DIR)/pdn.odb
+place-global-top: $(TOP_DIR)/place_global.odb
+place-top: $(TOP_DIR)/place.odb
+picture-top: $(TOP_DIR)/place.png
+
+check-floorplan-top: LEVEL_DIR := $(TOP_DIR)
+check-floorplan-top: $(TOP_DIR)/place.odb
+	$(call check_layout,prc_top,$<)
+
+clean-top:
+	rm -rf $(TOP_DIR)
+
 # continuous integration
 ci: STRICT := 1
 ci: place-lane check-floorplan-lane eqcheck-lane
+

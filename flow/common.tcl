@@ -5,6 +5,9 @@ file mkdir $results
 
 source $flow_dir/ihp-sg13g2.tcl
 source $flow_dir/$level.cfg.tcl
+if {![info exists blocks]} {
+    set blocks {}
+}
 
 if {[info exists ::env(FLOW_THREADS)]} {
     set_thread_count $::env(FLOW_THREADS)
@@ -21,17 +24,23 @@ proc run_hook {name} {
 }
 
 proc read_views {} {
-    global tech_lef cell_lef slow_libs macros
+    global tech_lef cell_lef slow_libs macros blocks
     read_lef $tech_lef
     read_lef $cell_lef
     foreach macro $macros {
         read_lef [dict get [sram_views $macro] lef]
+    }
+    foreach block $blocks {
+        read_lef [dict get [block_views $block] lef]
     }
     foreach lib $slow_libs {
         read_liberty $lib
     }
     foreach macro $macros {
         read_liberty [dict get [sram_views $macro] slow]
+    }
+    foreach block $blocks {
+        read_liberty [dict get [block_views $block] slow]
     }
 }
 

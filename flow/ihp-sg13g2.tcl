@@ -5,13 +5,16 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set typ_libs [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 
 proc sram_views {name} {
     global sram_dir
     return [dict create \
         lef $sram_dir/lef/$name.lef \
         slow $sram_dir/lib/${name}_slow_1p08V_125C.lib \
-        fast $sram_dir/lib/${name}_fast_1p32V_m55C.lib]
+        typ $sram_dir/lib/${name}_typ_1p20V_25C.lib \
+        fast $sram_dir/lib/${name}_fast_1p32V_m55C.lib \
+        gds $sram_dir/gds/$name.gds]
 }
 
 set site CoreSite
@@ -46,3 +49,13 @@ proc make_kit_tracks {} {
 }
 
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# routing and layout
+# Decap cells are left out of the fill because they break rule M1.b next to some cells.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell sg13g2_antennanp
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
+set layout_tech $platform_dir/sg13g2.lyt
+# The kit's own SRAM layouts hold their bit-cell kits as empty cells.
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_.*}

@@ -1,4 +1,12 @@
 # scan chains by location
+# A level without its own chain groups has one group of scan_chains chains from port 0.
+if {![info exists scan_groups]} {
+    set scan_groups [list 0 $scan_chains $scan_domain_order]
+}
+if {![info exists scan_clock_roots]} {
+    set scan_clock_roots {}
+}
+
 proc serpentine {items band} {
     set keyed {}
     foreach item $items {
@@ -16,8 +24,9 @@ proc centre_of {inst} {
                  [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# the clock port, or the named clock cell, behind a clock pin
 proc clock_port {net} {
-    global clock_gate_cells
+    global clock_gate_cells scan_clock_roots
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
@@ -30,6 +39,9 @@ proc clock_port {net} {
         }
         if {$driver eq "NULL"} {
             return ""
+        }
+        if {[dict exists $scan_clock_roots [$driver getName]]} {
+            return [dict get $scan_clock_roots [$driver getName]]
         }
         set master [[$driver getMaster] getName]
         set input [expr {$master in $clock_gate_cells ? "CLK" : "A"}]
@@ -69,6 +81,32 @@ proc output_net {inst} {
     return [$q getNet]
 }
 
+# the constant that held a scan output before its chain, with the port buffers on it
+proc remove_unread {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                return
+            }
+        }
+        set next NULL
+        if {$driver ne "NULL"} {
+            if {![regexp {^sg13g2_(buf_[0-9]+|tielo|tiehi)$} [[$driver getMaster] getName]]} {
+                return
+            }
+            if {[$driver findITerm A] ne "NULL"} {
+                set next [[$driver findITerm A] getNet]
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # fan-out tree by location, built from the leaves up
 proc buffer_tree {root_net pins} {
     global buffer_cell fanout_limit scan_band_height
@@ -105,8 +143,10 @@ proc buffer_tree {root_net pins} {
 
 set scan_masters [dict values $scan_equivalents]
 set domains [dict create]
-foreach domain $scan_domain_order {
-    dict set domains $domain {}
+foreach {first_port chain_count group_domains} $scan_groups {
+    foreach domain $group_domains {
+        dict set domains $domain {}
+    }
 }
 foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} {
@@ -119,90 +159,100 @@ foreach inst [[block] getInsts] {
     dict lappend domains $domain [list $inst {*}[centre_of $inst]]
 }
 
-set order {}
-foreach domain $scan_domain_order {
-    foreach item [serpentine [dict get $domains $domain] $scan_band_height] {
-        lappend order [list [lindex $item 0] $domain]
-    }
-}
-set flop_count [llength $order]
-# An overfull chain is built all the same and left to the floorplan check, so that the
-# placement can still be judged.
-if {$flop_count > $scan_chains * $scan_chain_limit} {
-    puts "scan: $flop_count flops exceed $scan_chains chains of $scan_chain_limit"
-}
-
-# chains of equal length
-set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first [expr {$chain * $flop_count / $scan_chains}]
-    set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-    set members [lrange $order $first $last]
-    # A chain that ends on a synchronizer's first stage would sample a metastable
-    # value into scan_out, so such a flop trades places with its neighbour.
-    set end [expr {[llength $members] - 1}]
-    if {[string match *stage1* [[lindex $members $end 0] getName]]} {
-        set members [lreplace $members [expr {$end - 1}] $end [lindex $members $end] [lindex $members [expr {$end - 1}]]]
-    }
-    lappend chains $members
-}
-
 set tie_master [lindex $tie_high 0]
 set tie_pin [lindex $tie_high 1]
 set lockups 0
-set chain_index 0
-foreach members $chains {
-    set source [[[block] findBTerm "scan_in\[$chain_index\]"] getNet]
-    if {$source eq "NULL"} {
-        set source [new_net scan_in_net]
-        [[block] findBTerm "scan_in\[$chain_index\]"] connect $source
-    }
-    set previous ""
-    foreach member $members {
-        lassign $member inst domain
-        if {$previous ne "" && [lindex $previous 1] ne $domain} {
-            set launch [lindex $previous 0]
-            set location [centre_of $launch]
-            set latch [new_cell $lockup_latch scan_lockup $location]
-            set tie [new_cell $tie_master scan_lockup_tie $location]
-            set tie_net [new_net scan_lockup_high]
-            [$tie findITerm $tie_pin] connect $tie_net
-            [$latch findITerm RESET_B] connect $tie_net
-            [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
-            [$latch findITerm D] connect $source
-            set source [new_net scan_lockup_q]
-            [$latch findITerm Q] connect $source
-            incr lockups
+set all_flops {}
+foreach {first_port chain_count group_domains} $scan_groups {
+    set order {}
+    foreach domain $group_domains {
+        foreach item [serpentine [dict get $domains $domain] $scan_band_height] {
+            lappend order [list [lindex $item 0] $domain]
         }
-        [$inst findITerm SCD] connect $source
-        set source [output_net $inst]
-        set previous $member
+    }
+    set flop_count [llength $order]
+    set all_flops [concat $all_flops $order]
+    # An overfull chain is built all the same and left to the floorplan check, so that the
+    # placement can still be judged.
+    if {$flop_count > $chain_count * $scan_chain_limit} {
+        puts "scan: $flop_count flops exceed $chain_count chains of $scan_chain_limit"
     }
 
-    set port [[block] findBTerm "scan_out\[$chain_index\]"]
-    set tied_net [$port getNet]
-    $port disconnect
-    set port_net [new_net scan_out_net]
-    $port connect $port_net
-    set iterms [$tied_net getITerms]
-    if {[llength [$tied_net getBTerms]] == 0 && [llength $iterms] == 1
-            && [[[lindex $iterms 0] getInst] getMaster] eq [[ord::get_db] findMaster [lindex $tie_low 0]]} {
-        odb::dbInst_destroy [[lindex $iterms 0] getInst]
-        odb::dbNet_destroy $tied_net
+    # chains of equal length
+    set chains {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set first [expr {$chain * $flop_count / $chain_count}]
+        set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+        set members [lrange $order $first $last]
+        # A chain that ends on a synchronizer's first stage would sample a metastable
+        # value into scan_out, so such a flop trades places with its neighbour.
+        set end [expr {[llength $members] - 1}]
+        if {[regexp {(^|\.)stage1(\W|$)} [[lindex $members $end 0] getName]]} {
+            set members [lreplace $members [expr {$end - 1}] $end [lindex $members $end] [lindex $members [expr {$end - 1}]]]
+        }
+        lappend chains $members
     }
-    set buffer [new_cell $buffer_cell scan_out_buf [centre_of [lindex $members end 0]]]
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm X] connect $port_net
-    puts "scan chain $chain_index: [llength $members] flops, from [[lindex $members 0 0] getName] to [[lindex $members end 0] getName]"
-    incr chain_index
+
+    set chain_index $first_port
+    foreach members $chains {
+        set source [[[block] findBTerm "scan_in\[$chain_index\]"] getNet]
+        if {$source eq "NULL"} {
+            set source [new_net scan_in_net]
+            [[block] findBTerm "scan_in\[$chain_index\]"] connect $source
+        }
+        set previous ""
+        foreach member $members {
+            lassign $member inst domain
+            if {$previous ne "" && [lindex $previous 1] ne $domain} {
+                set launch [lindex $previous 0]
+                set location [centre_of $launch]
+                set latch [new_cell $lockup_latch scan_lockup $location]
+                set tie [new_cell $tie_master scan_lockup_tie $location]
+                set tie_net [new_net scan_lockup_high]
+                [$tie findITerm $tie_pin] connect $tie_net
+                [$latch findITerm RESET_B] connect $tie_net
+                [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+                [$latch findITerm D] connect $source
+                set source [new_net scan_lockup_q]
+                [$latch findITerm Q] connect $source
+                incr lockups
+            }
+            [$inst findITerm SCD] connect $source
+            set source [output_net $inst]
+            set previous $member
+        }
+
+        set port [[block] findBTerm "scan_out\[$chain_index\]"]
+        set tied_net [$port getNet]
+        $port disconnect
+        remove_unread $tied_net
+        set port_net [new_net scan_out_net]
+        $port connect $port_net
+        set buffer [new_cell $buffer_cell scan_out_buf [centre_of [lindex $members end 0]]]
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $port_net
+        puts "scan chain $chain_index: [llength $members] flops, from [[lindex $members 0 0] getName] to [[lindex $members end 0] getName]"
+        incr chain_index
+    }
 }
 
 # scan enable
 set enable_pins {}
-foreach member $order {
+foreach member $all_flops {
     set inst [lindex $member 0]
     lappend enable_pins [list [$inst findITerm SCE] {*}[centre_of $inst]]
 }
 set enable_net [[[block] findBTerm scan_en] getNet]
+# Hardened blocks' scan_en pins join the tree as leaves, so that the port drives the
+# tree alone.
+foreach iterm [$enable_net getITerms] {
+    if {[[$iterm getInst] isBlock] && [$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        lappend enable_pins [list $iterm [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+        $iterm disconnect
+    }
+}
 set depth [buffer_tree $enable_net $enable_pins]
-puts "scan: $flop_count flops in $scan_chains chains, $lockups lockup latches, scan_en tree of $depth levels"
+set chain_total [tcl::mathop::+ {*}[lmap {first_port chain_count group_domains} $scan_groups {set chain_count}]]
+puts "scan: [llength $all_flops] flops in $chain_total chains, $lockups lockup latches, scan_en tree of $depth levels"

@@ -49,10 +49,26 @@ proc reset_synchronizer_flops {} {
 
 set kept [reset_synchronizer_flops]
 set kept_names [lmap inst $kept {$inst getName}]
+set other_plain {}
+if {[info exists scan_kept_plain]} {
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ni [dict keys $scan_equivalents]} {
+            continue
+        }
+        foreach pattern $scan_kept_plain {
+            if {[string match $pattern [$inst getName]]} {
+                lappend other_plain [$inst getName]
+                break
+            }
+        }
+    }
+    puts "scan swap: [llength $other_plain] other flops kept plain: $other_plain"
+}
 set swapped 0
 foreach inst [[block] getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![dict exists $scan_equivalents $master_name] || [$inst getName] in $kept_names} {
+    if {![dict exists $scan_equivalents $master_name] || [$inst getName] in $kept_names
+            || [$inst getName] in $other_plain} {
         continue
     }
     set scan_master [[ord::get_db] findMaster [dict get $scan_equivalents $master_name]]

@@ -5,11 +5,21 @@ source $root/flow/ihp-sg13g2.tcl
 source $root/flow/$level.cfg.tcl
 
 # targets of the specification
-set utilization_target 52.0
-set utilization_floor 44.0
-set aspect_target 1.6
+# The lane is held to its utilization and 1.6:1. The top is held to 1.5:1 (width over
+# height), and its utilization is reported without a limit.
+if {$level eq "prc_top"} {
+    set aspect_target [expr {1 / 1.5}]
+    set channel_limit 25.0
+} else {
+    set utilization_target 52.0
+    set utilization_floor 44.0
+    set aspect_target 1.6
+}
 set aspect_tolerance 0.05
 set clock_centre_tolerance 20.0
+if {![info exists blocks]} {
+    set blocks {}
+}
 
 set limits [read [open $root/signoff/$level.limits.toml]]
 regexp {top_layer\s*=\s*"([^"]+)"} $limits -> signal_top_layer
@@ -20,6 +30,9 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach macro $macros {
     read_lef [dict get [sram_views $macro] lef]
+}
+foreach block $blocks {
+    read_lef [dict get [block_views $block] lef]
 }
 if {[file extension $layout] eq ".def"} {
     read_def $layout
@@ -79,32 +92,115 @@ foreach inst [$block getInsts] {
 
 # utilization and aspect
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict utilization [expr {$utilization <= $utilization_target && $utilization >= $utilization_floor}] \
-    [format "%.1f%% of %.0f x %.0f um (cells %.0f um2, macros %.0f um2), placed range %.0f to %.0f%%" \
-        $utilization $core_width $core_height $cell_area $macro_area $utilization_floor $utilization_target]
+if {[info exists utilization_target]} {
+    verdict utilization [expr {$utilization <= $utilization_target && $utilization >= $utilization_floor}] \
+        [format "%.1f%% of %.0f x %.0f um (cells %.0f um2, macros %.0f um2), placed range %.0f to %.0f%%" \
+            $utilization $core_width $core_height $cell_area $macro_area $utilization_floor $utilization_target]
+} else {
+    puts [format "INFO  utilization: %.1f%% of %.0f x %.0f um (cells %.0f um2, blocks and macros %.0f um2)" \
+        $utilization $core_width $core_height $cell_area $macro_area]
+}
 set aspect [expr {$core_height / $core_width}]
 verdict aspect [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] [format "%.3f (height over width)" $aspect]
 
 # macro placement
-verdict macro_count [expr {[llength $macro_list] == [llength $macros]}] "[llength $macro_list] macros, [llength $macros] planned"
+if {$level eq "prc_lane"} {
+    set planned [llength $macros]
+    foreach macro $macro_list {
+        set name [$macro getName]
+        set box [box_of $macro]
+        verdict "macro $name orientation" [expr {[$macro getOrient] eq $macro_orientation}] \
+            "[$macro getOrient], planned $macro_orientation with the pins facing south"
+        verdict "macro $name north edge" [expr {[lindex $box 3] == [$core yMax]}] \
+            [format "top at %.2f um, core top at %.2f um" [um [lindex $box 3]] [um [$core yMax]]]
+    }
+} else {
+    set planned [llength [concat $lane_names $capture_names $engine_memories]]
+}
+verdict macro_count [expr {[llength $macro_list] == $planned}] "[llength $macro_list] macros, $planned planned"
+
+if {$level eq "prc_top"} {
+    proc instance_under {prefix} {
+        global macro_list
+        foreach inst $macro_list {
+            if {[$inst getName] eq $prefix || [string match $prefix.* [$inst getName]]} {
+                return $inst
+            }
+        }
+        return ""
+    }
+
+    # lanes in a row along the north edge, channels at most 25 um
+    set lanes {}
+    foreach name $lane_names {
+        set inst [instance_under $name]
+        if {$inst eq ""} {
+            verdict "lane $name" 0 "not found"
+            continue
+        }
+        lappend lanes $inst
+        set box [box_of $inst]
+        verdict "lane $name orientation" [expr {[$inst getOrient] eq "R0"}] "[$inst getOrient], planned R0 with the pins facing the band"
+        verdict "lane $name north" [expr {[um [expr {[$core yMax] - [lindex $box 3]}]] <= $lane_margin + $row_height}] \
+            [format "top %.2f um below the core top" [um [expr {[$core yMax] - [lindex $box 3]}]]]
+        verdict "lane $name fixed" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] [$inst getPlacementStatus]
+    }
+    set channels {}
+    set row_ok 1
+    for {set i 1} {$i < [llength $lanes]} {incr i} {
+        set west [box_of [lindex $lanes [expr {$i - 1}]]]
+        set east [box_of [lindex $lanes $i]]
+        lappend channels [format %.2f [um [expr {[lindex $east 0] - [lindex $west 2]}]]]
+        if {[lindex $east 1] != [lindex $west 1]} {
+            set row_ok 0
+        }
+    }
+    set widest [tcl::mathfunc::max {*}$channels]
+    verdict "lane channels" [expr {$row_ok && [tcl::mathfunc::min {*}$channels] > 0 && $widest <= $channel_limit}] \
+        "channels $channels um, limit $channel_limit um, lanes [expr {$row_ok ? "in one row" : "not in one row"}]"
+
+    # input captures along the south edge, pins facing north
+    foreach name $capture_names {
+        set inst [instance_under $name]
+        if {$inst eq ""} {
+            verdict "capture $name" 0 "not found"
+            continue
+        }
+        set box [box_of $inst]
+        verdict "capture $name orientation" [expr {[$inst getOrient] eq $capture_orientation}] \
+            "[$inst getOrient], planned $capture_orientation with the pins facing north"
+        verdict "capture $name south edge" [expr {[lindex $box 1] == [$core yMin]}] \
+            [format "bottom at %.2f um, core bottom at %.2f um" [um [lindex $box 1]] [um [$core yMin]]]
+    }
+
+    # engine memories in the band
+    set band_top [tcl::mathfunc::min {*}[lmap inst $lanes {lindex [box_of $inst] 1}]]
+    foreach name $engine_memories {
+        set inst [instance_under $name]
+        if {$inst eq ""} {
+            verdict "memory $name" 0 "not found"
+            continue
+        }
+        set box [box_of $inst]
+        verdict "memory $name" [expr {[$inst getOrient] eq $engine_memory_orientation && [lindex $box 3] < $band_top}] \
+            [format "%s, top at %.2f um, band top at %.2f um" [$inst getOrient] [um [lindex $box 3]] [um $band_top]]
+    }
+}
+
+# keep-out round every macro
 foreach macro $macro_list {
     set name [$macro getName]
     set box [box_of $macro]
-    verdict "macro $name orientation" [expr {[$macro getOrient] eq $macro_orientation}] \
-        "[$macro getOrient], planned $macro_orientation with the pins facing south"
-    verdict "macro $name north edge" [expr {[lindex $box 3] == [$core yMax]}] \
-        [format "top at %.2f um, core top at %.2f um" [um [lindex $box 3]] [um [$core yMax]]]
-    set inside [expr {[lindex $box 0] >= [$core xMin] && [lindex $box 2] <= [$core xMax] && [lindex $box 1] >= [$core yMin]}]
-    verdict "macro $name inside core" $inside [format "x %.2f to %.2f um" [um [lindex $box 0]] [um [lindex $box 2]]]
+    verdict "macro $name inside core" [expr {[lindex $box 0] >= [$core xMin] && [lindex $box 2] <= [$core xMax]
+        && [lindex $box 1] >= [$core yMin] && [lindex $box 3] <= [$core yMax]}] \
+        [format "x %.2f to %.2f um" [um [lindex $box 0]] [um [lindex $box 2]]]
     verdict "macro $name fixed" [expr {[$macro getPlacementStatus] in {FIRM LOCKED COVER}}] [$macro getPlacementStatus]
-
-    # keep-out
     set halo [expr {round($macro_halo * $scale)}]
     set keepout [list [expr {[lindex $box 0] - $halo}] [expr {[lindex $box 1] - $halo}] \
                       [expr {[lindex $box 2] + $halo}] [expr {[lindex $box 3] + $halo}]]
     set intruders {}
     foreach inst [$block getInsts] {
-        if {$inst ne $macro && [$inst isPlaced] && [overlaps [box_of $inst] $keepout]} {
+        if {$inst ne $macro && [$inst isPlaced] && ![$inst isBlock] && [overlaps [box_of $inst] $keepout]} {
             lappend intruders [$inst getName]
         }
     }
@@ -120,53 +216,126 @@ foreach macro $macro_list {
 }
 
 # pins
-set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
-set off_edge {}
-set positions [dict create]
-foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
-        continue
+proc edge_of {box} {
+    global die
+    if {[$box yMin] == [$die yMin]} {
+        return south
+    } elseif {[$box yMax] == [$die yMax]} {
+        return north
+    } elseif {[$box xMin] == [$die xMin]} {
+        return west
+    } elseif {[$box xMax] == [$die xMax]} {
+        return east
     }
-    set pins [$bterm getBPins]
-    if {[llength $pins] == 0} {
-        lappend off_edge [$bterm getName]
-        continue
-    }
-    set box [[lindex $pins 0] getBBox]
-    if {[$box yMin] != [$die yMin]} {
-        lappend off_edge [$bterm getName]
-    }
-    dict set positions [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    return none
 }
-verdict "pins south" [expr {[llength $off_edge] == 0}] "[dict size $positions] signal pins, [llength $off_edge] off the south edge [lrange $off_edge 0 4]"
 
-set worst_clock 0.0
-foreach clock $clock_ports {
-    set distance [um [expr {abs([dict get $positions $clock] - $centre)}]]
-    set worst_clock [expr {max($worst_clock, $distance)}]
-}
-verdict "clock pins centred" [expr {$worst_clock <= $clock_centre_tolerance}] \
-    [format "farthest clock pin %.1f um from the centre line" $worst_clock]
+if {$level eq "prc_lane"} {
+    set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
+    set off_edge {}
+    set positions [dict create]
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins [$bterm getBPins]
+        if {[llength $pins] == 0} {
+            lappend off_edge [$bterm getName]
+            continue
+        }
+        set box [[lindex $pins 0] getBBox]
+        if {[$box yMin] != [$die yMin]} {
+            lappend off_edge [$bterm getName]
+        }
+        dict set positions [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    }
+    verdict "pins south" [expr {[llength $off_edge] == 0}] "[dict size $positions] signal pins, [llength $off_edge] off the south edge [lrange $off_edge 0 4]"
 
-set beside {}
-set others {}
-foreach {name x} $positions {
-    set side [expr {$x < $centre ? "west" : "east"}]
-    set distance [expr {abs($x - $centre)}]
-    if {[string match bc_* $name]} {
-        dict lappend beside $side $distance
-    } elseif {[regexp {^(rot|tap|cap|out)_} $name]} {
-        dict lappend others $side $distance
+    set worst_clock 0.0
+    foreach clock $clock_ports {
+        set distance [um [expr {abs([dict get $positions $clock] - $centre)}]]
+        set worst_clock [expr {max($worst_clock, $distance)}]
     }
-}
-set bc_ok 1
-foreach side [dict keys $beside] {
-    if {[dict exists $others $side]
-            && [tcl::mathfunc::max {*}[dict get $beside $side]] > [tcl::mathfunc::min {*}[dict get $others $side]]} {
-        set bc_ok 0
+    verdict "clock pins centred" [expr {$worst_clock <= $clock_centre_tolerance}] \
+        [format "farthest clock pin %.1f um from the centre line" $worst_clock]
+
+    set beside {}
+    set others {}
+    foreach {name x} $positions {
+        set side [expr {$x < $centre ? "west" : "east"}]
+        set distance [expr {abs($x - $centre)}]
+        if {[string match bc_* $name]} {
+            dict lappend beside $side $distance
+        } elseif {[regexp {^(rot|tap|cap|out)_} $name]} {
+            dict lappend others $side $distance
+        }
     }
+    set bc_ok 1
+    foreach side [dict keys $beside] {
+        if {[dict exists $others $side]
+                && [tcl::mathfunc::max {*}[dict get $beside $side]] > [tcl::mathfunc::min {*}[dict get $others $side]]} {
+            set bc_ok 0
+        }
+    }
+    verdict "bc_ pins beside the clocks" $bc_ok "no data pin lies between the clocks and the bc_ pins"
 }
-verdict "bc_ pins beside the clocks" $bc_ok "no data pin lies between the clocks and the bc_ pins"
+
+if {$level eq "prc_top"} {
+    # each port on the edge that its group names
+    set planned_edge [dict create]
+    foreach {edge anchor groups} $pin_sides {
+        foreach {group patterns} $groups {
+            foreach pattern $patterns {
+                foreach bterm [$block getBTerms] {
+                    if {[string match [string map {[ \\[ ] \\]} $pattern] [$bterm getName]]} {
+                        dict set planned_edge [$bterm getName] $edge
+                    }
+                }
+            }
+        }
+    }
+    set wrong {}
+    set positions [dict create]
+    set signal_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        incr signal_pins
+        set name [$bterm getName]
+        set pins [$bterm getBPins]
+        set edge none
+        if {[llength $pins] > 0} {
+            set box [[lindex $pins 0] getBBox]
+            set edge [edge_of $box]
+            dict set positions $name [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        }
+        if {![dict exists $planned_edge $name] || [dict get $planned_edge $name] ne $edge} {
+            lappend wrong "$name on $edge"
+        }
+    }
+    verdict "pin sides" [expr {[llength $wrong] == 0}] "$signal_pins signal pins, [llength $wrong] off their planned edge [lrange $wrong 0 4]"
+
+    set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
+    set distance [um [expr {abs([lindex [dict get $positions $centre_pin] 0] - $centre)}]]
+    verdict "$centre_pin centred" [expr {$distance <= $clock_centre_tolerance}] \
+        [format "%.1f um from the centre line" $distance]
+
+    # ring pins over their channel
+    set west_box [box_of [instance_under [lindex $ring_channel 0]]]
+    set east_box [box_of [instance_under [lindex $ring_channel 1]]]
+    set channel_centre [expr {([lindex $west_box 2] + [lindex $east_box 0]) / 2.0}]
+    set ring_x {}
+    foreach {name position} $positions {
+        if {[string match ring_* $name]} {
+            lappend ring_x [lindex $position 0]
+        }
+    }
+    set ring_mean [expr {[tcl::mathop::+ {*}$ring_x] / [llength $ring_x]}]
+    set offset [um [expr {abs($ring_mean - $channel_centre)}]]
+    verdict "ring pins over their channel" [expr {$offset <= $clock_centre_tolerance}] \
+        [format "ring pins centred %.1f um from the channel between %s" $offset [join $ring_channel " and "]]
+}
 
 # routing layers and grid
 set top_routing [$tech findLayer $signal_top_layer]
@@ -217,15 +386,25 @@ foreach net [$block getNets] {
 set supply_layers [lsort -unique $supply_layers]
 set grid_layers [lsort -unique $grid_layers]
 verdict "supply pins" [expr {$supply_layers eq [list $supply_top_layer]}] "on $supply_layers"
-set expected_grid [lsort [list Metal1 Metal5 $supply_top_layer]]
+set expected_grid [lsort -unique [list Metal1 Metal5 TopMetal1 $supply_top_layer]]
 verdict "grid layers" [expr {$grid_layers eq $expected_grid}] "straps on $grid_layers"
 
 # scan chains
 set scan_masters [dict values $scan_equivalents]
 set plain_flops [dict keys $scan_equivalents]
 
+if {![info exists scan_groups]} {
+    set scan_groups [list 0 $scan_chains $scan_domain_order]
+}
+if {![info exists scan_clock_roots]} {
+    set scan_clock_roots {}
+}
+if {![info exists scan_kept_plain]} {
+    set scan_kept_plain {}
+}
+
 proc clock_source {net} {
-    global clock_gate_cells
+    global clock_gate_cells scan_clock_roots
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
             return [$bterm getName]
@@ -238,6 +417,9 @@ proc clock_source {net} {
         }
         if {$driver eq "NULL"} {
             return ""
+        }
+        if {[dict exists $scan_clock_roots [$driver getName]]} {
+            return [dict get $scan_clock_roots [$driver getName]]
         }
         set input [expr {[[$driver getMaster] getName] in $clock_gate_cells ? "CLK" : "A"}]
         if {[$driver findITerm $input] eq "NULL"} {
@@ -281,7 +463,13 @@ proc next_in_chain {net port_name} {
 set chained [dict create]
 set chain_ok 1
 set chain_notes {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+set chain_domains [dict create]
+foreach {first_port chain_count group_domains} $scan_groups {
+    for {set chain $first_port} {$chain < $first_port + $chain_count} {incr chain} {
+        dict set chain_domains $chain $group_domains
+    }
+}
+dict for {chain chain_order} $chain_domains {
     set port [$block findBTerm "scan_in\[$chain\]"]
     set net [$port getNet]
     set length 0
@@ -309,7 +497,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set lockup_pending 1
         } elseif {$master in $scan_masters} {
             set domain [clock_source [[$inst findITerm CLK] getNet]]
-            set index [lsearch -exact $scan_domain_order $domain]
+            set index [lsearch -exact $chain_order $domain]
             if {$index < $order_index} {
                 set chain_ok 0
                 lappend chain_notes "chain $chain goes back to $domain at [$inst getName]"
@@ -339,7 +527,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set chain_ok 0
         lappend chain_notes "chain $chain holds $length flops"
     }
-    if {[string match *stage1* $last_flop]} {
+    if {[regexp {(^|\.)stage1(\W|$)} $last_flop]} {
         set chain_ok 0
         lappend chain_notes "chain $chain ends on $last_flop"
     }
@@ -365,12 +553,18 @@ verdict "scan chains" [expr {$chain_ok && [llength $unchained] == 0}] \
     "[join $chain_notes {; }]; [llength $unchained] scan flops outside the chains [lrange $unchained 0 4]"
 set stray {}
 foreach name $synchronizers {
-    if {![string match *stage* $name]} {
+    set kept [string match *stage* $name]
+    foreach pattern $scan_kept_plain {
+        if {[string match $pattern $name]} {
+            set kept 1
+        }
+    }
+    if {!$kept} {
         lappend stray $name
     }
 }
 verdict "plain flops" [expr {[llength $stray] == 0}] \
-    "[llength $synchronizers] flops left out of the chains, [llength $stray] of them not synchronizer stages [lrange $stray 0 4]"
+    "[llength $synchronizers] flops left out of the chains, [llength $stray] of them neither synchronizer stages nor listed [lrange $stray 0 4]"
 
 # scan enable tree
 set enable_ok 1
@@ -389,7 +583,7 @@ while {[llength $pending] > 0} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCE" && [[$inst getMaster] getName] in $scan_masters} {
             incr reached
-        } elseif {[[$inst getMaster] getName] ni $clock_gate_cells} {
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                     lappend pending [$out getNet]

@@ -1,0 +1,105 @@
+set design prc_top
+set rtl_files [concat \
+    rtl/prc_pkg.sv \
+    [lsort [glob -nocomplain rtl/common/*.sv]] \
+    rtl/lane/prc_lane.sv \
+    [lsort [glob -nocomplain rtl/top/*.sv]]]
+set macros [list RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist]
+set clock_ports {clk_dsp clk_ring scan_clk}
+
+# hardened lanes
+set blocks [list prc_lane]
+set block_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
+
+proc block_views {name} {
+    global block_build
+    set views $block_build/$name/views
+    return [dict create \
+        lef $views/$name.lef \
+        slow $views/${name}_slow.lib \
+        typ $views/${name}_typ.lib \
+        fast $views/${name}_fast.lib]
+}
+
+# floorplan
+# The core is four lane widths, three channels and two side margins wide, at 1.5:1.
+set lane_names {u_lane0 u_lane1 u_lane2 u_lane3}
+set lane_channel 20.0
+set lane_margin 20.0
+set core_aspect 1.5
+set core_margin 10.0
+set macro_halo 20.0
+
+set capture_names {u_in_cap0 u_in_cap1 u_in_cap2 u_in_cap3}
+set capture_orientation MX
+set capture_gap 40.0
+set capture_guide_depth 60.0
+set engine_memories {u_control.u_engine.u_tap_mem u_control.u_engine.u_est_mem}
+set engine_memory_orientation R0
+set engine_memory_gap 40.0
+
+# placement guides in the band
+# Each is a box in fractions of the band (x0 y0 x1 y1, from its south-west corner) and
+# the instance patterns that it holds.
+set placement_guides {
+    west      {0.0  0.36 0.16 1.0}  {u_input.* u_loop0.* u_loop1.* u_loop2.* u_loop3.*}
+    east      {0.86 0.36 1.0  1.0}  {u_gather.*}
+    broadcast {0.40 0.74 0.60 1.0}  {u_serializer.* u_broadcast.*}
+    clocks    {0.46 0.0  0.54 0.22} {u_clock_reset.*}
+}
+
+# pins by edge
+# Each entry gives the edge, where its groups are centred and the groups in order.
+set pin_layers {west Metal3 east Metal3 north Metal4 south Metal4}
+# 3.36 um is a whole number of tracks on both Metal3 and Metal4.
+set pin_pitch 3.36
+set pin_group_gap 13.44
+set pin_sides {
+    west  band    {sync {div_sync_w} in {in_valid in_frame in_i[*] in_q[*]} phase {ph_word[*]}}
+    east  band    {sync {div_sync_e} out {out_valid out_frame out_i[*] out_q[*]}}
+    north centre  {report {rpt_valid rpt_ready rpt_data[*]} sync {div_sync_n}}
+    north ring    {ring {clk_ring rst_ring_n ring_in[*] ring_out[*]}}
+    south centre  {scan {scan_in[*]} test {test_mode scan_en} clock {rst_n clk_dsp scan_clk} out {scan_out[*]}}
+}
+set centre_pin clk_dsp
+set ring_channel {u_lane2 u_lane3}
+
+# power grid
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 37.8
+set top_strap_offset 10.0
+set supply_strap_width 5.0
+set supply_strap_pitch 50.0
+set supply_strap_offset 20.0
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set macro_strap_offset 5.0
+set grid_halo 2.0
+
+# scan
+# The lanes' chains run straight from scan_in[0] to scan_in[23]. The top's own flops
+# fill chains 24 to 28 and the ring node's flops chain 29.
+set scan_chain_limit 500
+set scan_groups {
+    24 5 {clk_dsp clk_upd clk_sym}
+    29 1 {clk_ring}
+}
+set scan_clock_roots {
+    u_clock_reset.u_balance.u_cell  clk_dsp
+    u_clock_reset.u_sym_mux.u_cell  clk_sym
+    u_clock_reset.u_upd_mux.u_cell  clk_upd
+    u_clock_reset.u_ring_mux.u_cell clk_ring
+}
+# The dividers are clocked at the root and drive only the bypass muxes, which shift
+# mode deselects, so they stay plain flops.
+set scan_kept_plain {u_clock_reset.sym_div* u_clock_reset.upd_div*}
+set scan_band_height 30.0
+
+# placement
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal3-TopMetal1
+set place_density 0.6
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set setup_margin 0.0
+set report_paths 5
