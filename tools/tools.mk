@@ -8,7 +8,7 @@ PNR_FLAGS = -threads $(THREADS) -no_splash -exit
 define synthesize
 	mkdir -p $(LEVEL_DIR)/reports $(LEVEL_DIR)/logs
 	rm -rf $(LEVEL_DIR)/synth_stages
-	FLOW_LEVEL=$(1) FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_$(1)) \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=$(SDC_$(1)) \
 	SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) SYNTH_OUT=$(LEVEL_DIR)/synth.v \
 	SYNTH_STAGES=$(LEVEL_DIR)/synth_stages SYNTH_REPORTS=$(LEVEL_DIR)/reports \
 	$(SYNTH_TOOL) tools/synth.tcl 2> $(LEVEL_DIR)/logs/synth.log
@@ -17,21 +17,29 @@ endef
 # one layout stage, flow/$(2).tcl, for level $(1)
 define layout
 	mkdir -p $(LEVEL_DIR)/logs
-	FLOW_LEVEL=$(1) FLOW_RESULTS=$(LEVEL_DIR) FLOW_SDC=$(SDC_$(1)) FLOW_THREADS=$(THREADS) \
-	FLOW_HOOKS=tools/hooks $(PNR_TOOL) $(PNR_FLAGS) \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_RESULTS=$(LEVEL_DIR) FLOW_SDC=$(SDC_$(1)) \
+	FLOW_THREADS=$(THREADS) FLOW_HOOKS=tools/hooks $(PNR_TOOL) $(PNR_FLAGS) \
 	$(if $(filter 1,$(STRICT)),--no-guess $(if $(PNR_ALLOW),--allow $(PNR_ALLOW)) --run-record $(LEVEL_DIR)/logs/$(2).run.json) \
 	-log $(LEVEL_DIR)/logs/$(2).log flow/$(2).tcl > /dev/null
 endef
 
+# timing view of one corner, $(2), and at the slow corner the abstract, from stage $(3)
+define timing_view
+	mkdir -p $(LEVEL_DIR)/logs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_RESULTS=$(LEVEL_DIR) FLOW_THREADS=$(THREADS) \
+	VIEW_CORNER=$(2) VIEW_STAGE=$(3) VIEW_SDC=$(4) $(PNR_TOOL) $(PNR_FLAGS) \
+	-log $(LEVEL_DIR)/logs/views_$(2).log flow/views.tcl > /dev/null
+endef
+
 # floorplan check on a saved stage
 define check_layout
-	FLOW_LEVEL=$(1) CHECK_LAYOUT=$(2) $(PNR_TOOL) $(PNR_FLAGS) scripts/check_floorplan.tcl \
-	2>&1 | grep -E '^(PASS|FAIL|floorplan check)'; exit $${PIPESTATUS[0]}
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) CHECK_LAYOUT=$(2) $(PNR_TOOL) $(PNR_FLAGS) scripts/check_floorplan.tcl \
+	2>&1 | grep -E '^(PASS|FAIL|INFO|floorplan check)'; exit $${PIPESTATUS[0]}
 endef
 
 # layout picture from a DEF, by OpenROAD's GUI without a display
 define picture
-	FLOW_LEVEL=$(1) PICTURE_DEF=$(2) PICTURE_PNG=$(3) QT_QPA_PLATFORM=offscreen \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) PICTURE_DEF=$(2) PICTURE_PNG=$(3) QT_QPA_PLATFORM=offscreen \
 	openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(LEVEL_DIR)/logs/picture.log 2>&1
 endef
 
