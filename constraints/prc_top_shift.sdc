@@ -1,0 +1,37 @@
+set scan_period 50.0
+set port_budget 20.0
+
+# shift mode
+# test_mode high selects scan_clk at the root and the balanced root at every bypass
+# mux, and takes both resets straight from their pins.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en high selects the scan inputs and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# scan clock
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+# Setup uncertainty is 3% of the period, rounded up to the picosecond.
+set_clock_uncertainty -setup [expr {ceil(30 * $scan_period) / 1000.0}] [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival scan_clk]
+
+# ports
+# The tester drives every data pin and both resets on scan_clk. clk_dsp and clk_ring
+# are left out, since the muxes deselect them.
+set inputs [get_ports {rst_n rst_ring_n scan_in[*] in_i[*] in_q[*] in_valid in_frame ph_word[*] rpt_data[*] rpt_valid ring_in[*]}]
+set_input_delay {*}$scan_clock -max $port_budget $inputs
+set_input_delay {*}$scan_clock -min 0.0 $inputs
+set_output_delay {*}$scan_clock -max $port_budget [all_outputs]
+set_output_delay {*}$scan_clock -min 0.0 [all_outputs]

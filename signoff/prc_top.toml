@@ -1,0 +1,64 @@
+include = "signoff/prc_top.limits.toml"
+design = "designs/prc_top.json"
+
+[files]
+synth = "build/prc_top/synth.v"
+def = "build/prc_top/final.def"
+gds = "build/prc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prc_top_shift.sdc"]
+
+[[macro]]
+name = "prc_lane"
+lef = "build/prc_lane/views/prc_lane.lef"
+gds = "build/prc_lane/final.gds"
+lib = { slow = "build/prc_lane/views/prc_lane_slow.lib", typical = "build/prc_lane/views/prc_lane_typ.lib", fast = "build/prc_lane/views/prc_lane_fast.lib" }
+
+# resets
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ring_n"]
+modes = ["func"]
+reason = "datapath and ring resets, each released by a two-stage synchronizer in every domain it reaches"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_domain_sync.stage2"]
+modes = ["func"]
+reason = "the domain reset clears the ring side of the handshake through its own synchronizer on the ring clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in shift mode the bypass muxes take both resets straight from their pins, and the tester holds them high while it shifts"
+
+# ring handshake
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ring.req", "u_control.u_regs.ack"]
+reason = "four-phase handshake between the ring node and the register file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ring.access_write", "u_control.u_ring.access_addr", "u_control.u_ring.access_wdata"]
+reason = "held by the ring node while its request is up, read by the register file only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regs.answer_rdata", "u_control.u_regs.answer_bad"]
+reason = "written with the acknowledge and read by the ring node only once the synchronized acknowledge is high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after placement"
