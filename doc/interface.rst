@@ -144,7 +144,7 @@ serializer, stream s                      clk_dsp           E+1+s
 broadcast register                        clk_dsp           E+2+s
 lane input register                       clk_dsp           E+3+s
 tap select, multiply, tap sum, accumulate clk_dsp           E+4+s to E+8+s
-result register, last stream              clk_dsp           at most E+15
+result register, last stream              clk_dsp           E+13
 transfer, saturated, with sine and cosine clk_sym           E+16
 rotator products                          clk_sym           E+20
 lane output register                      clk_sym           E+24
@@ -152,7 +152,12 @@ output register, east pins                clk_sym           E+28
 ========================================  ================  ===============
 
 Port to port, a sample taken at the west pins on edge E leaves at the east pins on edge
-E+28, which is 7 clk_sym cycles, for every stream and every T from 2 to 4. The phase
+E+28, which is 7 clk_sym cycles, for every stream and every T from 2 to 4. The result
+register may load as late as E+15 at a deeper T, but never on the common edge E+12 or
+E+16: a value that clk_sym takes must be held across that edge, because a zero-delay
+simulation gives a divided-clock register the value launched by clk_dsp on the same
+edge, where the timed hardware gives the old one. For the same reason the lane reports
+a swap to clk_upd one clk_dsp edge after the common edge on which it takes effect. The phase
 path:
 
 ========================================  ================  ===============

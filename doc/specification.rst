@@ -135,7 +135,8 @@ A sample taken at the west pins leaves at the east pins 7 clk_sym cycles later o
 stream, within the specification's limit of 8. A phase word first affects the output
 that leaves 7 clk_sym cycles later, within the limit of 7. The result register makes the
 transfer into clk_sym independent of the pipeline depth, which changes with T: the
-result of the last stream must be loaded by clk_dsp edge E+15, and is read on edge E+16.
+result of the last stream is loaded on clk_dsp edge E+13 and read on edge E+16. It is
+never loaded on a common edge, so that simulation and the timed hardware agree.
 
 The active and shadow tap banks each hold 4T complex 16-bit taps. The engine writes the
 shadow bank on clk_upd and toggles the swap request. The active bank is loaded from the

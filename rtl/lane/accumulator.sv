@@ -29,6 +29,13 @@ module accumulator
   logic                 acc_valid;
   logic                 acc_frame;
   logic                 acc_capture;
+  logic                 level_clk;
+  logic                 level_loaded;
+  logic [OUT_BITS-1:0]  level_i;
+  logic [OUT_BITS-1:0]  level_q;
+  logic                 level_valid;
+  logic                 level_frame;
+  logic                 level_capture;
   logic                 result_clk;
 
   function automatic logic [OUT_BITS-1:0] saturate(input logic signed [LEVEL_WIDTH-1:0] value);
@@ -67,17 +74,52 @@ module accumulator
     acc_capture <= tag.capture;
   end
 
-  // result register, loaded once per sample
-  clock_gate u_result_gate (
+  // saturated sum, loaded once per sample on the common edge
+  clock_gate u_level_gate (
     .clk        (clk_dsp),
     .enable     (acc_last),
+    .test_enable(scan_en),
+    .gated_clk  (level_clk)
+  );
+
+  always_ff @(posedge level_clk) begin
+    level_i <= saturate(acc_i[ACC_WIDTH-1:FRACTION]);
+    level_q <= saturate(acc_q[ACC_WIDTH-1:FRACTION]);
+  end
+
+  always_ff @(posedge level_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_valid <= 1'b0;
+      level_frame <= 1'b0;
+      level_capture <= 1'b0;
+    end else begin
+      level_valid <= acc_valid;
+      level_frame <= acc_frame;
+      level_capture <= acc_capture;
+    end
+  end
+
+  always_ff @(posedge clk_dsp or negedge rst_n) begin
+    if (!rst_n) begin
+      level_loaded <= 1'b0;
+    end else begin
+      level_loaded <= acc_last;
+    end
+  end
+
+  // The result register loads one edge after the common edge and holds across the
+  // next one, where clk_sym takes it. Loaded on the common edge itself, a zero-delay
+  // simulation would hand clk_sym the new value while the timed hardware takes the old.
+  clock_gate u_result_gate (
+    .clk        (clk_dsp),
+    .enable     (level_loaded),
     .test_enable(scan_en),
     .gated_clk  (result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    result_i <= saturate(acc_i[ACC_WIDTH-1:FRACTION]);
-    result_q <= saturate(acc_q[ACC_WIDTH-1:FRACTION]);
+    result_i <= level_i;
+    result_q <= level_q;
   end
 
   always_ff @(posedge result_clk or negedge rst_n) begin
@@ -86,9 +128,9 @@ module accumulator
       result_frame <= 1'b0;
       result_capture <= 1'b0;
     end else begin
-      result_valid <= acc_valid;
-      result_frame <= acc_frame;
-      result_capture <= acc_capture;
+      result_valid <= level_valid;
+      result_frame <= level_frame;
+      result_capture <= level_capture;
     end
   end
 

@@ -24,6 +24,7 @@ module tap_bank
   logic swap_pending;
   logic swap_seen;
   logic swap_done;
+  logic swap_reported;
   logic swap_now;
   logic active_clk;
 
@@ -62,7 +63,7 @@ module tap_bank
       swap_done <= 1'b0;
     end else begin
       swap_request <= tap_swap;
-      swap_done <= swap_seen;
+      swap_done <= swap_reported;
     end
   end
 
@@ -77,6 +78,16 @@ module tap_bank
   end
 
   assign swap_now = swap_pending & frame_start;
+
+  // The swap falls on a common edge, so its report is delayed one clk_dsp edge before
+  // clk_upd takes it, and zero-delay simulation sees it on the same edge as the hardware.
+  always_ff @(posedge clk_dsp or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_reported <= 1'b0;
+    end else begin
+      swap_reported <= swap_seen;
+    end
+  end
 
   // active bank
   clock_gate u_active_gate (
