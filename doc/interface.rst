@@ -3,7 +3,7 @@ Interface
 
 This chapter specifies what is seen at the ports of ``prc_top`` and ``prc_lane``, the
 register map of the ring node, and the formats and arithmetic that a testbench needs to
-predict every output bit. The reference model (``model/prc_model.sv``) implements exactly
+predict every output bit. The reference model (``model/prc_model_pkg.sv``) implements exactly
 the rules given here.
 
 Numbers are two's complement unless stated. ``>>>`` is an arithmetic right shift, which
@@ -281,13 +281,14 @@ Address   Name         Mode  Reset     Fields
 ========  ===========  ====  ========  =============================================================
 
 ``STATUS`` bits: 3:0 lock of loops 0 to 3; 7:4 lock-lost record of the last closed
-window; 8 arm pending; 9 window open (started, not yet closed in all captures); 10 window
-closed and held for reports; 11 engine busy; 12 initialization done; 13 tap fetch
+window; 8 capture request pending, in ``CTRL`` or accepted and waiting for its frame
+strobe; 9 window open (started, not yet closed in all captures); 10 window closed and
+held until the engine releases it; 11 engine busy; 12 initialization done; 13 tap fetch
 pending; 14 swap pending.
 
 ARM reads back as 1 while the request is pending. Writing 1 sets it, writing 0 leaves it.
-The request is accepted only when no window is held: a window is held from its start
-until the engine has ended the update that uses it. On acceptance ARM clears, the closed
+The request is accepted only when no window is held: a window is held from the
+acceptance of its request until the engine has ended the update that uses it. On acceptance ARM clears, the closed
 levels of all eight captures clear, and the next valid frame strobe at the input register
 starts the window. If a ring write sets ARM in the cycle in which the engine accepts an
 earlier request, the new request stays pending.
