@@ -77,3 +77,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops and stitches the chains after placement"
+
+# structure
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan chain segments of different clock domains"
+
+[[allow]]
+what = "unread_input"
+names = ["rot_phase[0]", "rot_phase[1]"]
+reason = "the rotator's sine table is indexed by the upper ten bits of the phase correction"

@@ -527,8 +527,10 @@ module update_engine
         tap_i <= tap_mem_rdata[31:16];
         tap_q <= tap_mem_rdata[15:0];
       end
-      if (state == ST_LOAD && step >= 4'd3 && step <= 4'd6) begin
-        tap_data[32 * load_slot +: 32] <= tap_mem_rdata[31:0];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (state == ST_LOAD && step >= 4'd3 && step <= 4'd6 && load_slot == 2'(lane)) begin
+          tap_data[32 * lane +: 32] <= tap_mem_rdata[31:0];
+        end
       end
     end
   end
