@@ -58,7 +58,7 @@ $(LANE_DIR)/place.png: $(LANE_DIR)/place.odb flow/picture.tcl
 	$(call picture,prc_lane,$(LANE_DIR)/place.def,$@)
 
 .PHONY: synth-lane floorplan-lane pdn-lane place-global-lane place-lane picture-lane \
-	check-floorplan-lane eqcheck-lane ci clean-lane
+	check-floorplan-lane equivalence-lane ci clean-lane
 
 synth-lane: $(LANE_DIR)/synth.v
 floorplan-lane: $(LANE_DIR)/floorplan.odb
@@ -71,8 +71,8 @@ check-floorplan-lane: LEVEL_DIR := $(LANE_DIR)
 check-floorplan-lane: $(LANE_DIR)/place.odb
 	$(call check_layout,prc_lane,$<)
 
-eqcheck-lane: LEVEL_DIR := $(LANE_DIR)
-eqcheck-lane: $(LANE_DIR)/place.odb
+equivalence-lane: LEVEL_DIR := $(LANE_DIR)
+equivalence-lane: $(LANE_DIR)/place.odb
 	$(call equivalence,prc_lane)
 
 clean-lane:
@@ -161,7 +161,38 @@ check-floorplan-top: $(TOP_DIR)/place.odb
 clean-top:
 	rm -rf $(TOP_DIR)
 
+# sign-off
+# Each partial run gets a folder of its own, since a run empties its folder first.
+SIGNOFF ?= signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: test test-lane test-top mutants early-lane early-top signoff-lane signoff-top ci
+
+test: test-lane test-top
+
+test-lane:
+	$(SIGNOFF) run signoff/prc_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/prc_lane.test
+
+test-top:
+	$(SIGNOFF) run signoff/prc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/prc_top.test
+
+mutants:
+	$(SIGNOFF) run signoff/prc_top.toml --only mutants --out $(SIGNOFF_OUT)/prc_top.mutants
+
+early-lane: $(LANE_DIR)/place.odb
+	$(SIGNOFF) run signoff/prc_lane.toml --early $(LANE_DIR)/place.def --out $(SIGNOFF_OUT)/prc_lane.early
+
+early-top: $(TOP_DIR)/synth.v
+	$(SIGNOFF) run signoff/prc_top.toml --early $(TOP_DIR)/synth.v --out $(SIGNOFF_OUT)/prc_top.early
+
+signoff-lane: final-lane
+	$(SIGNOFF) run signoff/prc_lane.toml --out $(SIGNOFF_OUT)/prc_lane
+
+signoff-top:
+	$(SIGNOFF) run signoff/prc_top.toml --out $(SIGNOFF_OUT)/prc_top
+
 # continuous integration
 ci: STRICT := 1
-ci: place-lane check-floorplan-lane eqcheck-lane
+ci: test mutants place-lane check-floorplan-lane equivalence-lane early-lane early-top
 
+include tests/tests.mk
