@@ -57,3 +57,16 @@ define equivalence
 	cd $$(realpath $(LEVEL_DIR)/eqcheck) && $(EQ_TOOL) --config job.yaml > ../logs/eqcheck.log 2>&1; \
 	  status=$$?; tail -4 ../logs/eqcheck.log; exit $$status
 endef
+
+# four-state simulation of testbench $(1) from file list $(2) into log $(3), run options $(4)
+# The kit's cell models are read with their timing off, so every netlist runs zero-delay.
+SIM_TOOL := poppy
+SIM_THREADS ?= 3
+SIM_SEED ?= 1
+
+define simulate
+	mkdir -p $(dir $(3))
+	$(SIM_TOOL) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --seed $(SIM_SEED) \
+	  --top $(1) -f $(2) $(4) > $(3) 2>&1; \
+	  status=$$?; grep -v -e ': warning: ' -e '^ *Time: ' -e '^$$' $(3); exit $$status
+endef
