@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are at the slow corner with 5% on-chip
+variation and the specification's uncertainties. Placement figures use the placer's
+parasitic estimate and ideal clocks, so they are estimates. Area is standard-cell area
+without the macros. The record of each run follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - lane-t3-place
+     - 147eb52
+     - prc_lane, T = 3
+     - placement
+     - +0.68
+     - 0
+     - not run
+     - not run
+     - not run
+     - 342,686
+   * - lane-t2-place
+     - 147eb52 with T = 2
+     - prc_lane, T = 2
+     - placement
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - 252,508
+   * - lane-route-1
+     - before 1557e48, with the back-end scripts
+     - prc_lane, T = 3
+     - GDS, sign-off
+     - +0.728
+     - 0
+     - +0.032 (fast), -0.065 in shift mode
+     - 0
+     - 0
+     - 352,924
+   * - lane-route-2
+     - 1557e48, with the back-end scripts
+     - prc_lane, T = 3
+     - GDS
+     - +0.736
+     - 0
+     - +0.119 (fast)
+     - 0
+     - 0
+     - 357,509
+
+Records
+-------
+
+* `Tap count from the first placement <lane-taps.rst>`_
+* `Lane clock tree, routing and final layout <lane-route.rst>`_
+* `Four-state reset simulation <xcheck.rst>`_
+* `Latency by simulation <latency.rst>`_
+* `Scan shift through every chain <scan-shift.rst>`_
