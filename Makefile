@@ -195,4 +195,5 @@ signoff-top:
 ci: STRICT := 1
 ci: test mutants place-lane check-floorplan-lane equivalence-lane early-lane early-top
 
+include flow/backend.mk
 include tests/tests.mk

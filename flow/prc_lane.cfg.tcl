@@ -54,3 +54,19 @@ set place_density 0.62
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_margin 0.0
 set report_paths 5
+
+# timing modes from the clock tree on
+set main_mode func
+set mode_constraints {shift constraints/prc_lane_shift.sdc}
+
+# clock tree
+# The three trees are built apart and then delayed at their roots, and at the macro's
+# clock pins, to the latest mean insertion, so that the lane's crossings and the top's
+# trunk see one insertion delay for all three.
+set clock_max_skew 0.2
+set clock_balance_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_balance_tolerance 0.04
+set hold_margin 0.1
+
+# routing
+set antenna_margin 30

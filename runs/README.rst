@@ -52,10 +52,10 @@ without the macros. The record of each run follows the table.
    * - lane-route-2
      - 1557e48, with the back-end scripts
      - prc_lane, T = 3
-     - GDS
-     - +0.736
+     - GDS, sign-off
+     - +0.709
      - 0
-     - +0.119 (fast)
+     - +0.114 (fast)
      - 0
      - 0
      - 357,509

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/backend.tcl
+
+open_routing_stage route_global
+run_hook route_pre
+add_test_modes
+
+set reports $results/reports
+file mkdir $reports
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# hold on extracted wires
+# Short paths come out up to 0.09 ns faster on extracted wires than on the global routes,
+# which is most of the hold margin, so hold is repaired once more here and the nets that
+# this touches are routed again.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/route_antennas.rpt
+
+# rule check of the finished route
+drt::check_drc -output_file $reports/route_check.rpt -marker_name route_check
+set violations [[[block] findMarkerCategory route_check] getMarkerCount]
+set wiring_faults [check_wiring]
+puts "route: $violations violations, $wiring_faults wiring faults"
+
+if {$violations > 0 || $wiring_faults > 0} {
+    fail "$violations routing violations and $wiring_faults wiring faults, see $reports/route_check.rpt"
+}
+
+run_hook route_post
+save_stage route
+write_def $results/route.def
+report_cell_counts $reports/route_cells.rpt
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_stage route

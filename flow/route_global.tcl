@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/backend.tcl
+
+open_routing_stage cts
+run_hook route_global_pre
+add_test_modes
+
+set reports $results/reports
+file mkdir $reports
+
+if {[llength $blocks] > 0} {
+    source $flow_dir/diodes_top.tcl
+}
+
+# global route
+# The congestion report is written only where gcell edges pass their adjusted capacity.
+file delete $reports/route_global_congestion.rpt
+global_route -congestion_report_file $reports/route_global_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# timing repair on routed wires
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# antennas
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+check_placement
+global_connect
+check_supplies
+check_antennas -report_file $reports/route_global_antennas.rpt
+
+run_hook route_global_post
+save_stage route_global
+write_def $results/route_global.def
+
+estimate_parasitics -global_routing
+report_stage route_global
+check_routing_constraints $reports/route_global_constraints.rpt
