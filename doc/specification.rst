@@ -115,6 +115,27 @@ that closes on itself at 170 MHz: its adder stands alone in its cycle, and the t
 stays in carry-save form until it. The two-port SRAM read takes about 6.6 ns at the slow
 corner, so every read port is registered next to its macro on clk_upd (11.764 ns).
 
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The lane is timed alone, so the top's paths into and out of it are split into an outside
+share, which the lane's constraints give as port delays from the mean clock arrival, and
+the share left to the lane. P is the clk_dsp period of 5.882 ns.
+
+=================================  =========  ===============================================  ============  ============
+Ports                              Clock      Top path                                         Outside       Lane
+=================================  =========  ===============================================  ============  ============
+``bc_*`` in                        clk_dsp    broadcast register, up to 2 mm, to lane input   0.7 P         1.59 ns
+``rot_phase`` in                   clk_sym    correction register to lane phase register       2 P           11.06 ns
+``tap_*``, ``cap_*`` in            clk_upd    engine registers to shadow bank or SRAM port     P             5.53 ns
+``tap_swap_done``, ``cap_*`` out   clk_upd    lane registers to the engine                     P             5.53 ns
+``out_*`` out                      clk_sym    lane output register to the gather               2 P           11.06 ns
+``scan_in``, ``scan_out``          clk_dsp    chain ends, functional mode                      0.5 P         2.76 ns
+=================================  =========  ===============================================  ============  ============
+
+The lane's share is what is left after the outside share and the capture clock's
+uncertainty. In shift mode every port has half of the 50 ns scan_clk period outside.
+
 Resets
 ------
 
@@ -177,9 +198,14 @@ on the routed database.
 Lane
 ~~~~
 
-A lane holds about 410,000 um2 of routed cells and one 685.5 by 219.8 um macro
-(150,700 um2), about 560,000 um2 in all. At 52% that needs 1,077,000 um2 of core, which
-at 1.6:1 is about 820 um wide and 1310 um tall. The macro sits unrotated at the north
+The plan estimated about 410,000 um2 of routed cells and one 685.5 by 219.8 um macro
+(150,700 um2), about 560,000 um2 in all, which at 52% and 1.6:1 gave a core of about 820
+by 1310 um. The first placement at T = 3 measured 342,700 um2 of placed cells (21,400
+cells, of which 18,000 are logic and the rest buffers, inverters and ties), and the
+routed lane 352,900 um2. With 5% added for the clock tree and repair, cells and macro
+need 945,000 um2 of core at 52%, so the core is corrected to 784 by 1255 um (1.60:1) and
+the lane's outline, with its grid margin, to 794.4 by 1270.1 um. The routed lane reaches
+51.7%. The macro sits unrotated at the north
 edge with its pins, all on its lower edge, facing south into the logic. The lane's pins
 are all on its south edge, the clocks at the centre and the ``bc_`` pins beside them.
 Lane signals use Metal1 to Metal5. The grid has Metal5 straps, which also cross the
@@ -189,9 +215,9 @@ Top
 ~~~
 
 The four lanes stand in a row along the north part of the block, 20 um apart, which
-leaves three channels. With 20 um margins the core is about 4 x 820 + 3 x 20 + 2 x 20 =
-3380 um wide, so at 1.5:1 it is about 2255 um tall, and the band below the lanes is
-about 905 um. The four input captures sit along the south edge, two on each side of a
+leaves three channels. With 20 um margins the core is 4 x 794.4 + 3 x 20 + 2 x 20 =
+3278 um wide, so at 1.5:1 it is 2189 um tall, and the band below the lanes is about
+900 um. The four input captures sit along the south edge, two on each side of a
 central gap that holds the clock block and the south pins, with their pins facing north.
 The engine and its two memories take the centre of the band, the input registers and
 phase loops the west end, and the gather and output registers the east end. The

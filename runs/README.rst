@@ -68,3 +68,4 @@ Records
 * `Four-state reset simulation <xcheck.rst>`_
 * `Latency by simulation <latency.rst>`_
 * `Scan shift through every chain <scan-shift.rst>`_
+* `Mutants <mutants.rst>`_

@@ -460,6 +460,16 @@ module prc_tb;
 
   always @(negedge clk_dsp) bench_cycle();
 
+  // div_sync_ comes from clk_dsp registers, so it may change on rising edges only
+  logic [2:0] sync_quarter;
+  always @(posedge clk_dsp) begin
+    #(0.25 * period_ns);
+    sync_quarter = {div_sync_w, div_sync_e, div_sync_n};
+    #(0.5 * period_ns);
+    if (domains_running() && {div_sync_w, div_sync_e, div_sync_n} !== sync_quarter)
+      fail("div_sync_ changed between two rising edges of clk_dsp");
+  end
+
   // resets
 
   task automatic assert_datapath_reset();

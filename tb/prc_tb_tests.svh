@@ -724,9 +724,15 @@
     complete_update(swap_index);
     check_master_taps(4'b0110);
 
-    // next window without a loss updates every row
+    // next window without a loss updates every row, and while it is open STATUS still
+    // gives the record of the window before
     wait_samples(60);
-    run_update(12);
+    open_window(start);
+    wait_samples(40);
+    check_register(REG_STATUS, 16'h00f0);
+    wait_window_closed();
+    send_reports(12, 4'hf, 1);
+    complete_update(swap_index);
     check_master_taps(4'b0010);
     wait_samples(20);
   endtask
