@@ -14,6 +14,11 @@ if {$level eq "prc_top"} {
     set utilization_target 52.0
     set utilization_floor 44.0
     set aspect_target 1.6
+    # A routed lane carries its tree and repair, so it is held near the 52% itself.
+    if {[regexp {(route|final)} [file tail $layout]]} {
+        set utilization_target 53.0
+        set utilization_floor 48.0
+    }
 }
 set aspect_tolerance 0.05
 set clock_centre_tolerance 20.0
@@ -82,6 +87,9 @@ set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     if {[$master getType] eq "BLOCK"} {
         lappend macro_list $inst
         set macro_area [expr {$macro_area + $area}]
@@ -94,7 +102,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 if {[info exists utilization_target]} {
     verdict utilization [expr {$utilization <= $utilization_target && $utilization >= $utilization_floor}] \
-        [format "%.1f%% of %.0f x %.0f um (cells %.0f um2, macros %.0f um2), placed range %.0f to %.0f%%" \
+        [format "%.1f%% of %.0f x %.0f um (cells %.0f um2, macros %.0f um2), range %.0f to %.0f%%" \
             $utilization $core_width $core_height $cell_area $macro_area $utilization_floor $utilization_target]
 } else {
     puts [format "INFO  utilization: %.1f%% of %.0f x %.0f um (cells %.0f um2, blocks and macros %.0f um2)" \
@@ -343,21 +351,38 @@ lassign [split $signal_layers -] lowest highest
 verdict "signal layers" [expr {$highest eq $signal_top_layer}] "flow routes signals on $signal_layers, limit $signal_top_layer"
 set highest_wire ""
 set highest_level 0
+# OpenDB's Tcl has no walk of a net's wire shapes, so a routed stage is read from the DEF
+# written beside its database.
+set routed_def "[file rootname $::env(CHECK_LAYOUT)].def"
+set routed 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
+}
+if {$routed} {
+    if {![file exists $routed_def]} {
+        verdict "signal wiring" 0 "routed database without its DEF $routed_def"
     }
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $highest_level} {
-            set highest_level [$layer getRoutingLevel]
-            set highest_wire [$layer getName]
+    set stream [open $routed_def]
+    set in_nets 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^NETS } $line]} {
+            set in_nets 1
+        } elseif {[regexp {^END NETS} $line]} {
+            break
+        } elseif {$in_nets} {
+            foreach {match layer_name} [regexp -all -inline {(?:ROUTED|NEW) (\S+)} $line] {
+                set layer [$tech findLayer $layer_name]
+                if {$layer ne "NULL" && [$layer getRoutingLevel] > $highest_level} {
+                    set highest_level [$layer getRoutingLevel]
+                    set highest_wire $layer_name
+                }
+            }
         }
     }
+    close $stream
 }
 verdict "signal wiring" [expr {$highest_level <= [$top_routing getRoutingLevel]}] \
     "highest signal wire [expr {$highest_wire eq "" ? "none yet" : $highest_wire}]"
@@ -450,7 +475,7 @@ proc next_in_chain {net port_name} {
             if {$pin ne "A"} {
                 continue
             }
-            if {[string match sg13g2_buf_* $master]} {
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                 lappend pending [list [[$inst findITerm X] getNet] $inverted]
             } elseif {[string match sg13g2_inv_* $master]} {
                 lappend pending [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
