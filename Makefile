@@ -166,7 +166,7 @@ clean-top:
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: test test-lane test-top mutants early-lane early-top signoff-lane signoff-top ci
+.PHONY: test test-lane test-top mutants coverage early-lane early-top signoff-lane signoff-top ci
 
 test: test-lane test-top
 
@@ -178,6 +178,9 @@ test-top:
 
 mutants:
 	$(SIGNOFF) run signoff/prc_top.toml --only mutants --out $(SIGNOFF_OUT)/prc_top.mutants
+
+coverage:
+	$(SIGNOFF) run signoff/prc_top.toml --only coverage --out $(SIGNOFF_OUT)/prc_top.coverage
 
 early-lane: $(LANE_DIR)/place.odb
 	$(SIGNOFF) run signoff/prc_lane.toml --early $(LANE_DIR)/place.def --out $(SIGNOFF_OUT)/prc_lane.early
@@ -193,7 +196,8 @@ signoff-top:
 
 # continuous integration
 ci: STRICT := 1
-ci: test mutants place-lane check-floorplan-lane equivalence-lane early-lane early-top
+ci: test mutants coverage place-lane check-floorplan-lane equivalence-lane early-lane early-top
 
 include flow/backend.mk
 include tests/tests.mk
+include flow/backend_top.mk
