@@ -200,4 +200,3 @@ ci: test mutants coverage place-lane check-floorplan-lane equivalence-lane early
 
 include flow/backend.mk
 include tests/tests.mk
-include flow/backend_top.mk
