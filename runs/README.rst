@@ -39,6 +39,16 @@ without the macros. The record of each run follows the table.
      - not run
      - not run
      - 252,508
+   * - top-place
+     - d13d57a
+     - prc_top
+     - placement
+     - +0.13
+     - 0
+     - not run
+     - 53 tracks (estimate)
+     - not run
+     - 265,387
    * - lane-route-1
      - before 1557e48, with the back-end scripts
      - prc_lane, T = 3
@@ -64,6 +74,7 @@ Records
 -------
 
 * `Tap count from the first placement <lane-taps.rst>`_
+* `Top level through placement <top-place.rst>`_
 * `Lane clock tree, routing and final layout <lane-route.rst>`_
 * `Four-state reset simulation <xcheck.rst>`_
 * `Latency by simulation <latency.rst>`_
