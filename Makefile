@@ -185,7 +185,7 @@ coverage:
 early-lane: $(LANE_DIR)/place.odb
 	$(SIGNOFF) run signoff/prc_lane.toml --early $(LANE_DIR)/place.def --out $(SIGNOFF_OUT)/prc_lane.early
 
-early-top: $(TOP_DIR)/synth.v
+early-top: $(TOP_DIR)/synth.v views-lane
 	$(SIGNOFF) run signoff/prc_top.toml --early $(TOP_DIR)/synth.v --out $(SIGNOFF_OUT)/prc_top.early
 
 signoff-lane: final-lane
