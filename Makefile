@@ -79,15 +79,25 @@ clean-lane:
 	rm -rf $(LANE_DIR)
 
 # abstract views of the lane for the top
-# The views are written from the placed lane for now. LANE_VIEW_STAGE moves them to a
-# later stage once the lane is routed.
+# The views come from the routed lane, timed with its own clock trees, so their
+# constraints mark the tree as built. LANE_VIEW_STAGE=place gives views of the placed lane
+# with ideal clocks instead. The driving cells are left out, because the top drives these
+# pins with its own cells.
 LANE_VIEWS := $(LANE_DIR)/views
-LANE_VIEW_STAGE ?= place
-LANE_VIEW_SDC := $(LANE_VIEWS)/prc_lane_views.sdc
+LANE_VIEW_STAGE ?= final
+LANE_PLACED_VIEW_SDC := $(LANE_VIEWS)/prc_lane_views.sdc
+LANE_FINAL_VIEW_SDC := $(LANE_VIEWS)/prc_lane_final_views.sdc
+LANE_VIEW_SDC := $(if $(filter place,$(LANE_VIEW_STAGE)),$(LANE_PLACED_VIEW_SDC),$(LANE_FINAL_VIEW_SDC))
 
-$(LANE_VIEW_SDC): $(SDC_prc_lane)
+$(LANE_PLACED_VIEW_SDC): $(SDC_prc_lane)
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_FINAL_VIEW_SDC): $(SDC_prc_lane)
+	@mkdir -p $(dir $@)
+	echo 'set ::clock_tree_built 1' > $@
+	grep -v '^set_driving_cell' $< >> $@
+	echo 'set_propagated_clock [all_clocks]' >> $@
 
 $(LANE_VIEWS)/views.sum: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(LANE_VIEW_SDC) FORCE
 	$(call content_sum,$< $(LANE_VIEW_SDC) $(LANE_SETTINGS) flow/views.tcl)
@@ -200,3 +210,4 @@ ci: test mutants coverage place-lane check-floorplan-lane equivalence-lane early
 
 include flow/backend.mk
 include tests/tests.mk
+include flow/backend_top.mk

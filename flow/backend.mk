@@ -40,19 +40,5 @@ final-lane: $(LANE_DIR)/final.gds
 picture-lane-final: $(LANE_DIR)/final.png
 
 # views of the routed lane
-# The views are timed with the lane's own clock trees, so their constraints mark the tree
-# as built and propagate the clocks. The driving cells are left out, as for the placed
-# lane's views, because the top drives these pins with its own cells.
-LANE_FINAL_VIEW_SDC := $(LANE_VIEWS)/prc_lane_final_views.sdc
-
-$(LANE_FINAL_VIEW_SDC): $(SDC_prc_lane)
-	@mkdir -p $(dir $@)
-	echo 'set ::clock_tree_built 1' > $@
-	grep -v '^set_driving_cell' $< >> $@
-	echo 'set_propagated_clock [all_clocks]' >> $@
-
-views-lane-final: LEVEL_DIR := $(LANE_DIR)
-views-lane-final: $(LANE_DIR)/final.odb $(LANE_FINAL_VIEW_SDC)
-	$(call timing_view,prc_lane,fast,final,$(LANE_FINAL_VIEW_SDC))
-	$(call timing_view,prc_lane,typ,final,$(LANE_FINAL_VIEW_SDC))
-	$(call timing_view,prc_lane,slow,final,$(LANE_FINAL_VIEW_SDC))
+views-lane-final:
+	$(MAKE) views-lane LANE_VIEW_STAGE=final

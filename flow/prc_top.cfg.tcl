@@ -18,7 +18,8 @@ proc block_views {name} {
         lef $views/$name.lef \
         slow $views/${name}_slow.lib \
         typ $views/${name}_typ.lib \
-        fast $views/${name}_fast.lib]
+        fast $views/${name}_fast.lib \
+        gds $block_build/$name/final.gds]
 }
 
 # floorplan
@@ -103,3 +104,25 @@ set place_density 0.6
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set setup_margin 0.0
 set report_paths 5
+
+# timing modes from the clock tree on
+set main_mode func
+set mode_constraints {shift constraints/prc_top_shift.sdc}
+
+# clock tree
+# Every sink of the three synchronous clocks, the registers inside the lanes included,
+# is clocked 4.4 to 5.1 ns after the clk_dsp pin. The root is delayed ahead of the
+# dividers, the trees are built short and each site, the top's own tree and each
+# lane's trunk, is then delayed to the target. The target sits above the middle of the
+# window because flat timing reads the sinks up to 0.1 ns earlier than the flow.
+set clock_max_skew 0.2
+set clock_common_delay 2.2
+set clock_insertion_target 4.8
+set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_balance_tolerance 0.04
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_layer TopMetal1
+set hold_margin 0.1
+
+# routing
+set antenna_margin 30

@@ -69,6 +69,36 @@ without the macros. The record of each run follows the table.
      - 0
      - 0
      - 357,509
+   * - top-route-1
+     - uncommitted, with the top back-end scripts
+     - prc_top, lanes from their routed views
+     - GDS
+     - -0.116
+     - -0.548
+     - +0.092 (fast); flat -0.081 and 68 clk_sym sinks under 4.4 ns
+     - 0
+     - 0
+     - 291,886
+   * - top-route-2
+     - uncommitted, with the top back-end scripts
+     - prc_top, lanes from their routed views
+     - GDS
+     - -0.395
+     - -0.915
+     - +0.094 (fast); flat -0.065, -0.088 in shift mode
+     - 0
+     - 0
+     - 290,663
+   * - top-route-3
+     - uncommitted, with the top back-end scripts
+     - prc_top, lanes from their routed views
+     - GDS, flat timing and clock report
+     - -0.044 (flat +0.004)
+     - -0.108 (flat 0)
+     - +0.098 (fast); flat +0.020, +0.003 in shift mode
+     - 0
+     - 0
+     - 296,772
 
 Records
 -------
@@ -79,4 +109,5 @@ Records
 * `Four-state reset simulation <xcheck.rst>`_
 * `Latency by simulation <latency.rst>`_
 * `Scan shift through every chain <scan-shift.rst>`_
+* `Top clock trees, routing and final layout <top-clock-route.rst>`_
 * `Mutants <mutants.rst>`_

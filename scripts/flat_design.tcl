@@ -1,0 +1,37 @@
+# flat design from each level's final netlist and parasitics
+# The lanes are read as netlists and annotated by their own parasitics under their
+# instance names, so the timer sees every register of both levels.
+proc read_flat_design {corner sdc} {
+    global tech_lef cell_lef macros blocks lane_names results
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach macro $macros {
+        read_lef [dict get [sram_views $macro] lef]
+    }
+    foreach lib [set ::${corner}_libs] {
+        read_liberty $lib
+    }
+    foreach macro $macros {
+        read_liberty [dict get [sram_views $macro] $corner]
+    }
+    set block_dir [file dirname [dict get [block_views [lindex $blocks 0]] gds]]
+    read_verilog $block_dir/final.v
+    read_verilog $results/final.v
+    link_design -hier prc_top
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    read_spef $results/final.spef
+    foreach lane $lane_names {
+        read_spef -path $lane $block_dir/final.spef
+    }
+    set_propagated_clock [all_clocks]
+}
+
+# report lines go to the terminal and to the report file
+set report_file [open $::env(TIMING_REPORT) w]
+
+proc report_line {text} {
+    puts $text
+    puts $::report_file $text
+    flush $::report_file
+}
