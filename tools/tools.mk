@@ -70,3 +70,12 @@ define simulate
 	  --top $(1) -f $(2) $(4) > $(3) 2>&1; \
 	  status=$$?; grep -v -e ': warning: ' -e '^ *Time: ' -e '^$$' $(3); exit $$status
 endef
+
+# a project script, $(2), on the finished level $(1) with the settings $(3), into report $(4)
+# The script writes the report itself. Its log stands beside the report.
+define level_script
+	mkdir -p $(dir $(4))
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_RESULTS=$(LEVEL_DIR) FLOW_THREADS=$(THREADS) $(3) \
+	TIMING_REPORT=$(4) $(PNR_TOOL) $(PNR_FLAGS) -log $(basename $(4)).log $(2) > /dev/null; \
+	  status=$$?; cat $(4) 2>/dev/null || tail -3 $(basename $(4)).log; exit $$status
+endef
