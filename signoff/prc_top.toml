@@ -69,3 +69,8 @@ reason = "the layout flow swaps in scan flops and stitches the chains after plac
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between scan chain segments of different clock domains"
+
+# The kit's extra DRC rules run at the lane's own level, where they pass; at the top
+# they would take over an hour on the 7.2 mm2 die, so the top runs the main rules.
+[decks]
+extra_rules = false
