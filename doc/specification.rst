@@ -63,9 +63,13 @@ functional mode is ``func``. In the scan shift mode, ``shift``, ``test_mode`` an
 ``scan_en`` are high and every clock of both levels is taken from ``scan_clk``.
 
 clk_dsp and scan_clk meet in one clock mux at the south centre of the top, whose output is
-the root. Only the divider registers, their reset synchronizer and the clock muxes are
-clocked at the root. The root drives the clk_dsp tree through a balancing buffer, and the
-two divider registers, each followed by a bypass mux. clk_sym and clk_upd are generated
+the root. A common delay of about 2.2 ns follows the root mux, and only the divider
+registers, their reset synchronizer and the clock muxes are clocked after it, ahead of
+the trees. The delay is shared by all three clocks, so on-chip variation on it cancels
+between launch and capture of every crossing. Without it the three trees part at the
+dividers and the 5% derate on their 2 ns or more of unshared insertion broke hold inside
+the lanes. The root drives the clk_dsp tree through a balancing buffer, and the two
+divider registers, each followed by a bypass mux. clk_sym and clk_upd are generated
 clocks on those mux outputs, because the tree builder does not accept a generated clock
 on a register pin. In test mode the bypass muxes select the root after the balancing
 buffer, so the three trees stay matched in shift. clk_ring passes through a matching mux.
@@ -87,14 +91,18 @@ pin of clk_dsp, clk_sym and clk_upd, the root group aside, is clocked between 4.
 of skew against the block. The lanes' clock pins lie 1.2 to 2.0 mm from the root, so the
 trunks run on Metal5 and TopMetal1 with large buffers. The insertion budget is:
 
-=====================================  ==========
-Segment                                Budget
-=====================================  ==========
-pin, clock mux, balancing, divider     1.0 ns
-top trunk to a lane's clock pins       1.4 ns
-inside a lane                          2.0 ns
-total                                  4.4 ns
-=====================================  ==========
+=====================================  ==========  ====================
+Segment                                Budget      Built (slow corner)
+=====================================  ==========  ====================
+pin, clock mux, common delay, divider  1.0 ns      about 2.3 ns
+top trunk to a lane's clock pins       1.4 ns      about 1.4 ns
+inside a lane                          2.0 ns      0.97 to 1.09 ns
+total                                  4.4 ns      4.56 to 4.82 ns
+=====================================  ==========  ====================
+
+Every site (the top's own tree and each lane's trunk) ends in a delay chain that brings
+its sinks to 4.8 ns at the slow corner. The budget of the lane's insertion is not used
+in full, and the common delay takes what it leaves.
 
 Skew is judged per path: for every timed path between clk_dsp and clk_sym or clk_upd, in
 both directions and at both corners, the launch clock arrival minus the capture clock
