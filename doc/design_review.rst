@@ -161,3 +161,36 @@ counts those terms as zero. Reports carry their window index and a last flag, an
 report taken while no window is closed is dropped and counted. The timing of scan capture
 is not asked for by the requirements and is not constrained. At T = 3 the lane is wider
 than the 710 um below which the output capture macro would no longer fit unrotated.
+
+Findings from implementation
+----------------------------
+
+Two cases were found by running the design rather than by reading the plan. Each changed
+the design, and the run that covers it is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The lane's result register loaded on a common edge. Zero-delay simulation hands a
+       divided-clock register the value launched by clk_dsp on the same edge, while the
+       timed hardware takes the old one, so simulation showed 6 clk_sym cycles of
+       latency where the hardware has 7.
+     - high
+     - The result register loads one clk_dsp edge after the common edge, and the swap
+       report is delayed one edge before clk_upd takes it.
+     - latency by simulation; ``+test=divider``, ``+test=swap``
+   * - I2
+     - With the three trees parting at the dividers, 5% on-chip variation on 2 ns of
+       unshared insertion broke hold by 0.07 ns on the lanes' shadow-to-active tap
+       transfers at the fast corner.
+     - medium
+     - A common delay of 2.2 ns between the root mux and the dividers, which every
+       crossing shares.
+     - flat timing at both corners; clock insertion and skew script
