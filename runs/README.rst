@@ -70,7 +70,7 @@ without the macros. The record of each run follows the table.
      - 0
      - 357,509
    * - top-route-1
-     - uncommitted, with the top back-end scripts
+     - earlier versions of the scripts of b588374
      - prc_top, lanes from their routed views
      - GDS
      - -0.116
@@ -80,7 +80,7 @@ without the macros. The record of each run follows the table.
      - 0
      - 291,886
    * - top-route-2
-     - uncommitted, with the top back-end scripts
+     - earlier versions of the scripts of b588374
      - prc_top, lanes from their routed views
      - GDS
      - -0.395
@@ -90,7 +90,7 @@ without the macros. The record of each run follows the table.
      - 0
      - 290,663
    * - top-route-3
-     - uncommitted, with the top back-end scripts
+     - b588374
      - prc_top, lanes from their routed views
      - GDS, flat timing and clock report
      - -0.044 (flat +0.004)
