@@ -8,46 +8,56 @@ receiver's channel reports, and four phase-tracking loops follow the antennas' L
 The top level `prc_top` holds four hardened copies of the partition `prc_lane` and ten
 SRAMs.
 
-![placed top level](doc/images/prc_top_place.png)
+![routed top level](doc/images/prc_top_final.png)
 
-The placed top level: four lanes along the north, the input captures along the south
-edge, the engine's memories at the band centre.
+The routed top level: four lanes along the north, the input captures along the south
+edge, the engine's memories at the band centre, the report wires in the centre channel
+and the ring wires in the channel between lanes 2 and 3.
 
 ## Targets and results
 
-Figures are from commit `e65ed7c` and the runs named in the last column, which are
-recorded in [runs/](runs/README.rst). Placement figures use estimated parasitics and
-ideal clocks, so they are estimates.
+Figures come from the runs named in the last column, recorded in [runs/](runs/README.rst),
+on the RTL of commit `2b059af` and the flow of commit `b588374`. Flat figures read the
+top's and the lanes' final netlists and parasitics together; the flow's own figures time
+the lanes by their views.
 
 | Target (specification) | Limit | Lane | Top | Run |
 |---|---|---|---|---|
 | Throughput, clk_dsp cycles per output sample | at most 4.0 | | 4.000 | bench `test=workload` |
 | Latency port to port, clk_sym cycles | at most 8, equal on all streams | | 7, 7, 7, 7 | [latency](runs/latency.rst) |
 | Latency phase word to output, clk_sym cycles | at most 7 | | 7 | [latency](runs/latency.rst) |
-| Setup slack, slow corner, 5% OCV | not negative | +0.74 ns routed | +0.13 ns placed | [lane-route](runs/lane-route.rst), top placement |
-| Hold slack, fast corner | not negative | +0.12 ns routed | not run | [lane-route](runs/lane-route.rst) |
-| Clock insertion, slow corner | 4.4 to 5.1 ns at the top | 0.97 to 1.09 ns inside the lane | not built | [lane-route](runs/lane-route.rst) |
-| Skew within a domain and across crossings | at most 0.7 ns | 0.12 ns spread | not built | [lane-route](runs/lane-route.rst) |
-| Utilization, partition | 52% | 51.7% routed | | [lane-route](runs/lane-route.rst) |
+| Setup slack, slow corner, 5% OCV | not negative | +0.709 ns | flat +0.004 ns (flow -0.044 ns) | [lane-route](runs/lane-route.rst), [top-clock-route](runs/top-clock-route.rst) |
+| Hold slack, fast corner | not negative | +0.114 ns | flat +0.020 ns, shift +0.003 ns | as above |
+| Clock insertion, slow corner | 4.4 to 5.1 ns | 0.97 to 1.09 ns inside the lane | 4.561 to 4.818 ns, all sinks, flat | [top-clock-route](runs/top-clock-route.rst) |
+| Skew within a domain, slow corner | at most 0.7 ns | 0.12 ns | 0.246 ns | as above |
+| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.145 ns | as above |
+| Utilization | lane 52% | 51.7% routed | 71.4% with the lanes as macros | [lane-route](runs/lane-route.rst) |
 | Aspect | lane 1.6:1, block 1.5:1 | 1.60 | 1.498 | floorplan check |
 | Channels | at most 25 um | | 20 um | floorplan check |
-| Static IR drop per level | 1.5% | 0.05% | not run | lane sign-off run |
-| Placed cells | lane planned 18,000 | 21,400 (18,000 logic) | 16,900 own | [lane-taps](runs/lane-taps.rst) |
+| Static IR drop per level | 1.5% | 0.05% | see Status | lane sign-off run |
+| Placed cells | lane planned 18,000 | 21,400 (18,000 logic), 22,474 routed | 16,900 own at placement | [lane-taps](runs/lane-taps.rst), [top-place](runs/top-place.rst) |
 | Scan chains | at most 500 flops | 6 of 432 | 5 of 405 to 406, ring 64 | [scan-shift](runs/scan-shift.rst) |
-| Mutants caught | 26 of 30, 14 of 20 | | passed | [mutants](runs/mutants.rst) |
+| Coverage of lines, branches | 90% | | 99.9%, 99.3% | `make coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | | passed, 6 survivors listed | [mutants](runs/mutants.rst) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks) | see Status | lane sign-off run |
 
 ## Status
 
 Closed: the specification and interface chapters, the design review table, the
-reference model, the full RTL of both levels, the twelve-run testbench (all passing in
-the sign-off command's bench check), the mutant check, the constraints of both levels and
-modes, synthesis, scan insertion, floorplans, power grids and placement of both levels,
-the tap count (T = 3, runs/lane-taps.rst), the lane's clock trees, routing, GDS and views,
-and the project's own four-state reset, latency and scan shift checks.
+reference model, the full RTL of both levels, the twelve-run testbench, coverage and the
+mutant check, the constraints of both levels and modes, synthesis, scan insertion,
+floorplans, power grids and placement of both levels, the tap count (T = 3), clock
+trees, routing and GDS of both levels, the project's own four-state reset, latency, scan
+shift, clock insertion and skew, and flat timing checks, and a whole sign-off run of the
+lane with SIGNOFF PASS.
 
-Open: the top level's clock trees, routing and GDS; the clock insertion and skew script
-and flat timing across the hierarchy; a whole sign-off run of the top; coverage in CI;
-RTL freeze. The design is not signed off. Open items stand in `signoff/pending`.
+RTL freeze: commit `2b059af`. From there on an RTL change needs a reason from a report,
+a review or a failing test.
+
+Open: the top level's whole sign-off run. The flat hold margins at the fast corner are
+thin (+0.020 ns functional, +0.003 ns in shift mode, inside the lanes), and the
+sign-off's wider RC may take them. The design is not signed off. Open items stand in
+`signoff/pending`.
 
 ## Use
 
