@@ -219,6 +219,12 @@ are all on its south edge, the clocks at the centre and the ``bc_`` pins beside 
 Lane signals use Metal1 to Metal5. The grid has Metal5 straps, which also cross the
 macro's Metal4 supply pins, and TopMetal1, on which the lane's supply pins lie.
 
+.. image:: images/prc_lane_final.png
+   :width: 300
+
+The routed lane, with the output capture macro along its north edge and its pins on the
+south edge.
+
 Top
 ~~~
 
