@@ -75,9 +75,10 @@ module accumulator
   end
 
   // saturated sum, loaded once per sample on the common edge
+  // both gates stay open in reset, as the tap banks' do
   clock_gate u_level_gate (
     .clk        (clk_dsp),
-    .enable     (acc_last),
+    .enable     (acc_last | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (level_clk)
   );
@@ -112,7 +113,7 @@ module accumulator
   // simulation would hand clk_sym the new value while the timed hardware takes the old.
   clock_gate u_result_gate (
     .clk        (clk_dsp),
-    .enable     (level_loaded),
+    .enable     (level_loaded | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (result_clk)
   );

@@ -37,9 +37,11 @@ module tap_bank
 
       assign entry_write = tap_we & (tap_addr == 4'(4 * s + t));
 
+      // the gates stay open in reset so that every gated register sees a clock edge
+      // with its reset asserted, even when the reset has been low from power-up
       clock_gate u_gate (
         .clk        (clk_upd),
-        .enable     (entry_write),
+        .enable     (entry_write | ~rst_n),
         .test_enable(scan_en),
         .gated_clk  (entry_clk)
       );
@@ -92,7 +94,7 @@ module tap_bank
   // active bank
   clock_gate u_active_gate (
     .clk        (clk_dsp),
-    .enable     (swap_now),
+    .enable     (swap_now | ~rst_n),
     .test_enable(scan_en),
     .gated_clk  (active_clk)
   );
