@@ -28,10 +28,19 @@ source /opt/signoff/sdc.tcl
 set scan_clock [at_mean_arrival scan_clk]
 
 # ports
-# The tester drives every data pin and both resets on scan_clk. clk_dsp and clk_ring
-# are left out, since the muxes deselect them.
-set inputs [get_ports {rst_n rst_ring_n scan_in[*] in_i[*] in_q[*] in_valid in_frame ph_word[*] rpt_data[*] rpt_valid ring_in[*]}]
+# The tester drives every data pin on scan_clk. clk_dsp and clk_ring are left out,
+# since the muxes deselect them.
+set inputs [get_ports {scan_in[*] in_i[*] in_q[*] in_valid in_frame ph_word[*] rpt_data[*] rpt_valid ring_in[*]}]
 set_input_delay {*}$scan_clock -max $port_budget $inputs
 set_input_delay {*}$scan_clock -min 0.0 $inputs
 set_output_delay {*}$scan_clock -max $port_budget [all_outputs]
 set_output_delay {*}$scan_clock -min 0.0 [all_outputs]
+
+# resets
+# The tester holds both resets high while it shifts, and in test mode they reach the
+# reset pins straight through the bypass muxes, the root group's included, which is
+# clocked 2.2 ns ahead of the rest. They are bounded as in the functional mode, to the
+# longest bound the specification allows (one clk_upd period), with no hold check.
+set reset_bound [expr {2 * 5.882}]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
