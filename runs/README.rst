@@ -111,3 +111,4 @@ Records
 * `Scan shift through every chain <scan-shift.rst>`_
 * `Top clock trees, routing and final layout <top-clock-route.rst>`_
 * `Mutants <mutants.rst>`_
+* `First whole sign-off runs <signoff-1.rst>`_
