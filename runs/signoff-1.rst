@@ -59,3 +59,19 @@ active from the start.
 
 Not reached in the stopped top run: routing, DRC, LVS, IR drop, levels. The lane's pass
 above is on the RTL before the clock-gate change, so both levels are run again.
+
+Second lane run
+---------------
+
+After the clock-gate change the lane was rebuilt from synthesis and run whole again
+(``signoff run signoff/prc_lane.toml --record``) on the RTL of commit aab2536
+and the back end of commit f598a2a::
+
+    PASS  gatesim      24 of 24 items passed, 277 s
+    PASS  lvs          10 of 10 items passed, 326 s
+    PASS  drc          3 of 3 items passed, 976 s
+    SIGNOFF PASS prc_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Figures: setup +0.704 ns, hold +0.118 ns, 34.75 mW, 19,941 synthesized cells, 357,490
+um2 of cells. The same change made the top's gate-level check pass (24 of 24) in the
+top's second run.
