@@ -17,6 +17,17 @@ set_dont_touch [get_cells {u_clock_reset.u_*_mux.* u_clock_reset.u_balance.* u_c
 buffer_ports
 detailed_placement
 
+# long wires
+# The band's units sit up to 1.5 mm apart, and some of their nets were left unbuffered
+# over a millimetre, where sign-off's slow extraction found the serializer 0.5 ns later
+# than the flow's estimate. Repair buffers every net longer than the limit.
+# The smallest buffer is kept out of this repair: chains of it on millimetre nets were
+# the slow corner's worst paths.
+estimate_parasitics -placement
+set_dont_use sg13g2_buf_1
+repair_design -max_wire_length $max_wire_length
+detailed_placement
+
 # sites of each tree
 # The lanes' clock pins leave the tree at its source, each on a trunk of its own, and the
 # top's own sinks hang behind one buffer, so that the two sites can be delayed apart. The
@@ -262,6 +273,15 @@ unset_dont_touch $bypass_muxes
 delay_to clk_dsp_balance [pin_arrival clk_dsp u_clock_reset.u_sym_mux.u_cell/A0] \
     [list pin_arrival clk_dsp u_clock_reset.u_sym_mux.u_cell/A1] \
     [list driver_insert u_clock_reset.u_balance.u_cell/X]
+
+# ring port delay
+# In shift mode the ring mux takes the root after the common and balancing delays, and
+# in functional mode the clk_ring pin. A chain on the pin side brings the second to the
+# first, so that the ring's own site delay serves both modes and its registers stay near
+# the others' insertion in shift mode too.
+delay_to clk_ring_port [pin_arrival clk_dsp u_clock_reset.u_ring_mux.u_cell/A1] \
+    [list pin_arrival clk_ring u_clock_reset.u_ring_mux.u_cell/A0] \
+    [list list -load_pins [get_pins u_clock_reset.u_ring_mux.u_cell/A0]]
 set_dont_touch $bypass_muxes
 
 # sites, twice

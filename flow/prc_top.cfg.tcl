@@ -103,8 +103,9 @@ set clock_layers Metal3-TopMetal1
 set place_density 0.6
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 # Sign-off extracts the slow corner with 12% more capacitance than the flow's nominal
-# rules, which cost the long scan-input paths 0.11 ns, so repair aims above zero.
-set setup_margin 0.15
+# rules, which cost the top's long paths 0.1 to 0.2 ns, so repair aims above zero.
+set setup_margin 0.45
+set max_wire_length 500.0
 set report_paths 5
 
 # timing modes from the clock tree on
