@@ -112,3 +112,4 @@ Records
 * `Top clock trees, routing and final layout <top-clock-route.rst>`_
 * `Mutants <mutants.rst>`_
 * `First whole sign-off runs <signoff-1.rst>`_
+* `Top level to sign-off <signoff-2.rst>`_
