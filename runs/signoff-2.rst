@@ -39,5 +39,5 @@ no ``buf_1`` in that repair; margin 0.45 ns                 pass          pass  
 In the first, the long-net repair had strung ``buf_1`` cells along the engine's
 output-level compare (``upd_level`` to ``over[0]``), 0.4 to 0.8 ns each. In the second,
 the south scan input of chain 28, whose first flop sits at the west end, missed by
-15 ps. The third was kept (commit 086a55a) and built again as the project's layout
-(``make final-top THREADS=6``).
+15 ps. The third was kept (commit 086a55a). Its build, made by ``make final-top THREADS=6``
+from the files of that commit, is the layout that the next run judges.
