@@ -16,48 +16,50 @@ and the ring wires in the channel between lanes 2 and 3.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in [runs/](runs/README.rst),
-on the RTL of commit `2b059af` and the flow of commit `b588374`. Flat figures read the
-top's and the lanes' final netlists and parasitics together; the flow's own figures time
-the lanes by their views.
+Figures come from the runs named in the last column, recorded in [runs/](runs/README.rst):
+the lane from the RTL of commit `aab2536` and the flow of `f598a2a`, the top from the flow
+of `086a55a`. Flat figures read the top's and the lanes' final netlists and parasitics
+together (the project's own scripts, nominal extraction); sign-off figures come from the
+`signoff` command, which times the top with the lanes' timing views.
 
 | Target (specification) | Limit | Lane | Top | Run |
 |---|---|---|---|---|
 | Throughput, clk_dsp cycles per output sample | at most 4.0 | | 4.000 | bench `test=workload` |
 | Latency port to port, clk_sym cycles | at most 8, equal on all streams | | 7, 7, 7, 7 | [latency](runs/latency.rst) |
 | Latency phase word to output, clk_sym cycles | at most 7 | | 7 | [latency](runs/latency.rst) |
-| Setup slack, slow corner, 5% OCV | not negative | +0.709 ns | flat +0.004 ns (flow -0.044 ns) | [lane-route](runs/lane-route.rst), [top-clock-route](runs/top-clock-route.rst) |
-| Hold slack, fast corner | not negative | +0.114 ns | flat +0.020 ns, shift +0.003 ns | as above |
-| Clock insertion, slow corner | 4.4 to 5.1 ns | 0.97 to 1.09 ns inside the lane | 4.561 to 4.818 ns, all sinks, flat | [top-clock-route](runs/top-clock-route.rst) |
-| Skew within a domain, slow corner | at most 0.7 ns | 0.12 ns | 0.246 ns | as above |
-| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.145 ns | as above |
-| Utilization | lane 52% | 51.7% routed | 71.4% with the lanes as macros | [lane-route](runs/lane-route.rst) |
+| Setup slack, slow corner, 5% OCV | not negative | +0.704 ns (sign-off) | passes at sign-off; flat -0.044 ns at `div_sync_w` | [signoff-1](runs/signoff-1.rst), [signoff-2](runs/signoff-2.rst) |
+| Hold slack, fast corner | not negative | +0.118 ns (sign-off) | flat +0.014 ns; shift mode flat -0.005 ns | as above |
+| Clock insertion, slow corner | 4.4 to 5.1 ns | 0.97 to 1.09 ns inside the lane | 4.595 to 4.859 ns, every sink, flat | [top-clock-route](runs/top-clock-route.rst) |
+| Skew within a domain, slow corner | at most 0.7 ns | 0.12 ns | 0.243 ns | flat clock report |
+| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.662 ns | flat clock report |
+| Utilization | lane 52% | 51.7% routed | 71.5% with the lanes as macros | [lane-route](runs/lane-route.rst) |
 | Aspect | lane 1.6:1, block 1.5:1 | 1.60 | 1.498 | floorplan check |
 | Channels | at most 25 um | | 20 um | floorplan check |
 | Static IR drop per level | 1.5% | 0.05% | see Status | lane sign-off run |
-| Placed cells | lane planned 18,000 | 21,400 (18,000 logic), 22,474 routed | 16,900 own at placement | [lane-taps](runs/lane-taps.rst), [top-place](runs/top-place.rst) |
+| Placed cells | lane planned 18,000 | 21,400 (18,000 logic), 22,474 routed | 20,427 own, routed | [lane-taps](runs/lane-taps.rst) |
 | Scan chains | at most 500 flops | 6 of 432 | 5 of 405 to 406, ring 64 | [scan-shift](runs/scan-shift.rst) |
 | Coverage of lines, branches | 90% | | 99.9%, 99.3% | `make coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | | passed, 6 survivors listed | [mutants](runs/mutants.rst) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks) | see Status | lane sign-off run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | see Status | [signoff-1](runs/signoff-1.rst) |
 
 ## Status
 
 Closed: the specification and interface chapters, the design review table, the
 reference model, the full RTL of both levels, the twelve-run testbench, coverage and the
-mutant check, the constraints of both levels and modes, synthesis, scan insertion,
-floorplans, power grids and placement of both levels, the tap count (T = 3), clock
-trees, routing and GDS of both levels, the project's own four-state reset, latency, scan
-shift, clock insertion and skew, and flat timing checks, and a whole sign-off run of the
-lane with SIGNOFF PASS.
+mutant check in CI, the constraints of both levels and modes, synthesis, scan insertion,
+floorplans, power grids, placement, clock trees, routing and GDS of both levels, the tap
+count (T = 3), the project's own four-state reset, latency, scan shift, clock insertion
+and skew checks, and a whole sign-off run of the lane with SIGNOFF PASS.
 
-RTL freeze: commit `2b059af`. From there on an RTL change needs a reason from a report,
-a review or a failing test.
+RTL freeze: commit `aab2536`. From there on an RTL change needs a reason from a report,
+a review or a failing test. The last two RTL changes each have one: the engine's lane
+decode (the mutant check's reading of the RTL) and the lane's clock gates in reset (the
+top's gate-level check).
 
-Open: the top level's whole sign-off run. The flat hold margins at the fast corner are
-thin (+0.020 ns functional, +0.003 ns in shift mode, inside the lanes), and the
-sign-off's wider RC may take them. The design is not signed off. Open items stand in
-`signoff/pending`.
+Open: the top level's third whole sign-off run, and two misses of the project's flat
+timing at the top (functional setup at `div_sync_w`, -0.044 ns, and shift-mode hold
+inside lane 3, -0.005 ns), both in `signoff/pending` with their causes. The design is not
+signed off.
 
 ## Use
 
