@@ -41,3 +41,26 @@ output-level compare (``upd_level`` to ``over[0]``), 0.4 to 0.8 ns each. In the 
 the south scan input of chain 28, whose first flop sits at the west end, missed by
 15 ps. The third was kept (commit 086a55a). Its build, made by ``make final-top THREADS=6``
 from the files of that commit, is the layout that the next run judges.
+
+Third top run
+-------------
+
+``signoff run signoff/prc_top.toml --record`` on that layout, with the lanes of the
+second lane run. The checks that had reported when this record was written all passed::
+
+    PASS  lock         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    8 of 8 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  clocks       19 of 19 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          24 of 24 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+
+Still running then: IR drop, DRC, LVS, the RTL comparison, mutants and levels.
