@@ -27,7 +27,7 @@ together (the project's own scripts, nominal extraction); sign-off figures come 
 | Throughput, clk_dsp cycles per output sample | at most 4.0 | | 4.000 | bench `test=workload` |
 | Latency port to port, clk_sym cycles | at most 8, equal on all streams | | 7, 7, 7, 7 | [latency](runs/latency.rst) |
 | Latency phase word to output, clk_sym cycles | at most 7 | | 7 | [latency](runs/latency.rst) |
-| Setup slack, slow corner, 5% OCV | not negative | +0.704 ns (sign-off) | passes at sign-off; flat -0.044 ns at `div_sync_w` | [signoff-1](runs/signoff-1.rst), [signoff-2](runs/signoff-2.rst) |
+| Setup slack, slow corner, 5% OCV | not negative | +0.704 ns (sign-off) | passes at sign-off (45 of 45); flat -0.044 ns at `div_sync_w` | [signoff-1](runs/signoff-1.rst), [signoff-2](runs/signoff-2.rst) |
 | Hold slack, fast corner | not negative | +0.118 ns (sign-off) | flat +0.014 ns; shift mode flat -0.005 ns | as above |
 | Clock insertion, slow corner | 4.4 to 5.1 ns | 0.97 to 1.09 ns inside the lane | 4.595 to 4.859 ns, every sink, flat | [top-clock-route](runs/top-clock-route.rst) |
 | Skew within a domain, slow corner | at most 0.7 ns | 0.12 ns | 0.243 ns | flat clock report |
@@ -56,10 +56,12 @@ a review or a failing test. The last two RTL changes each have one: the engine's
 decode (the mutant check's reading of the RTL) and the lane's clock gates in reset (the
 top's gate-level check).
 
-Open: the top level's third whole sign-off run, and two misses of the project's flat
-timing at the top (functional setup at `div_sync_w`, -0.044 ns, and shift-mode hold
-inside lane 3, -0.005 ns), both in `signoff/pending` with their causes. The design is not
-signed off.
+Open: the top level's third whole sign-off run had passed 23 checks (slack, clocks,
+electrical, gatesim, routing, power among them) and no check had failed when this README
+was written; IR drop, DRC, LVS, the RTL comparison, mutants and levels were still
+running ([signoff-2](runs/signoff-2.rst)). The project's flat timing at the top misses by
+-0.044 ns (functional setup at `div_sync_w`) and -0.005 ns (shift-mode hold inside lane
+3); both stand in `signoff/pending` with their causes. The design is not signed off.
 
 ## Use
 
