@@ -62,5 +62,9 @@ second lane run. The checks that had reported when this record was written all p
     PASS  sdc          24 of 24 items passed
     PASS  power        4 of 4 items passed
     PASS  routing      6 of 6 items passed
+    PASS  rtl          7 of 7 items passed, 3671 s
+    PASS  mutants      2 of 2 items passed, 3938 s
 
-Still running then: IR drop, DRC, LVS, the RTL comparison, mutants and levels.
+IR drop, DRC, LVS and levels had not reported after 66 minutes, when the session ended
+the run, so the top has no verdict from it. A second run of those checks alone
+(``--only drc,lvs,ir``), started 30 minutes before, had not reported either.

@@ -56,12 +56,13 @@ a review or a failing test. The last two RTL changes each have one: the engine's
 decode (the mutant check's reading of the RTL) and the lane's clock gates in reset (the
 top's gate-level check).
 
-Open: the top level's third whole sign-off run had passed 23 checks (slack, clocks,
-electrical, gatesim, routing, power among them) and no check had failed when this README
-was written; IR drop, DRC, LVS, the RTL comparison, mutants and levels were still
-running ([signoff-2](runs/signoff-2.rst)). The project's flat timing at the top misses by
--0.044 ns (functional setup at `div_sync_w`) and -0.005 ns (shift-mode hold inside lane
-3); both stand in `signoff/pending` with their causes. The design is not signed off.
+Open: the top level's third whole sign-off run passed all 25 checks that reported
+(slack, clocks, electrical, gatesim, routing, power, rtl and mutants among them) and
+failed none, but IR drop, DRC, LVS and levels had not reported when the run was ended,
+so the top has no sign-off verdict ([signoff-2](runs/signoff-2.rst)). The project's flat
+timing at the top misses by -0.044 ns (functional setup at `div_sync_w`) and -0.005 ns
+(shift-mode hold inside lane 3); both stand in `signoff/pending` with their causes. The
+design is not signed off.
 
 ## Use
 
