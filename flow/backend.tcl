@@ -62,6 +62,27 @@ proc add_test_modes {} {
     set_mode $main_mode
 }
 
+# hold repair
+# A partition's clock pins reach it at the top with some skew between them, which its
+# own timing does not see. hold_pin_allowance lists clock pairs (launch, capture) and
+# the hold uncertainty that repair assumes between them in the main mode, in place of
+# the constraints' own; the constraints are unchanged for every report and for sign-off.
+proc repair_hold {} {
+    global hold_margin main_mode
+    if {[info exists ::hold_pin_allowance]} {
+        set_mode $main_mode
+        foreach {launch capture uncertainty} $::hold_pin_allowance {
+            set_clock_uncertainty -hold -from [get_clocks $launch] -to [get_clocks $capture] $uncertainty
+        }
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    if {[info exists ::hold_pin_allowance]} {
+        foreach {launch capture uncertainty} $::hold_pin_allowance {
+            unset_clock_uncertainty -hold -from [get_clocks $launch] -to [get_clocks $capture]
+        }
+    }
+}
+
 proc routing_layers {} {
     global signal_layers clock_layers global_route_adjustments
     set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -113,7 +113,7 @@ report_worst_slack -min
 
 # timing repair
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 optimize_mirroring
 check_placement

@@ -67,6 +67,16 @@ set clock_max_skew 0.2
 set clock_balance_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_balance_tolerance 0.04
 set hold_margin 0.1
+# At the top, each lane's clk_dsp pin is clocked later than its clk_upd and clk_sym
+# pins, since the lane's timing view gives clk_dsp the shortest insertion and the top
+# aims every pin at the same register arrival. At the fast corner the difference was
+# 0.23 ns at lane 3, and the shadow-to-active tap transfers (clk_upd to clk_dsp) missed
+# hold by 0.005 ns in the top's flat timing. Repair allows 0.15 ns between the pins on
+# both kinds of transfer into clk_dsp, on top of the constraints' 0.05 ns.
+set hold_pin_allowance {
+    clk_upd clk_dsp 0.2
+    clk_sym clk_dsp 0.2
+}
 
 # routing
 set antenna_margin 30

@@ -41,13 +41,23 @@ set engine_memory_gap 40.0
 
 # placement guides in the band
 # Each is a box in fractions of the band (x0 y0 x1 y1, from its south-west corner) and
-# the instance patterns that it holds.
+# the instance patterns that it holds. The broadcast guide stops short of the band's
+# upper edge, where the guide of div_sync_n's register stands: the detailed placer
+# failed to legalize that register while the two guides overlapped.
 set placement_guides {
     west      {0.0  0.36 0.16 1.0}  {u_input.* u_loop0.* u_loop1.* u_loop2.* u_loop3.*}
     east      {0.86 0.36 1.0  1.0}  {u_gather.*}
-    broadcast {0.40 0.74 0.60 1.0}  {u_serializer.* u_broadcast.*}
+    broadcast {0.40 0.70 0.60 0.93} {u_serializer.* u_broadcast.*}
     clocks    {0.46 0.0  0.54 0.22} {u_clock_reset.*}
 }
+
+# registers at their output pins, each in a box of this size at the rows nearest its pin
+set port_guides {
+    div_sync_w {u_serializer.div_sync_w*}
+    div_sync_e {u_serializer.div_sync_e*}
+    div_sync_n {u_serializer.div_sync_n*}
+}
+set port_guide_size 40.0
 
 # pins by edge
 # Each entry gives the edge, where its groups are centred and the groups in order.

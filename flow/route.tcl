@@ -17,7 +17,7 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_worst_slack -min
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
