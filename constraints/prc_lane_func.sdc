@@ -70,9 +70,12 @@ set_output_delay {*}$sym_clock -max [expr {0.5 * $sym_period}] $lane_outputs
 set_output_delay {*}$sym_clock -min 0.0 $lane_outputs
 
 # scan ports
-set_input_delay {*}$dsp_clock -max [expr {0.5 * $period}] [get_ports {scan_in[*]}]
+# The lanes' chains run straight to the top's scan pins at the south centre, up to 2 mm
+# from a lane, whose own port budget is half the cycle. The top's wire and port take 70%
+# of the cycle, as for the broadcast, and the lane's register and buffers the rest.
+set_input_delay {*}$dsp_clock -max [expr {0.7 * $period}] [get_ports {scan_in[*]}]
 set_input_delay {*}$dsp_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$dsp_clock -max [expr {0.5 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$dsp_clock -max [expr {0.7 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$dsp_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # reset

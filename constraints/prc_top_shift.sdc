@@ -44,3 +44,13 @@ set_output_delay {*}$scan_clock -min 0.0 [all_outputs]
 set reset_bound [expr {2 * 5.882}]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
+# Inside each lane, rst_n reaches every register through the lane's own bypass mux, up
+# to 4.22 ns after the lane's pin at the slow corner, plus 0.29 ns of recovery time (the
+# project's flat timing of the routed lanes). The lanes' timing views are written in the
+# functional mode, where rst_n reaches only the lane's synchronizer, so they leave that
+# delay out. The top's share up to the lane pins is the bound less 4.6 ns. In flat timing
+# the lane pins are hierarchical and this line selects nothing; the whole bound above
+# then applies to the lanes' registers themselves.
+set lane_reset_share 4.6
+set_max_delay [expr {$reset_bound - $lane_reset_share}] -ignore_clock_latency \
+    -from [get_ports rst_n] -to [get_pins -quiet {u_lane*/rst_n}]

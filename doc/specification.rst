@@ -138,7 +138,7 @@ Ports                              Clock      Top path                          
 ``tap_*``, ``cap_*`` in            clk_upd    engine registers to shadow bank or SRAM port     P             5.53 ns
 ``tap_swap_done``, ``cap_*`` out   clk_upd    lane registers to the engine                     P             5.53 ns
 ``out_*`` out                      clk_sym    lane output register to the gather               2 P           11.06 ns
-``scan_in``, ``scan_out``          clk_dsp    chain ends, functional mode                      0.5 P         2.76 ns
+``scan_in``, ``scan_out``          clk_dsp    chain ends, up to 2 mm, to the top's scan pins   0.7 P         1.59 ns
 =================================  =========  ===============================================  ============  ============
 
 The lane's share is what is left after the outside share and the capture clock's

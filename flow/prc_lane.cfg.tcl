@@ -46,6 +46,8 @@ set scan_chains 6
 set scan_chain_limit 500
 set scan_domain_order {clk_dsp clk_upd clk_sym}
 set scan_band_height 30.0
+# Each chain starts and ends near its pins, whose port budget leaves the lane 1.59 ns.
+set scan_start_at_pin 1
 
 # placement
 set signal_layers Metal2-Metal5

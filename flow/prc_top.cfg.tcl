@@ -106,6 +106,9 @@ set scan_clock_roots {
 # mode deselects, so they stay plain flops.
 set scan_kept_plain {u_clock_reset.sym_div* u_clock_reset.upd_div*}
 set scan_band_height 30.0
+# The chains' pins stand at the south centre, and the serpentine began chain 24 at the
+# east edge and chain 28 at the west edge, 1.5 to 2.5 mm from their pins.
+set scan_start_at_pin 1
 
 # placement
 set signal_layers Metal2-TopMetal1

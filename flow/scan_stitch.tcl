@@ -6,6 +6,9 @@ if {![info exists scan_groups]} {
 if {![info exists scan_clock_roots]} {
     set scan_clock_roots {}
 }
+if {![info exists scan_start_at_pin]} {
+    set scan_start_at_pin 0
+}
 
 proc serpentine {items band} {
     set keyed {}
@@ -141,6 +144,46 @@ proc buffer_tree {root_net pins} {
     return $depth
 }
 
+# chains that start and end at their pins (scan_start_at_pin)
+# Each clock domain's run of flops within a chain is rotated to start at its flop
+# nearest the chain's scan_in pin. In the serpentine the flop before that one lies beside
+# it, so a chain whose last run holds flops near the pins ends near them too. The run's
+# one long wire then joins two of its flops, with a whole clock period, where the ports'
+# budgets leave the wires at the pins half of one.
+proc nearest_index {run x y} {
+    set best 0
+    set nearest ""
+    for {set index 0} {$index < [llength $run]} {incr index} {
+        lassign [centre_of [lindex $run $index 0]] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+            set best $index
+        }
+    }
+    return $best
+}
+
+proc start_at_pin {members chain_index} {
+    set pin [[[block] findBTerm "scan_in\[$chain_index\]"] getBBox]
+    set x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set runs {}
+    foreach member $members {
+        if {[llength $runs] > 0 && [lindex $runs end end 1] eq [lindex $member 1]} {
+            lset runs end [concat [lindex $runs end] [list $member]]
+        } else {
+            lappend runs [list $member]
+        }
+    }
+    set result {}
+    foreach run $runs {
+        set start [nearest_index $run $x $y]
+        set result [concat $result [lrange $run $start end] [lrange $run 0 [expr {$start - 1}]]]
+    }
+    return $result
+}
+
 set scan_masters [dict values $scan_equivalents]
 set domains [dict create]
 foreach {first_port chain_count group_domains} $scan_groups {
@@ -184,6 +227,9 @@ foreach {first_port chain_count group_domains} $scan_groups {
         set first [expr {$chain * $flop_count / $chain_count}]
         set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
         set members [lrange $order $first $last]
+        if {$scan_start_at_pin} {
+            set members [start_at_pin $members [expr {$first_port + $chain}]]
+        }
         # A chain that ends on a synchronizer's first stage would sample a metastable
         # value into scan_out, so such a flop trades places with its neighbour.
         set end [expr {[llength $members] - 1}]
