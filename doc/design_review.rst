@@ -165,8 +165,8 @@ than the 710 um below which the output capture macro would no longer fit unrotat
 Findings from implementation
 ----------------------------
 
-Two cases were found by running the design rather than by reading the plan. Each changed
-the design, and the run that covers it is named.
+Five cases were found by running the design rather than by reading the plan. Each changed
+the design or its constraints, and the run that covers it is named.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +194,27 @@ the design, and the run that covers it is named.
      - A common delay of 2.2 ns between the root mux and the dividers, which every
        crossing shares.
      - flat timing at both corners; clock insertion and skew script
+   * - I3
+     - The lane and the top each gave the scan ports half the clk_dsp cycle outside, so
+       the wire of up to 2 mm between a lane's scan pin and the top's south scan pins
+       had no share; the top's flow read -0.07 ns at ``scan_out[5]``.
+     - medium
+     - The lane's scan ports have 70% of the cycle outside, as the broadcast has, and
+       each chain starts and ends at the flops nearest its pins.
+     - the top's flow and sign-off slack
+   * - I4
+     - In shift mode rst_n reaches every lane register through the lane's bypass mux,
+       4.2 ns inside the lane, but the lanes' timing views are written in the
+       functional mode and leave that out. Flat timing missed the reset bound by
+       0.689 ns after a rebuild of the top.
+     - medium
+     - The top's shift-mode constraints give the path up to the lane pins the bound less
+       4.6 ns.
+     - flat timing, shift mode, slow corner
+   * - I5
+     - The top delivers each lane's clk_dsp pin later than its clk_upd and clk_sym pins,
+       0.23 ns at the fast corner, which the lane's own hold repair did not see; the
+       shadow-to-active transfers missed hold by 0.005 ns in flat timing.
+     - medium
+     - The lane's hold repair allows 0.15 ns more on transfers into clk_dsp.
+     - flat timing, shift mode, fast corner

@@ -236,7 +236,8 @@ central gap that holds the clock block and the south pins, with their pins facin
 The engine and its two memories take the centre of the band, the input registers and
 phase loops the west end, and the gather and output registers the east end. The
 serializer and broadcast register sit at the band's north centre, below the lanes'
-``bc_`` pins. The report signals come down the centre channel and the ring signals down
+``bc_`` pins. The three ``div_sync_`` registers stand at the rows nearest their own pins,
+since those ports have half the cycle outside. The report signals come down the centre channel and the ring signals down
 the channel between lanes 2 and 3, about 1.3 mm of wire at 85 and 25 MHz. Top signals use
 Metal1 to TopMetal1. The top's grid uses Metal5 and TopMetal1 in the band and TopMetal2
 across the whole block, whose straps cross the lanes' TopMetal1 pins.
@@ -254,7 +255,8 @@ Full scan and clock gating are designed in. The scan ports stand in the RTL of b
 levels, with their outputs tied low until the chains are stitched. Flops are swapped for
 scan flops after the floorplan and stitched by location after global placement. A chain
 holds at most 500 flops and is ordered by clock domain, with a lockup latch
-(``sg13g2_dllrq_1``) at each change of domain. The ring flops have a chain of their own,
+(``sg13g2_dllrq_1``) at each change of domain. Each domain's run of a chain starts at its
+flop nearest the chain's ``scan_in`` pin, so that the chain begins and ends near its pins. The ring flops have a chain of their own,
 no chain ends on a synchronizer's first stage, and ``scan_en`` is distributed by a buffer
 tree. At T = 3 a lane has about 2,560 flops, more than the plan's 2,300, so it has six
 chains. The top has five chains of its own and the ring chain, 30 in all at its ports.

@@ -119,6 +119,8 @@ set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 Top
 # rules, which cost the top's long paths 0.1 to 0.2 ns, so repair aims above zero.
 set setup_margin 0.45
 set max_wire_length 500.0
+# percent of the library's slew limit kept in hand by electrical repair after placement
+set slew_margin 60
 set report_paths 5
 
 # timing modes from the clock tree on
