@@ -208,6 +208,13 @@ signoff-top:
 ci: STRICT := 1
 ci: test mutants coverage place-lane check-floorplan-lane equivalence-lane early-lane early-top
 
+# pictures in the documents, scaled down from the routed layouts' pictures
+doc-images: $(LANE_DIR)/final.png $(TOP_DIR)/final.png
+	magick $(LANE_DIR)/final.png -resize 300x -colors 64 PNG8:doc/images/prc_lane_final.png
+	magick $(TOP_DIR)/final.png -resize 760x -colors 64 PNG8:doc/images/prc_top_final.png
+
+.PHONY: doc-images
+
 include flow/backend.mk
 include tests/tests.mk
 include flow/backend_top.mk
