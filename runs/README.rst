@@ -99,6 +99,36 @@ without the macros. The record of each run follows the table.
      - 0
      - 0
      - 296,772
+   * - top-route-4
+     - 086a55a
+     - prc_top, lanes of lane-route-2
+     - GDS, sign-off (third top run), flat timing
+     - passes at sign-off; flat -0.044
+     - flat -0.044
+     - flat +0.014; -0.005 in shift mode
+     - 0
+     - 0
+     - 303,787
+   * - lane-route-3
+     - e60ec7a
+     - prc_lane, T = 3
+     - GDS, sign-off
+     - +0.419
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 364,255
+   * - top-route-5
+     - 13f9539
+     - prc_top, lanes of lane-route-3
+     - GDS, flat timing, clock report, sign-off
+     - +0.075 (sign-off); flat +0.271
+     - 0
+     - +0.096 (sign-off); flat +0.084, +0.097 in shift mode
+     - 0
+     - not yet reported
+     - 310,081
 
 Records
 -------
@@ -113,3 +143,4 @@ Records
 * `Mutants <mutants.rst>`_
 * `First whole sign-off runs <signoff-1.rst>`_
 * `Top level to sign-off <signoff-2.rst>`_
+* `Rebuild for the flat misses, and sign-off of both levels <signoff-3.rst>`_

@@ -17,30 +17,30 @@ and the ring wires in the channel between lanes 2 and 3.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in [runs/](runs/README.rst):
-the lane from the RTL of commit `aab2536` and the flow of `f598a2a`, the top from the flow
-of `086a55a`. Flat figures read the top's and the lanes' final netlists and parasitics
-together (the project's own scripts, nominal extraction); sign-off figures come from the
-`signoff` command, which times the top with the lanes' timing views.
+both levels from the RTL of commit `aab2536`, the lane from the flow of `e60ec7a` and the
+top from the flow of `13f9539`. Flat figures read the top's and the lanes' final netlists
+and parasitics together (the project's own scripts, nominal extraction); sign-off figures
+come from the `signoff` command, which times the top with the lanes' timing views.
 
 | Target (specification) | Limit | Lane | Top | Run |
 |---|---|---|---|---|
 | Throughput, clk_dsp cycles per output sample | at most 4.0 | | 4.000 | bench `test=workload` |
 | Latency port to port, clk_sym cycles | at most 8, equal on all streams | | 7, 7, 7, 7 | [latency](runs/latency.rst) |
 | Latency phase word to output, clk_sym cycles | at most 7 | | 7 | [latency](runs/latency.rst) |
-| Setup slack, slow corner, 5% OCV | not negative | +0.704 ns (sign-off) | passes at sign-off (45 of 45); flat -0.044 ns at `div_sync_w` | [signoff-1](runs/signoff-1.rst), [signoff-2](runs/signoff-2.rst) |
-| Hold slack, fast corner | not negative | +0.118 ns (sign-off) | flat +0.014 ns; shift mode flat -0.005 ns | as above |
-| Clock insertion, slow corner | 4.4 to 5.1 ns | 0.97 to 1.09 ns inside the lane | 4.595 to 4.859 ns, every sink, flat | [top-clock-route](runs/top-clock-route.rst) |
-| Skew within a domain, slow corner | at most 0.7 ns | 0.12 ns | 0.243 ns | flat clock report |
-| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.662 ns | flat clock report |
-| Utilization | lane 52% | 51.7% routed | 71.5% with the lanes as macros | [lane-route](runs/lane-route.rst) |
-| Aspect | lane 1.6:1, block 1.5:1 | 1.60 | 1.498 | floorplan check |
-| Channels | at most 25 um | | 20 um | floorplan check |
-| Static IR drop per level | 1.5% | 0.05% | see Status | lane sign-off run |
-| Placed cells | lane planned 18,000 | 21,400 (18,000 logic), 22,474 routed | 20,427 own, routed | [lane-taps](runs/lane-taps.rst) |
-| Scan chains | at most 500 flops | 6 of 432 | 5 of 405 to 406, ring 64 | [scan-shift](runs/scan-shift.rst) |
+| Setup slack, slow corner, 5% OCV | not negative | +0.419 ns (sign-off) | +0.075 ns (sign-off); flat +0.271 ns | [signoff-3](runs/signoff-3.rst) |
+| Hold slack, fast corner | not negative | +0.114 ns (sign-off) | +0.096 ns (sign-off); flat +0.084 ns, shift mode +0.097 ns | [signoff-3](runs/signoff-3.rst) |
+| Clock insertion, slow corner | 4.4 to 5.1 ns | 0.89 to 1.00 ns inside the lane | 4.594 to 4.950 ns, every sink, flat | flat clock report, [signoff-3](runs/signoff-3.rst) |
+| Skew within a domain, slow corner | at most 0.7 ns | 0.07 ns | 0.356 ns (clk_dsp) | flat clock report |
+| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.686 ns | flat clock report |
+| Utilization | lane 52% | 52.3% routed | 71.6% with the lanes as macros | floorplan check, [signoff-3](runs/signoff-3.rst) |
+| Aspect | lane 1.6:1, block 1.5:1 | 1.601 | 1.497 | floorplan check |
+| Channels | at most 25 um | | 19.68 to 20.16 um | floorplan check |
+| Static IR drop per level | 1.5% | 0.054% | not yet reported | [signoff-3](runs/signoff-3.rst) |
+| Placed cells | lane planned 18,000 | 22,901 routed (18,053 logic) | 20,816 own, routed | [signoff-3](runs/signoff-3.rst) |
+| Scan chains | at most 500 flops | 6 of 432 | 5 of 405 to 406, ring 64 | [scan-shift](runs/scan-shift.rst), [signoff-3](runs/signoff-3.rst) |
 | Coverage of lines, branches | 90% | | 99.9%, 99.3% | `make coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | | passed, 6 survivors listed | [mutants](runs/mutants.rst) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | see Status | [signoff-1](runs/signoff-1.rst) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | no verdict yet: 23 checks passed, none failed | [signoff-3](runs/signoff-3.rst) |
 
 ## Status
 
@@ -48,21 +48,23 @@ Closed: the specification and interface chapters, the design review table, the
 reference model, the full RTL of both levels, the twelve-run testbench, coverage and the
 mutant check in CI, the constraints of both levels and modes, synthesis, scan insertion,
 floorplans, power grids, placement, clock trees, routing and GDS of both levels, the tap
-count (T = 3), the project's own four-state reset, latency, scan shift, clock insertion
-and skew checks, and a whole sign-off run of the lane with SIGNOFF PASS.
+count (T = 3), and the project's own checks on the routed layouts: flat timing in both
+modes at both corners, clock insertion and crossing skew, utilization, aspect and
+channels, scan shift through all 30 chains, four-state reset and latency, all passing
+([signoff-3](runs/signoff-3.rst)). The lane of commit `e60ec7a` has a whole sign-off run
+with SIGNOFF PASS. `signoff/pending` lists no open item.
 
 RTL freeze: commit `aab2536`. From there on an RTL change needs a reason from a report,
 a review or a failing test. The last two RTL changes each have one: the engine's lane
 decode (the mutant check's reading of the RTL) and the lane's clock gates in reset (the
-top's gate-level check).
+top's gate-level check). The rebuild of `5016048` to `13f9539` changed placement, scan
+order, repair and constraints, not the RTL.
 
-Open: the top level's third whole sign-off run passed all 25 checks that reported
-(slack, clocks, electrical, gatesim, routing, power, rtl and mutants among them) and
-failed none, but IR drop, DRC, LVS and levels had not reported when the run was ended,
-so the top has no sign-off verdict ([signoff-2](runs/signoff-2.rst)). The project's flat
-timing at the top misses by -0.044 ns (functional setup at `div_sync_w`) and -0.005 ns
-(shift-mode hold inside lane 3); both stand in `signoff/pending` with their causes. The
-design is not signed off.
+Open: the top's whole sign-off run on the layout of `13f9539`
+(`signoff run signoff/prc_top.toml --record`) had passed 23 checks and failed none when
+this was written, slack, clocks, electrical, gatesim and routing among them; rtl,
+mutants, IR drop, DRC, LVS and levels had not reported, so the top has no verdict yet and
+the design is not signed off.
 
 ## Use
 
