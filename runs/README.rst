@@ -127,7 +127,7 @@ without the macros. The record of each run follows the table.
      - 0
      - +0.096 (sign-off); flat +0.084, +0.097 in shift mode
      - 0
-     - not yet reported
+     - 0
      - 310,081
 
 Records

@@ -150,10 +150,12 @@ unchanged since aab2536.
 Top sign-off
 ------------
 
-``signoff run signoff/prc_top.toml --record`` on the layout of commit 13f9539, with the
-lanes of the lane run above. The checks that had reported when this was written::
+``signoff run signoff/prc_top.toml --record -j 12`` on the layout of commit 13f9539, with
+the lanes of the lane run above, in 2 hours 7 minutes::
 
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 3 s
     PASS  size         2 of 2 items passed, 5 s
     PASS  structure    7 of 7 items passed, 24 s
@@ -176,6 +178,31 @@ lanes of the lane run above. The checks that had reported when this was written:
     PASS  macros       15 of 15 items passed, 1802 s
     PASS  power        4 of 4 items passed, 1886 s
     PASS  routing      6 of 6 items passed, 1978 s
+    PASS  mutants      2 of 2 items passed, 7079 s
+    PASS  rtl          7 of 7 items passed, 7094 s
+    PASS  ir           2 of 2 items passed, 7119 s
+    PASS  lvs          12 of 12 items passed, 7438 s
+    PASS  drc          3 of 3 items passed, 7599 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS prc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-rtl, mutants, IR drop, DRC, LVS and levels had not reported. The top's IR check had
-finished the VDD network's analysis and was reading its results.
+Figures: setup +0.075 ns (slow), hold +0.096 ns (fast), 153.2 mW on the workload at the
+typical corner, IR drop 0.109% (VDD) and 0.112% (VSS) with ideal supplies on the
+TopMetal2 pins, 0 DRC markers of 590 rules, LVS with 0 opens and 0 shorts, 87,165 cells
+over both levels (the levels check), 310,081 um2 of the top's own cells. IR drop, LVS and
+DRC took the longest: each network's drop analysis finished within minutes, and its
+results were read for over an hour.
+
+What the run does not cover, as it reports: the lanes are black boxes in the top's DRC
+and LVS (each passed in the lane's own run), and so are the kit's memories; the kit's
+extra DRC rules are not run, since ``[decks] extra_rules`` is false in the top's
+configuration (a design of over 10,000 cells); density is not checked. The stricter
+antenna deck of the kit, which would show antennas on the nets across a lane's edge, was
+not run; the top's flow puts an antenna diode beside each lane input and each gate that
+a lane drives.
+
+A second run of the IR, DRC and LVS checks alone, started 50 minutes later to see them
+sooner, was ended when the whole run had passed.

@@ -35,12 +35,12 @@ come from the `signoff` command, which times the top with the lanes' timing view
 | Utilization | lane 52% | 52.3% routed | 71.6% with the lanes as macros | floorplan check, [signoff-3](runs/signoff-3.rst) |
 | Aspect | lane 1.6:1, block 1.5:1 | 1.601 | 1.497 | floorplan check |
 | Channels | at most 25 um | | 19.68 to 20.16 um | floorplan check |
-| Static IR drop per level | 1.5% | 0.054% | not yet reported | [signoff-3](runs/signoff-3.rst) |
-| Placed cells | lane planned 18,000 | 22,901 routed (18,053 logic) | 20,816 own, routed | [signoff-3](runs/signoff-3.rst) |
+| Static IR drop per level | 1.5% | 0.054% | 0.112% | [signoff-3](runs/signoff-3.rst) |
+| Placed cells | estimates: 84,500 in all, lane 18,000 | 22,901 routed (18,053 logic) | 20,816 own, routed; 87,165 over both levels (sign-off) | [signoff-3](runs/signoff-3.rst) |
 | Scan chains | at most 500 flops | 6 of 432 | 5 of 405 to 406, ring 64 | [scan-shift](runs/scan-shift.rst), [signoff-3](runs/signoff-3.rst) |
 | Coverage of lines, branches | 90% | | 99.9%, 99.3% | `make coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | | passed, 6 survivors listed | [mutants](runs/mutants.rst) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | no verdict yet: 23 checks passed, none failed | [signoff-3](runs/signoff-3.rst) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (30 checks) | [signoff-3](runs/signoff-3.rst) |
 
 ## Status
 
@@ -50,21 +50,24 @@ mutant check in CI, the constraints of both levels and modes, synthesis, scan in
 floorplans, power grids, placement, clock trees, routing and GDS of both levels, the tap
 count (T = 3), and the project's own checks on the routed layouts: flat timing in both
 modes at both corners, clock insertion and crossing skew, utilization, aspect and
-channels, scan shift through all 30 chains, four-state reset and latency, all passing
-([signoff-3](runs/signoff-3.rst)). The lane of commit `e60ec7a` has a whole sign-off run
-with SIGNOFF PASS. `signoff/pending` lists no open item.
+channels, scan shift through all 30 chains, four-state reset and latency, all passing.
+Both levels are signed off in both modes: `signoff run` gives SIGNOFF PASS for the lane
+of commit `e60ec7a` (28 checks) and for the top of commit `13f9539` (30 checks, levels
+included) ([signoff-3](runs/signoff-3.rst)). `signoff/pending` lists no open item.
 
 RTL freeze: commit `aab2536`. From there on an RTL change needs a reason from a report,
 a review or a failing test. The last two RTL changes each have one: the engine's lane
 decode (the mutant check's reading of the RTL) and the lane's clock gates in reset (the
-top's gate-level check). The rebuild of `5016048` to `13f9539` changed placement, scan
+top's gate-level check). The rebuild from `5016048` to `13f9539` changed placement, scan
 order, repair and constraints, not the RTL.
 
-Open: the top's whole sign-off run on the layout of `13f9539`
-(`signoff run signoff/prc_top.toml --record`) had passed 23 checks and failed none when
-this was written, slack, clocks, electrical, gatesim and routing among them; rtl,
-mutants, IR drop, DRC, LVS and levels had not reported, so the top has no verdict yet and
-the design is not signed off.
+Not covered by the sign-off runs, as they report: the kit's extra DRC rules at the top
+(`[decks] extra_rules = false`, a design of over 10,000 cells) and density at both
+levels; the lanes and the kit's memories are black boxes in the top's DRC and LVS, and
+the lanes passed their own. The kit's stricter antenna deck has not been run on the top's
+GDS. The placed cell count, 87,165 over both levels, is 3% over the specification's estimate of 84,500. Six
+mutants survive the bench and are listed in [mutants](runs/mutants.rst). The release
+bars (`signoff run --release`) have not been applied.
 
 ## Use
 
