@@ -199,10 +199,19 @@ results were read for over an hour.
 What the run does not cover, as it reports: the lanes are black boxes in the top's DRC
 and LVS (each passed in the lane's own run), and so are the kit's memories; the kit's
 extra DRC rules are not run, since ``[decks] extra_rules`` is false in the top's
-configuration (a design of over 10,000 cells); density is not checked. The stricter
-antenna deck of the kit, which would show antennas on the nets across a lane's edge, was
-not run; the top's flow puts an antenna diode beside each lane input and each gate that
+configuration (a design of over 10,000 cells); density is not checked. Nor does the
+run see antennas on nets across a lane's edge, since the lane's abstract has no antenna
+figures; the top's flow puts an antenna diode beside each lane input and each gate that
 a lane drives.
+
+Antennas across the lanes' edges
+--------------------------------
+
+The kit's antenna deck (``antenna.drc``) was run by KLayout on the top's GDS, lanes
+included, in a copy changed so that only an antenna diode of more than 0.16 um2 exempts a
+net: the stock deck also credits a net whose driver only a higher metal joins. It ran all
+layers from GatPoly to TopMetal2 in 25 minutes and wrote 0 markers (ratio limit 200
+without a diode). The copy is made at run time and is not in the repository.
 
 A second run of the IR, DRC and LVS checks alone, started 50 minutes later to see them
 sooner, was ended when the whole run had passed.

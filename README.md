@@ -64,8 +64,8 @@ order, repair and constraints, not the RTL.
 Not covered by the sign-off runs, as they report: the kit's extra DRC rules at the top
 (`[decks] extra_rules = false`, a design of over 10,000 cells) and density at both
 levels; the lanes and the kit's memories are black boxes in the top's DRC and LVS, and
-the lanes passed their own. The kit's stricter antenna deck has not been run on the top's
-GDS. The placed cell count, 87,165 over both levels, is 3% over the specification's estimate of 84,500. Six
+the lanes passed their own. Sign-off does not see antennas on nets across a lane's edge;
+a stricter copy of the kit's antenna deck, run on the top's GDS, found none. The placed cell count, 87,165 over both levels, is 3% over the specification's estimate of 84,500. Six
 mutants survive the bench and are listed in [mutants](runs/mutants.rst). The release
 bars (`signoff run --release`) have not been applied.
 
