@@ -51,5 +51,11 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
 
+# outline at RTL freeze: cells and the capture macro at 52% utilization, 1.6:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 1010000
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

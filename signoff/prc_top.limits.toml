@@ -123,6 +123,12 @@ output_ns = [0.0, 20.0]
 figure = "bench_dsp_cycles_per_sample"
 max = 4.0
 
+# outline at RTL freeze: four lanes in a row with 20 um channels over the band, 1.5:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 7300000
+
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
