@@ -62,3 +62,72 @@ Mutant      Change                                              Why no port show
 
 These stand as listed weaknesses of the bench. 93 could only be shown by disturbing the
 stream-phase counter, which no port allows.
+
+Internal probe
+--------------
+
+The sign-off bench may not reach inside ``dut``, so the six survivors above stay in the
+sign-off command's count. ``make mutant-probe`` runs a separate bench,
+``tests/mutant_probe_tb.sv``, in the simulator in four states. It watches internal
+registers of the RTL and must pass. ``make mutant-probe-NN`` applies
+``tests/cases/mutant_NN_*.patch`` to a copy of the RTL, which plants mutant NN alone (the
+lane and memory mutants through a parameter set on lane 1 or on ``u_est_mem`` only), and
+must fail. The bench applies the power-up reset and two resets in mid-traffic, one while
+lane 1 takes a frame strobe and one while lane 1 starts its output capture. It moves the
+stream-phase counter one step ahead four times, in each slot, and runs one capture
+window with one report, so that the engine reads the estimate memory.
+
+Only the ``div_sync_w`` check is held to a stated behaviour (high in the clk_dsp cycle
+that ends on a common edge). The limit of 8 clk_dsp cycles for realignment after a
+disturbance is the bench's own, since the counter is realigned on every clk_sym cycle and
+the specification gives no figure. The other checks are implementation properties: every
+flag register named below is 0 while its domain is in reset, and the estimate memory's
+``A_REN`` is high only when the engine reads it.
+
+::
+
+    mutant_probe: stream phase disturbed 4 times, 5 cycles off within 8 cycles of a disturbance
+    mutant_probe: estimate memory reads 96, writes 608
+    mutant_probe: reset at 35689.535 ns with serial_valid=1 bc_valid=1 lane 1 frame_q=1
+    mutant_probe: reset at 41353.901 ns with lane 1 rotated_capture=1
+    mutant_probe: 80 clk_dsp samples in reset, 7229 divider phase samples, 0 off
+    mutant_probe PASS
+
+The counts are clk_dsp samples, two for each clk_upd cycle. All six planted copies fail:
+
+======  =============================================================================================
+Mutant  First failing line
+======  =============================================================================================
+17      ``17.646 ns: FAIL estimate memory A_REN is 1 with en=0 we=0``
+20      ``13.400 ns: FAIL u_serializer.serial_valid is x 0.1 ns after power-up reset``, and
+        ``35689.635 ns: FAIL u_serializer.serial_valid is 1 0.1 ns after a reset at a frame strobe``
+93      ``4629.134 ns: FAIL div_sync_w is 1, expected 0, 11 clk_dsp cycles after the disturbance``
+96      ``13.400 ns: FAIL u_lane1.u_input.frame_q is x 0.1 ns after power-up reset``, and
+        ``35689.635 ns: FAIL u_lane1.u_input.frame_q is 1 0.1 ns after a reset at a frame strobe``
+99      ``13.400 ns: FAIL u_broadcast.bc_valid is x 0.1 ns after power-up reset``, and
+        ``35689.635 ns: FAIL u_broadcast.bc_valid is 1 0.1 ns after a reset at a frame strobe``
+109     ``13.400 ns: FAIL u_lane1.u_rotator.rotated_capture is x 0.1 ns after power-up reset``, and
+        ``41354.001 ns: FAIL u_lane1.u_rotator.rotated_capture is 1 0.1 ns after a reset at a capture start``
+======  =============================================================================================
+
+None of the six changes a behaviour that the specification states in functional mode,
+so the sign-off bench was left as it is:
+
+* 20 and 99 hold a stale valid flag for one or two clk_dsp edges after ``rst_n`` falls.
+  ``sample_valid`` is reset at once, so both flush while the lanes are held in reset, and
+  the lanes leave reset two clk_sym cycles after the top.
+* 96 flushes at the first clk_dsp edge in reset, because ``bc_frame`` is reset. Lane 1's
+  frame flag reaches no port, since the gather takes ``out_frame`` from lane 0, and its
+  frame start is gated by ``valid_q``, which is reset.
+* 109 keeps its value through reset, because clk_sym is stopped, and flushes at the first
+  clk_sym edge after the dividers restart. The output capture of lane 1 is still in reset
+  then and for two more clk_sym edges, so no spurious window can start.
+* 17 makes every write of the estimate memory a write-through into the wrapper's read
+  register. The engine takes the read data only on step 3 after its own read on step 0,
+  so the written word is never used. It costs power only.
+* 93 leaves the counter free-running from reset, which ends on a common edge, so it stays
+  aligned. Only a disturbed counter shows it in functional mode. In shift mode with
+  ``scan_en`` low every scan_clk edge is a common edge, and a short run showed
+  ``div_sync_w`` high in every cycle on the RTL and in one cycle of four with the mutant.
+  The specification states no function of ``div_sync_`` in shift mode, so the sign-off
+  bench does not test it.
