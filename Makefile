@@ -218,4 +218,5 @@ doc-images: $(LANE_DIR)/final.png $(TOP_DIR)/final.png
 include flow/backend.mk
 include tests/tests.mk
 include tests/mutants.mk
+include tests/divider.mk
 include flow/backend_top.mk
