@@ -112,6 +112,9 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_upd]
 set_max_delay $upd_period -ignore_clock_latency -from [get_clocks clk_upd] -to [get_clocks clk_ring]
 set_false_path -hold -from [get_clocks clk_upd] -to [get_clocks clk_ring]
 # The domain reset clears the ring side of the handshake only through the reset pins
-# of a clk_ring synchronizer, so it gets the same bound as the reset pins.
-set_max_delay $period -ignore_clock_latency -from [get_clocks clk_sym] -to [get_clocks clk_ring]
-set_false_path -hold -from [get_clocks clk_sym] -to [get_clocks clk_ring]
+# of a clk_ring synchronizer, so it gets the same bound as the reset pins. These two
+# paths are the only ones from clk_sym to clk_ring.
+set domain_reset [get_cells {u_clock_reset.u_domain_sync.stage2*}]
+set ring_reset_pins [get_pins {u_control.u_datapath_ring_sync.stage*/RESET_B}]
+set_max_delay $period -ignore_clock_latency -from $domain_reset -to $ring_reset_pins
+set_false_path -hold -from $domain_reset -to $ring_reset_pins
