@@ -222,12 +222,12 @@ proc lane_insert {pin} {
 # The memories' clock pins are delayed to their own tree's registers, which the tree
 # reaches up to 0.3 ns later.
 proc balance_sites {} {
-    global tree_sources trunk_pins clock_insertion_target reference_corner lane_names
+    global tree_sources trunk_pins clock_insertion_target reference_corner lane_names lane_pin_offsets
     foreach {clock source} $tree_sources {
         delay_to ${clock}_top $clock_insertion_target [list top_mean $clock] [list top_insert $clock]
     }
     foreach {clock pin} $trunk_pins {
-        set target [expr {$clock_insertion_target - [lane_insertion $clock]}]
+        set target [expr {$clock_insertion_target - [lane_insertion $clock] + [dict get $lane_pin_offsets $clock]}]
         delay_to [string map {/ _} $pin] $target [list pin_arrival $clock $pin] [list lane_insert $pin]
     }
     foreach {clock source} $tree_sources {
