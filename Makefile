@@ -58,7 +58,7 @@ $(LANE_DIR)/place.png: $(LANE_DIR)/place.odb flow/picture.tcl
 	$(call picture,prc_lane,$(LANE_DIR)/place.def,$@)
 
 .PHONY: synth-lane floorplan-lane pdn-lane place-global-lane place-lane picture-lane \
-	check-floorplan-lane equivalence-lane ci clean-lane
+	check-floorplan-lane check-floorplan-lane-final equivalence-lane ci clean-lane
 
 synth-lane: $(LANE_DIR)/synth.v
 floorplan-lane: $(LANE_DIR)/floorplan.odb
@@ -69,6 +69,10 @@ picture-lane: $(LANE_DIR)/place.png
 
 check-floorplan-lane: LEVEL_DIR := $(LANE_DIR)
 check-floorplan-lane: $(LANE_DIR)/place.odb
+	$(call check_layout,prc_lane,$<)
+
+check-floorplan-lane-final: LEVEL_DIR := $(LANE_DIR)
+check-floorplan-lane-final: $(LANE_DIR)/final.odb
 	$(call check_layout,prc_lane,$<)
 
 equivalence-lane: LEVEL_DIR := $(LANE_DIR)
@@ -155,7 +159,7 @@ $(TOP_DIR)/place.png: $(TOP_DIR)/place.odb flow/picture.tcl
 	$(call picture,prc_top,$(TOP_DIR)/place.def,$@)
 
 .PHONY: views-lane synth-top floorplan-top pdn-top place-global-top place-top picture-top \
-	check-floorplan-top clean-top
+	check-floorplan-top check-floorplan-top-final clean-top
 
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/floorplan.odb
@@ -166,6 +170,10 @@ picture-top: $(TOP_DIR)/place.png
 
 check-floorplan-top: LEVEL_DIR := $(TOP_DIR)
 check-floorplan-top: $(TOP_DIR)/place.odb
+	$(call check_layout,prc_top,$<)
+
+check-floorplan-top-final: LEVEL_DIR := $(TOP_DIR)
+check-floorplan-top-final: $(TOP_DIR)/final.odb
 	$(call check_layout,prc_top,$<)
 
 clean-top:
@@ -203,6 +211,24 @@ signoff-lane: final-lane
 
 signoff-top:
 	$(SIGNOFF) run signoff/prc_top.toml --out $(SIGNOFF_OUT)/prc_top
+
+# closure from an empty build folder
+# Each level is built at the thread count that built its signed-off layout, since the
+# layout repeats exactly only at the same count. The lane's sign-off runs beside the
+# top's layout and the project's checks; the top's sign-off reads the lane's report, so
+# it runs last. SIGNOFF_FLAGS=--release applies the release bars.
+LANE_THREADS := 8
+TOP_THREADS := 6
+CHECK_THREADS := 2
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff release
+
+signoff:
+	scripts/closure.sh $(BUILD) "$(SIGNOFF_FLAGS)" $(LANE_THREADS) $(TOP_THREADS) $(CHECK_THREADS)
+
+release:
+	scripts/closure.sh $(BUILD) --release $(LANE_THREADS) $(TOP_THREADS) $(CHECK_THREADS)
 
 # continuous integration
 ci: STRICT := 1

@@ -45,11 +45,13 @@ latency-fault:
 
 # scan shift on the netlists
 # Chain lengths come from the stitching report in the global placement log, so the
-# netlist is held to the chains that the flow says it built. SCAN_LANE_STAGE=final
-# takes the routed lane. The -fault targets run a planted fault and must fail.
+# netlist is held to the chains that the flow says it built. SCAN_LANE_STAGE=final and
+# SCAN_TOP_STAGE=final take the routed levels. The -fault targets run a planted fault and
+# must fail.
 SCAN_LANE_STAGE ?= place
+SCAN_TOP_STAGE ?= place
 SCAN_LANE_NETLIST := $(LANE_DIR)/$(SCAN_LANE_STAGE).v
-SCAN_TOP_NETLIST := $(TOP_DIR)/place.v
+SCAN_TOP_NETLIST := $(TOP_DIR)/$(SCAN_TOP_STAGE).v
 SCAN_BROKEN_PINS ?= 100 900
 
 .PHONY: scan-shift-lane scan-shift-lane-fault scan-shift-top scan-shift-top-fault
@@ -73,12 +75,12 @@ scan-shift-lane-fault: $(LANE_DIR)/$(SCAN_LANE_STAGE).odb $(OWN_DIR)/lane_chains
 	  tests/scan_shift_lane_tb.sv > $(OWN_DIR)/scan_lane_fault.f
 	$(call simulate,scan_shift_lane_tb,$(OWN_DIR)/scan_lane_fault.f,$(OWN_DIR)/scan_lane_fault.log,+chain_file=$(OWN_DIR)/lane_chains.txt)
 
-scan-shift-top: $(TOP_DIR)/place.odb $(LANE_DIR)/$(SCAN_LANE_STAGE).odb $(OWN_DIR)/top_chains.txt
+scan-shift-top: $(TOP_DIR)/$(SCAN_TOP_STAGE).odb $(LANE_DIR)/$(SCAN_LANE_STAGE).odb $(OWN_DIR)/top_chains.txt
 	printf '%s\n' -DFUNCTIONAL -Itests $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST) $(SIM_TWO_PORT) $(SIM_ONE_PORT) \
 	  $(SIM_CELLS) tests/scan_shift_top_tb.sv > $(OWN_DIR)/scan_top.f
 	$(call simulate,scan_shift_top_tb,$(OWN_DIR)/scan_top.f,$(OWN_DIR)/scan_top.log,+chain_file=$(OWN_DIR)/top_chains.txt)
 
-scan-shift-top-fault: $(TOP_DIR)/place.odb $(LANE_DIR)/$(SCAN_LANE_STAGE).odb $(OWN_DIR)/top_chains.txt
+scan-shift-top-fault: $(TOP_DIR)/$(SCAN_TOP_STAGE).odb $(LANE_DIR)/$(SCAN_LANE_STAGE).odb $(OWN_DIR)/top_chains.txt
 	tclsh tests/break_scan_link.tcl $(SCAN_TOP_NETLIST) $(OWN_DIR)/prc_top_broken.v $(SCAN_BROKEN_PINS)
 	printf '%s\n' -DFUNCTIONAL -Itests $(OWN_DIR)/prc_top_broken.v $(SCAN_LANE_NETLIST) $(SIM_TWO_PORT) \
 	  $(SIM_ONE_PORT) $(SIM_CELLS) tests/scan_shift_top_tb.sv > $(OWN_DIR)/scan_top_fault.f
