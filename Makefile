@@ -246,3 +246,4 @@ include tests/tests.mk
 include tests/mutants.mk
 include tests/divider.mk
 include flow/backend_top.mk
+include flow/clock_pairs.mk

@@ -1,0 +1,284 @@
+Clock pairs and timing exceptions
+=================================
+
+The divided clocks clk_sym and clk_upd are generated clocks at the bypass muxes behind
+the divider registers, and every crossing among clk_dsp, clk_sym and clk_upd is timed as
+a single-cycle path (specification, Clocks and modes). This record gives the worst setup
+and hold slack of every ordered pair of clocks on the routed design, and every timing
+exception of the four constraint files with its reason and the paths it covers.
+
+Clock pairs
+-----------
+
+``make clock-pairs`` reads the top's and the lanes' final netlists and parasitics as one
+flat design, as flat timing does, in one session for each mode and corner
+(``clock-pairs-func-slow``, ``clock-pairs-func-fast``, ``clock-pairs-shift-slow``,
+``clock-pairs-shift-fast``). ``scripts/clock_pairs.tcl`` reports, for each ordered pair
+of the clocks defined in the mode, the worst slack on each side and the number of
+endpoints it was taken over, into ``reports/flat/pairs_<mode>_<corner>.rpt`` of the top's
+build folder. Recovery and removal checks count with setup and hold. Paths from or to a
+port count under the clock of the port's delay. Paths from ``rst_n`` and ``rst_ring_n``
+have no launch clock and belong to no pair. Their bounds are in the exception table below.
+
+A pair is reported as follows:
+
+=========  ===============================================================================
+Verdict    Condition
+=========  ===============================================================================
+PASS       the pair is timed and its worst slack is zero or more
+FAIL       the worst slack is negative, a slack cannot be read, or one of the pairs that
+           must be timed has no timed path
+untimed    the pair has no timed path, and the pair is not one that must be timed
+=========  ===============================================================================
+
+The pairs that must be timed are those among clk_dsp, clk_sym and clk_upd in the
+functional mode and scan_clk to scan_clk in shift mode. The script also fails when the
+design or the constraints cannot be read, or when a clock of these pairs is not defined.
+It ends with a non-zero status on any FAIL.
+
+Results
+~~~~~~~
+
+The figures come from the routed layouts of commit 13f9539 for the top and e60ec7a for
+the lane, timed with the constraints of edb35f7 in which the clk_sym to clk_ring bound is
+already narrowed to its two reset paths. make was given ``-o`` on the four flat inputs,
+so nothing was rebuilt, and ran on 2 threads. Each session took about 12 s. The figures
+are to be measured again on the layout of the closure run.
+
+Functional mode, worst slack in ns:
+
+=====================  ==========  =========  ==========  =========  ==========
+Launch to capture      Setup slow  Hold slow  Setup fast  Hold fast  Endpoints
+=====================  ==========  =========  ==========  =========  ==========
+clk_dsp to clk_dsp     +0.314      +0.290     +1.733      +0.097     14,597
+clk_dsp to clk_sym     +0.271      +0.238     +1.288      +0.084     125
+clk_dsp to clk_upd     +0.274      +0.375     +1.573      +0.134     16
+clk_dsp to clk_ring    untimed     untimed    untimed     untimed    0
+clk_sym to clk_dsp     +0.508      +0.472     +1.834      +0.139     2,565
+clk_sym to clk_sym     +7.492      +0.253     +10.322     +0.105     3,840
+clk_sym to clk_upd     +4.695      +0.683     +8.619      +0.252     2,111
+clk_sym to clk_ring    +2.207      untimed    +4.355      untimed    2
+clk_upd to clk_dsp     +0.345      +0.428     +1.812      +0.124     1,935
+clk_upd to clk_sym     +1.708      +0.872     +4.638      +0.318     203
+clk_upd to clk_upd     +1.009      +0.337     +4.297      +0.115     6,073
+clk_upd to clk_ring    +10.382     untimed    +11.198     untimed    18
+clk_ring to clk_dsp    untimed     untimed    untimed     untimed    0
+clk_ring to clk_sym    untimed     untimed    untimed     untimed    0
+clk_ring to clk_upd    +7.856      untimed    +10.165     untimed    64
+clk_ring to clk_ring   +16.661     +0.352     +17.931     +0.120     177
+=====================  ==========  =========  ==========  =========  ==========
+
+Shift mode defines scan_clk alone:
+
+=====================  ==========  =========  ==========  =========  ==========
+Launch to capture      Setup slow  Hold slow  Setup fast  Hold fast  Endpoints
+=====================  ==========  =========  ==========  =========  ==========
+scan_clk to scan_clk   +21.673     +0.176     +22.758     +0.097     25,519
+=====================  ==========  =========  ==========  =========  ==========
+
+Every pair passes. The smallest margins are the single-cycle crossings out of clk_dsp
+at the slow corner and the hold of clk_dsp to clk_sym at the fast corner::
+
+    PASS setup clk_dsp  to clk_sym    +0.271 ns     125 endpoints  worst at u_serializer.sym_toggle$_DFF_PN0_/SCD
+    PASS hold  clk_dsp  to clk_sym    +0.084 ns     125 endpoints  worst at u_lane2/u_rotator.level_frame$_DFF_PN0_/D
+    PASS setup clk_sym  to clk_ring   +2.207 ns       2 endpoints  worst at u_control.u_datapath_ring_sync.stage2$_DFF_PN0_/RESET_B
+
+The worst setup and hold of each functional session equal the flat timing's WNS on the
+same layout (+0.271 and +0.238 ns slow, +1.288 and +0.084 ns fast). In shift mode the
+flat timing's worst setup (+1.075 ns slow, +7.314 ns fast) is on the reset paths, which
+have no launch clock. clk_dsp and clk_ring exchange no data, and clk_ring
+reaches clk_sym by no path. The three untimed hold checks are removed by the exceptions
+on the ring crossings.
+
+Failures seen
+~~~~~~~~~~~~~
+
+The script was run on three bad inputs, and failed on each.
+
+============================================  =========================================  ======
+Run                                           Result                                     Status
+============================================  =========================================  ======
+``clock-pairs-fault``, clk_dsp at 4.5 ns      7 setup pairs FAIL, worst -1.755 ns        1
+                                              (clk_upd to clk_upd)
+``clock-pairs-func-slow`` on an empty build   FAIL, flat design not read                 1
+folder
+``clock-pairs-shift-slow`` with the           FAIL, scan_clk not defined                 1
+functional constraints
+``clock-pairs`` on the layout above           every pair PASS or untimed                 0
+============================================  =========================================  ======
+
+``make clock-pairs-fault`` tightens clk_dsp to ``FAULT_PERIOD`` (4.5 ns), and the divided
+clocks follow it::
+
+    FAIL setup clk_dsp  to clk_dsp    -1.068 ns   14597 endpoints  worst at u_lane0/g_tap[2].u_real_real.product[15]$_DFF_P_/SCD
+    FAIL setup clk_upd  to clk_upd    -1.755 ns    6073 endpoints  worst at u_control.u_engine.est_new_q[31]$_DFFE_PN0P_/D
+    clock pairs: 7 failures in the func mode, slow corner
+
+The ring bounds are written from the clk_upd period in the constraints, so the tightened
+clock leaves them as they were.
+
+Timing exceptions
+-----------------
+
+``make exception-paths`` runs ``scripts/exception_paths.tcl``, which records every
+``set_case_analysis``, ``set_max_delay``, ``set_false_path``, ``set_multicycle_path``,
+``create_generated_clock`` and ``set_disable_timing`` as the timer reads the constraints,
+and measures what it covers at the slow corner. For a constant it counts the cell pins
+that the constant reaches through buffers and inverters. For a generated clock it counts
+the register and macro clock pins of that clock. For a path exception it counts the
+endpoints of the paths that match its ``-from``, ``-through`` and ``-to`` on each side,
+with their worst slack. The top's constraints are measured on the flat design and on the
+top with the lanes as blocks, and the lane's on the lane alone. The run fails when an
+exception covers nothing. A selection of a block's pins alone is measured on the level,
+because those pins are hierarchical in the flat design and match no path there.
+
+No constraint file holds a ``set_multicycle_path`` or a ``set_disable_timing``. The
+lane's constraints and the top's shift constraints define no generated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 32 30
+
+   * - Constraints, line
+     - Exception
+     - Reason
+     - Covered (measured)
+   * - prc_top_func, 9
+     - ``set_case_analysis 0`` on ``test_mode``
+     - Selects clk_dsp at the root mux and the dividers at the bypass muxes, and puts the
+       reset synchronizers in the reset paths.
+     - 13 select pins: the root, clk_sym, clk_upd and clk_ring muxes, the bypass muxes of
+       ``u_root_sync``, ``u_domain_sync``, ``u_ring_sync``, ``u_ring_upd_sync`` and
+       ``u_datapath_ring_sync``, and ``u_reset_sync.u_bypass`` in each lane.
+   * - prc_top_func, 11
+     - ``set_case_analysis 0`` on ``scan_en``
+     - Holds the scan muxes and the clock gates' test pins off.
+     - 12,520 pins: the SCE pins of 12,460 scan registers (2,092 in the top, 2,592 in each
+       lane) and of 60 clock gates (15 in each lane).
+   * - prc_top_func, 21
+     - ``create_generated_clock clk_sym``, clk_dsp divided by 4, on
+       ``u_clock_reset.u_sym_mux.u_cell/X``
+     - Defined at the bypass mux output, one gate after the divider register, because the
+       tree builder does not accept a generated clock on a register pin.
+     - 1,374 register and macro clock pins in the flat design, 754 of them in the top.
+   * - prc_top_func, 23
+     - ``create_generated_clock clk_upd``, clk_dsp divided by 2, on
+       ``u_clock_reset.u_upd_mux.u_cell/X``
+     - As for clk_sym, with the toggle register as the divider.
+     - 2,922 register and macro clock pins in the flat design, 1,234 of them in the top.
+   * - prc_top_func, 102 and 103
+     - ``set_max_delay`` of one clk_dsp period (5.882 ns) without clock latency, and
+       ``set_false_path -hold``, from ``rst_n`` and ``rst_ring_n``
+     - Both reset pins reach only two-stage synchronizers, which time the release, so
+       the assertion needs one clk_dsp cycle and no hold check.
+     - 12 endpoints, worst setup slack +4.080 ns: the RESET_B pins of both stages of
+       ``u_clock_reset.u_root_sync``, ``u_clock_reset.u_domain_sync``,
+       ``u_control.u_ring_sync`` and ``u_control.u_ring_upd_sync``, and the deselected
+       inputs of their four bypass muxes.
+   * - prc_top_func, 109 and 110
+     - ``set_max_delay`` of one clk_upd period (11.764 ns) without clock latency, and
+       ``set_false_path -hold``, from clk_ring to clk_upd
+     - clk_ring is asynchronous to the divided clocks. The request and acknowledge pass
+       two-stage synchronizers, and the fields beside them are held until the far side
+       has seen the request, so a transfer needs only to arrive within one clk_upd cycle.
+     - 64 D pins in ``u_control.u_regs``, worst setup slack +7.856 ns:
+       ``answer_rdata`` (16), ``level_limit`` (13), ``loop_thr`` (8), ``tap_sel`` (6),
+       ``loop_kp``, ``loop_ki``, ``step_mu`` and ``step_smooth`` (4 each),
+       ``fetch_pending``, ``arm_pending``, ``update_en``, ``answer_bad`` and
+       ``u_req_sync.stage1``.
+   * - prc_top_func, 112 and 113
+     - The same bound and hold exception from clk_upd to clk_ring
+     - The acknowledge and the read answer return under the same rule.
+     - 18 D pins in ``u_control.u_ring``, worst setup slack +10.382 ns: ``read_data``
+       (16), ``read_bad`` and ``u_ack_sync.stage1``.
+   * - prc_top_func, 119 and 120
+     - ``set_max_delay`` of one clk_dsp period without clock latency, and
+       ``set_false_path -hold``, from ``u_clock_reset.u_domain_sync.stage2`` to the
+       RESET_B pins of ``u_control.u_datapath_ring_sync``
+     - The domain reset clears the ring side of the handshake only through the reset
+       pins of a clk_ring synchronizer, so it takes the same bound as the reset pins.
+     - 2 endpoints, the RESET_B pins of ``stage1`` and ``stage2``, worst setup slack
+       +2.207 ns. These are the only paths from clk_sym to clk_ring.
+   * - prc_top_shift, 7
+     - ``set_case_analysis 1`` on ``test_mode``
+     - Selects scan_clk at the root and the balanced root at every bypass mux, and takes
+       both resets straight from their pins.
+     - The same 13 select pins as in the functional mode.
+   * - prc_top_shift, 9
+     - ``set_case_analysis 1`` on ``scan_en``
+     - Selects the scan inputs and opens every clock gate.
+     - The same 12,520 SCE pins as in the functional mode.
+   * - prc_top_shift, 45 and 46
+     - ``set_max_delay`` of one clk_upd period (11.764 ns) without clock latency, and
+       ``set_false_path -hold``, from ``rst_n`` and ``rst_ring_n``
+     - The tester holds both resets high while it shifts. In test mode they reach the
+       reset pins through the bypass muxes, the root group's included, which is clocked
+       2.2 ns ahead of the rest. They take the longest bound that the specification
+       allows, with no hold check.
+     - 5,527 endpoints in the flat design, worst setup slack +1.075 ns: 5,450 RESET_B
+       pins of registers in both levels, the GATE pins of the lanes' 60 clock gates, 13 D
+       pins and 4 mux inputs.
+   * - prc_top_shift, 55
+     - ``set_max_delay`` of 7.164 ns without clock latency from ``rst_n`` to the lanes'
+       ``rst_n`` pins
+     - The lanes' timing views are written in the functional mode, where ``rst_n``
+       reaches only the lane's synchronizer. They leave out the lane's own reset path in
+       shift mode, up to 4.22 ns plus 0.29 ns of recovery at the slow corner, so the top
+       keeps the bound less 4.6 ns up to the lane pins.
+     - The 4 lane pins ``u_lane0/rst_n`` to ``u_lane3/rst_n`` on the top with the lanes
+       as blocks, worst setup slack +1.793 ns. Nothing in the flat design, where the
+       bound of line 45 applies to the lanes' registers themselves.
+   * - prc_lane_func, 25
+     - ``set_case_analysis 0`` on ``test_mode``
+     - Puts the reset synchronizer in the reset path.
+     - 1 select pin, ``u_reset_sync.u_bypass/S``.
+   * - prc_lane_func, 27
+     - ``set_case_analysis 0`` on ``scan_en``
+     - Holds the scan muxes and the clock gates' test pins off.
+     - 2,607 SCE pins: 2,592 scan registers and 15 clock gates.
+   * - prc_lane_func, 84 and 85
+     - ``set_max_delay`` of one clk_dsp period without clock latency, and
+       ``set_false_path -hold``, from ``rst_n``
+     - The domain reset reaches only the lane's reset synchronizer, so its assertion is
+       bounded to one clk_dsp cycle and has no hold check.
+     - 3 endpoints, worst setup slack +5.230 ns: the RESET_B pins of
+       ``u_reset_sync.stage1`` and ``stage2`` and the deselected input of
+       ``u_reset_sync.u_bypass``.
+   * - prc_lane_shift, 18
+     - ``set_case_analysis 1`` on ``test_mode``
+     - Takes the reset straight from the pin through the bypass mux.
+     - 1 select pin, ``u_reset_sync.u_bypass/S``.
+   * - prc_lane_shift, 20
+     - ``set_case_analysis 1`` on ``scan_en``
+     - Selects the scan inputs and opens every clock gate.
+     - The same 2,607 SCE pins as in the functional mode.
+
+No hold path is left under any of the hold exceptions, so each of them is in force. The
+exceptions that end
+on a reset synchronizer also match the deselected input of the synchronizer's bypass mux,
+where the constant on ``test_mode`` ends the path. Lines of the report::
+
+    11, line 119, set_max_delay 5.882 -ignore_clock_latency -from 1 (1 u_clock_reset.u_domain_sync.stage2$_DFF_PN0_) -to 2 (...)
+      setup side: 2 endpoints, worst slack +2.207 ns
+        by pin: 2 RESET_B
+      hold side: no endpoint
+    5, line 55, set_max_delay 7.164 -ignore_clock_latency -from 1 (1 rst_n) -to 4 (4 u_lane*/rst_n)
+      setup side: 4 endpoints, worst slack +1.793 ns
+        by pin: 4 rst_n
+
+The check was seen to fail on a copy of the lane's functional constraints with
+``set_false_path -hold -from [get_ports rst_n] -to [get_ports out_valid]`` added, which
+matches no path::
+
+    FAIL 5, line 86, set_false_path covers nothing
+    exception paths: 1 of 5 exceptions cover nothing
+
+Not run or not checked
+----------------------
+
+The exceptions were measured at the slow corner only, and their slacks on the top with
+the lanes as blocks rest on the lanes' timing views. The reasons in the table are those
+written beside each exception in the constraints. Whether a held field really stays
+stable until the far side has seen the request is a property of the RTL, which these
+runs do not check. A full ``set_false_path`` on both sides would show no endpoint and be
+reported as covering nothing, and none is written.
