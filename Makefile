@@ -247,3 +247,4 @@ include tests/mutants.mk
 include tests/divider.mk
 include flow/backend_top.mk
 include flow/clock_pairs.mk
+include flow/handoff.mk

@@ -1,0 +1,138 @@
+# hand-off views of both levels
+# Every view comes from the level's final database and its files. The kit's extraction
+# rules hold one nominal model, and the router's extraction has no corner option of its
+# own, so the nominal SPEF is the final one and the max and min SPEF are written from it
+# with every capacitance, coupling included, times 1.12 and 0.88. Resistance stays
+# nominal. The timing models take max RC at the slow corner, nominal at typical and min
+# at the fast corner, as sign-off does.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_LEVELS := prc_lane prc_top
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SPEF_slow := max
+HANDOFF_SPEF_typ := nom
+HANDOFF_SPEF_fast := min
+RC_SCALE_max := 1.12
+RC_SCALE_min := 0.88
+HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# modes and corners that the read-back times
+# Every model, SPEF and mode is read at least once. Shift mode is read at the fast
+# corner, where its hold paths are shortest.
+HANDOFF_READBACKS := func-slow func-typ func-fast shift-fast
+
+# timing models of the top, without the ports' driving cells
+TOP_FINAL_VIEW_SDC := $(TOP_DIR)/views/prc_top_final_views.sdc
+HANDOFF_VIEW_SDC_prc_lane := $(LANE_FINAL_VIEW_SDC)
+HANDOFF_VIEW_SDC_prc_top := $(TOP_FINAL_VIEW_SDC)
+HANDOFF_SETTINGS_prc_lane := $(LANE_SETTINGS)
+HANDOFF_SETTINGS_prc_top := $(TOP_SETTINGS)
+
+$(TOP_FINAL_VIEW_SDC): $(SDC_prc_top)
+	@mkdir -p $(dir $@)
+	echo 'set ::clock_tree_built 1' > $@
+	grep -v '^set_driving_cell' $< >> $@
+	echo 'set_propagated_clock [all_clocks]' >> $@
+
+# one session of the router on level $(1) at corner $(2), with the SPEF $(3), the
+# constraints $(4) and, for a mode's constraints, the mode $(5)
+define handoff_session
+	mkdir -p $(BUILD)/$(1)/logs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) \
+	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_ROOT=$(HANDOFF) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(3) \
+	HANDOFF_SDC=$(4) $(if $(5),HANDOFF_MODE=$(5)) $(PNR_TOOL) $(PNR_FLAGS) \
+	-log $(BUILD)/$(1)/logs/handoff_$(or $(5),$(2)).log flow/handoff.tcl > /dev/null
+endef
+
+# SPEF scaled by $(1) from $< into $@
+define scale_spef
+	awk -v scale=$(1) '/^\*D_NET/ {$$3 = sprintf("%.6g", $$3 * scale)} \
+	  /^\*(CONN|RES|END)/ {cap = 0} cap && NF >= 3 {$$NF = sprintf("%.6g", $$NF * scale)} \
+	  /^\*CAP/ {cap = 1} {print}' $< > $@.tmp
+	mv $@.tmp $@
+endef
+
+# read-back of level $(1) from the hand-off folder $(2) into the folder $(3)
+# KLayout reads the abstract and layout. OpenSTA reads the netlist with each timing model,
+# SPEF and mode's constraints, and a warning in its log counts as a failure.
+define readback
+	rm -rf $(3) && mkdir -p $(3)
+	$(PYTHON_EXE) scripts/handoff_readback.py $(HANDOFF_TECH_LEF) $(2)/$(1) $(1) \
+	  $(if $(filter prc_top,$(1)),prc_lane) > $(3)/layout.log 2>&1; \
+	  status=$$?; grep -E '^(INFO|PASS|FAIL)' $(3)/layout.log || tail -5 $(3)/layout.log; exit $$status
+	for run in $(HANDOFF_READBACKS); do \
+	  mode=$${run%-*}; corner=$${run#*-}; log=$(3)/$$run.log; \
+	  FLOW_LEVEL=$(1) HANDOFF_ROOT=$(2) READBACK_CORNER=$$corner READBACK_MODE=$$mode \
+	    sta -no_splash -exit scripts/handoff_readback.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^(INFO|PASS|FAIL)' $$log || tail -5 $$log; \
+	  if grep -E '^(Warning|Error)' $$log; then status=1; fi; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+endef
+
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_nom.spef: $(BUILD)/$(1)/final.spef
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_max.spef $(HANDOFF)/$(1)/$(1)_min.spef: $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.spef
+	@mkdir -p $$(dir $$@)
+	$$(call scale_spef,$$(RC_SCALE_$$*))
+
+$(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1)_typ.lib $(HANDOFF)/$(1)/$(1)_fast.lib: \
+  $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1)_max.spef \
+  $(HANDOFF)/$(1)/$(1)_nom.spef $(HANDOFF)/$(1)/$(1)_min.spef $(HANDOFF_VIEW_SDC_$(1)) \
+  $(HANDOFF_SETTINGS_$(1)) flow/handoff.tcl
+	$$(call handoff_session,$(1),$$*,$(HANDOFF)/$(1)/$(1)_$$(HANDOFF_SPEF_$$*).spef,$(HANDOFF_VIEW_SDC_$(1)))
+
+$(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_pg.v: $(HANDOFF)/$(1)/$(1)_slow.lib
+
+$(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc: $(HANDOFF)/$(1)/$(1)_%.sdc: \
+  constraints/$(1)_%.sdc $(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1)_max.spef \
+  $(HANDOFF_SETTINGS_$(1)) flow/handoff.tcl
+	$$(call handoff_session,$(1),slow,$(HANDOFF)/$(1)/$(1)_max.spef,$$<,$$*)
+
+HANDOFF_FILES_$(1) := $(1).gds $(1).lef $(1).v $(1)_pg.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
+  $(1)_nom.spef $(1)_max.spef $(1)_min.spef $(1)_func.sdc $(1)_shift.sdc
+
+$(HANDOFF_WORK)/$(1)/readback.ok: $$(addprefix $(HANDOFF)/$(1)/,$$(HANDOFF_FILES_$(1))) \
+  scripts/handoff_readback.py scripts/handoff_readback.tcl
+	$$(call readback,$(1),$(HANDOFF),$(HANDOFF_WORK)/$(1)/readback)
+	touch $$@
+
+$(HANDOFF)/$(1)/MANIFEST.txt: $(HANDOFF_WORK)/$(1)/readback.ok
+	cd $(HANDOFF)/$(1) && for file in $$(HANDOFF_FILES_$(1)); do \
+	  echo "$$$$file $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d' ' -f1)"; \
+	done > MANIFEST.txt
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The top's models hold the lane as its own hand-off model of each corner.
+$(addprefix $(HANDOFF)/prc_top/prc_top_,slow.lib typ.lib fast.lib func.sdc shift.sdc): \
+  $(addprefix $(HANDOFF)/prc_lane/prc_lane_,slow.lib typ.lib fast.lib)
+
+.PHONY: handoff handoff-fault
+
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
+
+# read-back of a damaged view
+# The lane's views are copied with the slow model cut to half its length. The target
+# must fail.
+HANDOFF_FAULT := $(HANDOFF_WORK)/fault
+
+handoff-fault: $(HANDOFF_WORK)/prc_lane/readback.ok
+	rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/prc_lane
+	cp $(addprefix $(HANDOFF)/prc_lane/,$(HANDOFF_FILES_prc_lane)) $(HANDOFF_FAULT)/prc_lane/
+	truncate -s $$(( $$(stat -c %s $(HANDOFF)/prc_lane/prc_lane_slow.lib) / 2 )) \
+	  $(HANDOFF_FAULT)/prc_lane/prc_lane_slow.lib
+	$(call readback,prc_lane,$(HANDOFF_FAULT),$(HANDOFF_FAULT)/readback)
