@@ -247,4 +247,5 @@ include tests/mutants.mk
 include tests/divider.mk
 include flow/backend_top.mk
 include flow/clock_pairs.mk
+include doc/doc.mk
 include flow/handoff.mk

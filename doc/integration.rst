@@ -1,0 +1,294 @@
+Integration notes
+=================
+
+``prc_top`` is placed on the chip as one hard block between the modulator on its west
+edge and the DAC interface on its east edge. The channel reports and the register ring
+enter on the north edge, and the clock, reset and test pins sit at the centre of the
+south edge. The block contains four hardened copies of ``prc_lane`` in a row along its
+north side and ten SRAMs of the kit. The ports and their timing in cycles are specified
+in the Interface chapter.
+
+Figures name the run of the run table that they come from. The layouts described here
+are those of runs lane-route-3 and top-route-5, which were signed off.
+
+Pin map
+-------
+
+Signal pins are placed in clusters, each centred on the part of the block that serves it.
+The west samples and phase words and the east outputs are centred on the height of the
+band below the lanes, the reports on the centre line of the north edge and the ring pins
+on the channel between lanes 2 and 3. ``clk_dsp`` lies exactly on the centre line of the
+south edge. Within a cluster the pitch is 3.36 um, a whole number of tracks on Metal3 and
+Metal4, and the groups of a cluster are 13.44 um apart. The west and east pins are on
+Metal3, the north and south pins on Metal4. Every signal pin is a 0.2 by 0.72 um shape
+that ends on the die boundary.
+
+The tables below are written by ``make pin-map`` from the routed DEF of each level.
+
+.. include:: pin_map_top.rst
+
+The lane's pins all lie on its south edge, which faces the band at the top level. The top
+connects to them, and the chip never does.
+
+.. include:: pin_map_lane.rst
+
+Clocks
+------
+
+``clk_dsp`` enters at the centre of the south edge, with ``scan_clk`` beside it.
+``clk_ring`` enters on the north edge in the ring cluster. The chip drives ``clk_dsp`` at
+170 MHz and ``clk_ring`` at 25 MHz, and the two are asynchronous. clk_sym and clk_upd
+are made on the block by dividing ``clk_dsp`` by 4 and by 2, as set out in the
+specification (Clocks and modes), and never leave it.
+
+Insertion
+~~~~~~~~~
+
+Insertion is counted from the ``clk_dsp`` pin to the clock pin of every register and
+macro of clk_dsp, clk_sym and clk_upd, the lanes' registers included. The specification
+holds every such sink between 4.4 and 5.1 ns at the slow corner. Only the divider
+registers and their reset synchronizer are exempt. They follow the 2.2 ns common delay
+after the root mux and are clocked about 2.2 ns after the pin. The flat clock report
+of the top and the lanes together, on the layout of run top-route-5, gives:
+
+==============================  ===============  ===============
+Sinks                           Slow (ns)        Fast (ns)
+==============================  ===============  ===============
+clk_dsp, 8,156 sinks            4.594 to 4.950   2.002 to 2.159
+clk_sym, 1,366 sinks            4.603 to 4.833   1.988 to 2.093
+clk_upd, 2,914 sinks            4.613 to 4.795   1.979 to 2.082
+clk_ring, 68 sinks              4.578 to 4.582   2.022 to 2.027
+west port registers (clk_sym)   4.714 to 4.821   2.033 to 2.072
+east port registers (clk_sym)   4.721 to 4.813   2.050 to 2.093
+report port registers           4.685 to 4.749   2.011 to 2.037
+ring port registers             4.578 to 4.582   2.022 to 2.027
+``div_sync_`` registers         4.921 to 4.949   2.112 to 2.123
+==============================  ===============  ===============
+
+clk_ring is asynchronous to the rest and has no window of its own, but its tree is
+delayed to the same target of 4.8 ns.
+
+The neighbours' interface flops are balanced to 5.1 ns, counted from the point of the
+chip's clock tree that feeds the block's ``clk_dsp`` pin. The chip must therefore reach
+that pin and the neighbours' tree roots at the same time. A neighbour flop clocked at
+5.1 ns then sees the block's synchronous port registers 0.15 to 0.42 ns earlier at the
+slow corner, within the specification's skew limit of 0.7 ns. The port budgets below
+count from the block's mean register arrival of each clock, which is about 4.7 ns, so a
+neighbour whose flops are clocked later than that must take the difference from its own
+share.
+
+Divider phase outputs
+~~~~~~~~~~~~~~~~~~~~~
+
+The west, east and north neighbours exchange data with the block on clk_sym and clk_upd,
+which the chip does not see. Each of them receives instead the divider phase on its own
+``div_sync_`` output (``div_sync_w``, ``div_sync_e``, ``div_sync_n``), whose waveform is
+given in the Interface chapter (Top-level ports). A neighbour registers the output on its
+own clk_dsp. The clk_dsp edge on which that register takes a 1 is a common edge, on which
+the block's clk_sym and clk_upd rise, and it recurs every four clk_dsp cycles. The
+neighbour aligns its own divide-by-4 and divide-by-2 clocks to that edge. The outputs are
+low during reset, so the first pulse after reset marks the first common edge that a
+neighbour can use.
+
+Each phase register is placed within a 40 um guide at the rows nearest its pin, because
+the port's budget leaves the wire outside only half a clk_dsp cycle. The receiving flop
+must also stand near its side of the edge. In the flat timing of run top-route-5 the three
+outputs kept +1.659 (``div_sync_w``), +1.658 (``div_sync_e``) and +1.032 ns
+(``div_sync_n``) of setup slack against that budget.
+
+Port budgets
+------------
+
+Every port budget is the delay outside the block, counted from the block's mean register
+arrival of the port's clock, and every input and output has a minimum of 0 ns. The top's
+sign-off limits require at least these outside shares, and the constraints give exactly
+them.
+
+Functional mode (``test_mode`` and ``scan_en`` low):
+
+==================================================  ==================  =========  ==========  ==========
+Ports                                               Edge                Clock      Input max   Output max
+                                                                                   (ns)        (ns)
+==================================================  ==================  =========  ==========  ==========
+``in_i``, ``in_q``, ``in_valid``, ``in_frame``      west                clk_sym    10.6
+``ph_word``                                         west                clk_sym    9.4
+``out_i``, ``out_q``, ``out_valid``, ``out_frame``  east                clk_sym                11.8
+``rpt_data``, ``rpt_valid``, ``rpt_ready``          north               clk_upd    5.9         5.9
+``ring_in``, ``ring_out``                           north               clk_ring   16.0        16.0
+``div_sync_w``, ``div_sync_e``, ``div_sync_n``      west, east, north   clk_dsp                2.941
+``scan_in[28:0]``, ``scan_out[28:0]``               south               clk_dsp    2.941       2.941
+``scan_in[29]``, ``scan_out[29]``                   south               clk_ring   20.0        20.0
+==================================================  ==================  =========  ==========  ==========
+
+The phase outputs and the datapath chains have half of the clk_dsp period outside, and
+the ring node's chain half of the clk_ring period.
+
+``rst_n`` and ``rst_ring_n`` reach only two-stage synchronizers in this mode. Their
+assertion is bounded to one clk_dsp period (5.882 ns) from the pin, without clock latency
+and without a hold check, so the chip drives them as plain asynchronous signals.
+``test_mode`` and ``scan_en`` must be held low.
+
+Shift mode (``test_mode`` and ``scan_en`` high, ``scan_clk`` at 20 MHz):
+
+================  ==========  ==========  ==========
+Ports             Clock       Input max   Output max
+                              (ns)        (ns)
+================  ==========  ==========  ==========
+every data input  scan_clk    20.0
+every output      scan_clk                20.0
+================  ==========  ==========  ==========
+
+The data inputs are ``scan_in``, the west inputs, ``rpt_data``, ``rpt_valid`` and
+``ring_in``. ``clk_dsp`` and ``clk_ring`` are deselected in this mode.
+
+In shift mode ``rst_n`` and ``rst_ring_n`` reach every register through the bypass muxes.
+The path from either pin is bounded to one clk_upd period (11.764 ns), of which the top
+takes 7.164 ns up to the lanes' pins and the lanes the rest.
+
+The lane's budgets are derived in the specification (Lane port budgets). Its sign-off
+limits hold the broadcast inputs to at least 70% of the clk_dsp period outside, and every
+other data port to at least half of its clock's period, which the scan ports exceed with
+70%. In shift mode every lane port has half of the 50 ns scan_clk period outside.
+
+Reset
+-----
+
+``rst_n`` resets clk_dsp, clk_sym and clk_upd together, and ``rst_ring_n`` the ring node
+alone. At power-up both must be asserted together, because the ring node's frame tracker
+is reset only while both are low. Assertion is asynchronous and needs no clock. Release
+needs ``clk_dsp`` running, and for ``rst_ring_n`` also ``clk_ring``. The release sequence
+is specified in the Interface chapter (Reset) and counts, from the first clk_dsp edge at
+which ``rst_n`` is sampled high:
+
+============================================  =============================================
+Event                                         When
+============================================  =============================================
+the top's domains leave reset                 the common edge N = 6 clk_dsp edges later (7
+                                              if that sample is metastable and resolves low)
+the lanes leave reset                         two clk_sym cycles after the top
+first input sample taken at the west pins     the second clk_sym edge after the top leaves
+                                              reset
+first valid output                            7 clk_sym cycles after the first valid input
+``rpt_ready`` rises                           once the engine has cleared its memories and
+                                              loaded identity taps, about 4.2 us after
+                                              ``rst_n`` rose in the four-state reset
+                                              simulation
+============================================  =============================================
+
+Until ``rpt_ready`` rises no report is taken. The ``div_sync_`` outputs, ``out_valid``,
+``out_frame`` and ``rpt_ready`` are low throughout reset. After ``rst_ring_n`` alone the
+register file keeps its contents, and a ring frame whose header arrives before the third
+clk_ring edge after release is dropped.
+
+Test mode and scan
+------------------
+
+The block has full scan with clock gating. In test mode (``test_mode`` high) the root
+mux takes ``scan_clk`` in place of ``clk_dsp``, the bypass muxes take the balanced root in
+place of the dividers and of ``clk_ring``, and both resets come straight from their pins,
+past every reset synchronizer. Every register of both levels is then clocked by
+``scan_clk``. ``scan_en`` high selects the scan inputs and opens every clock gate.
+
+A shift is run as follows:
+
+#. Set ``test_mode`` high and keep it there for the whole test.
+#. Hold ``rst_n`` and ``rst_ring_n`` high. In test mode a low level on either clears the
+   registers at once, the chains included.
+#. Set ``scan_en`` high and run ``scan_clk`` at 20 MHz. ``clk_dsp`` and ``clk_ring`` are
+   deselected and can be held low.
+#. Shift 432 cycles, the length of the longest chain, to load every chain. Each bit leaves
+   ``scan_out`` after exactly the length of its chain.
+
+=============================  ===================  ==========  ==============
+``scan_in``, ``scan_out``      Chain                Flops       Lockup latches
+=============================  ===================  ==========  ==============
+bit 6k+j (k 0 to 3, j 0 to 5)  lane k, chain j      432 each    2 in each lane
+bits 24 to 28                  the top's own flops  405 or 406  2
+bit 29                         the ring node        64          none
+=============================  ===================  ==========  ==============
+
+The lengths are those of the stitching reports of runs lane-route-3 and top-route-5,
+12,460 flops in all. Each chain is ordered by clock domain (clk_dsp, clk_upd, clk_sym),
+with a lockup latch (``sg13g2_dllrq_1``) at each change of domain. The ring node's flops
+have a chain of their own on clk_ring. The divider registers and the reset synchronizers
+are on no chain. The ten SRAMs are not tested by the chains, and their BIST inputs are
+tied inactive.
+
+Only the shift mode is timed. A capture cycle (``test_mode`` high, ``scan_en`` low) is
+not one of the specified modes, and its timing was not checked. In the flat timing of run
+top-route-5 the shift mode kept +0.097 ns of hold slack at the fast corner.
+
+Power
+-----
+
+The block's supply pins are horizontal TopMetal2 straps, VDD and VSS in turn, that run
+across the whole die and end on its west and east edges (pin map above). They cross the
+lanes' TopMetal1 supply pins and the band's TopMetal1 straps, which feed the Metal1 rails,
+and Metal5 straps over the memories reach the macros' Metal4 supply pins. TopMetal2 is
+the kit's top metal, so the chip grid can join the straps only at their ends on the west
+and east edges, by TopMetal2 straps on the same tracks or by a ring that takes in the
+strap ends.
+
+The specification's limit of 3% static IR drop per rail is shared between the levels,
+since their drops add:
+
+=======  ======  ============================  =============  ==================================
+Level    Share   Drop at sign-off              Run            Supplied at
+=======  ======  ============================  =============  ==================================
+lane     1.5%    0.054% (VSS)                  lane-route-3   its TopMetal1 pins
+top      1.5%    0.109% (VDD), 0.112% (VSS)    top-route-5    every TopMetal2 strap, over its
+                                                              whole length
+=======  ======  ============================  =============  ==================================
+
+The top's figure holds every TopMetal2 strap at the supply, so the drop along the straps
+from where the chip feeds them is in neither share. A hand estimate from the kit's
+TopMetal2 sheet resistance (0.0145 ohm per square, 9.6 ohm for a 5 um strap across the
+die) and the 153.2 mW of the workload at the typical corner spread over the 43 VDD straps
+gives about 0.3% of 1.2 V when every strap is fed at both ends, and about 1.2% when it is
+fed at one end only. No analysis of the chip grid was run.
+
+Keep-outs
+---------
+
+The top routes signals on Metal1 to TopMetal1 and its supply on TopMetal2 over the whole
+die, so the chip routes nothing across the block. The chip's wires meet the signal pins at
+the boundary and the supply straps at the west and east edges.
+
+Inside the block the core is set about 10 um in from the die edge. A halo of 20 um holds
+cells away from every lane and memory, and the lanes stand 20 um apart and 20 um from the
+core edge. Inside a lane the core is set 5 um in, and a placement blockage covers the
+capture macro and its 20 um halo up to the lane's north core edge. The lane's abstract
+obstructs Metal1 to TopMetal1 over the whole lane, which the top then crosses only with
+its TopMetal2 straps.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block to ``build/handoff/``: the
+GDS, the LEF abstract, Liberty at three corners, netlists with and without supply pins,
+SPEF at three extraction corners, the constraints of the functional and the shift mode,
+and a manifest of the files.
+
+Not covered by sign-off
+-----------------------
+
+The sign-off runs of both levels passed (run table, lane-route-3 and top-route-5). They
+leave out the following, as they report or as their set-up implies:
+
+- The kit's extra DRC rules are not run at the top (``[decks] extra_rules = false``), on a
+  design of over 10,000 cells where they would take over an hour. Density is not checked
+  at either level.
+- The lanes and the kit's memories are black boxes in the top's DRC and LVS. Each lane
+  passed its own.
+- Sign-off does not see antennas on nets across a lane's edge. A stricter copy of the
+  kit's antenna deck, run on the top's GDS with the lanes included, found no marker.
+- The top is timed with the lanes' timing views, which are timed on the placer's wire
+  estimate. Paths across the lane boundary are timed on extracted wires only in the
+  project's flat timing, which uses the kit's nominal extraction.
+- Only the functional and shift modes are timed. Capture cycles in test mode are not.
+- The scan shift simulation is zero-delay, and it runs the top's placed netlist with the
+  routed lanes.
+- The top's IR drop assumes ideal supplies on its TopMetal2 straps, as set out under
+  Power.
+- The release bars (``signoff run --release``) have not been applied. Six mutants survive
+  the testbench.
