@@ -1,0 +1,23 @@
+# The top's GDS under the kit's main and extra DRC rules. The whole sign-off run leaves
+# the extra rules out at this size, so they run once on their own with --only drc.
+include = "signoff/prc_top.limits.toml"
+name = "prc_top"
+design = "designs/prc_top.json"
+
+[files]
+synth = "build/prc_top/synth.v"
+def = "build/prc_top/final.def"
+gds = "build/prc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prc_top_func.sdc"]
+
+[[macro]]
+name = "prc_lane"
+lef = "build/prc_lane/views/prc_lane.lef"
+gds = "build/prc_lane/final.gds"
+lib = { slow = "build/prc_lane/views/prc_lane_slow.lib", typical = "build/prc_lane/views/prc_lane_typ.lib", fast = "build/prc_lane/views/prc_lane_fast.lib" }
+
+[decks]
+extra_rules = true
