@@ -10,8 +10,7 @@ include tools/tools.mk
 # rewritten only when its text changes, so make sees an old date otherwise.
 define content_sum
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(1) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 FORCE:
