@@ -48,11 +48,13 @@ Run                              Chains  Flops   Mismatches   Result
 ``scan-shift-lane``, placed      6       2,592   0            PASS
 ``scan-shift-lane``, routed      6       2,592   0            PASS
 ``scan-shift-top``, placed       30      12,460  0            PASS
+``scan-shift-top``, routed       30      12,460  0            PASS
 ``scan-shift-lane-fault``        6       2,592   853          FAIL, as planted
 ``scan-shift-top-fault``         30      12,460  435          FAIL, as planted
 ===============================  ======  ======  ===========  ==================
 
 The runs are zero-delay, so they show connectivity and the shift-mode clock and reset
-paths, not hold across the lockup latches. The top has not been routed, so its routed
-netlist is unchecked. The same benches failed on every chain in Verilator with the lane
+paths, not hold across the lockup latches. The routed run of the top
+(``SCAN_LANE_STAGE=final SCAN_TOP_STAGE=final``) reads both final netlists of the layout
+of commit 4ccf369; the closure run (``make signoff``) repeats it. The same benches failed on every chain in Verilator with the lane
 netlist, with either set of cell models, for a cause not yet found.

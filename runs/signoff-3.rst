@@ -200,9 +200,9 @@ What the run does not cover, as it reports: the lanes are black boxes in the top
 and LVS (each passed in the lane's own run), and so are the kit's memories; the kit's
 extra DRC rules are not run, since ``[decks] extra_rules`` is false in the top's
 configuration (a design of over 10,000 cells); density is not checked. Nor does the
-run see antennas on nets across a lane's edge, since the lane's abstract has no antenna
-figures; the top's flow puts an antenna diode beside each lane input and each gate that
-a lane drives.
+run see antennas on nets across a lane's edge, although the lane's abstract carries
+antenna figures on its pins. The top's flow puts an antenna diode beside each lane input
+and each gate that a lane drives.
 
 Antennas across the lanes' edges
 --------------------------------
