@@ -8,8 +8,10 @@ south edge. The block contains four hardened copies of ``prc_lane`` in a row alo
 north side and ten SRAMs of the kit. The ports and their timing in cycles are specified
 in the Interface chapter.
 
-Figures name the run of the run table that they come from. The layouts described here
-are those of runs lane-route-3 and top-route-5, which were signed off.
+The layouts described here are those of the closure run of commit a10a8c2
+(runs/closure-1.rst), and every figure taken from a layout comes from that run. The lane
+passed sign-off in it. The top's sign-off figures quoted below are still those of run
+top-route-5.
 
 Pin map
 -------
@@ -48,32 +50,33 @@ Insertion is counted from the ``clk_dsp`` pin to the clock pin of every register
 macro of clk_dsp, clk_sym and clk_upd, the lanes' registers included. The specification
 holds every such sink between 4.4 and 5.1 ns at the slow corner. Only the divider
 registers and their reset synchronizer are exempt. They follow the 2.2 ns common delay
-after the root mux and are clocked about 2.2 ns after the pin. The flat clock report
-of the top and the lanes together, on the layout of run top-route-5, gives:
+after the root mux and are clocked about 2.1 ns after the pin at the slow corner. The flat
+clock report of the top and the lanes together, on the layout of the closure run of
+commit a10a8c2 (runs/closure-1.rst), gives:
 
 ==============================  ===============  ===============
 Sinks                           Slow (ns)        Fast (ns)
 ==============================  ===============  ===============
-clk_dsp, 8,156 sinks            4.594 to 4.950   2.002 to 2.159
-clk_sym, 1,366 sinks            4.603 to 4.833   1.988 to 2.093
-clk_upd, 2,914 sinks            4.613 to 4.795   1.979 to 2.082
-clk_ring, 68 sinks              4.578 to 4.582   2.022 to 2.027
-west port registers (clk_sym)   4.714 to 4.821   2.033 to 2.072
-east port registers (clk_sym)   4.721 to 4.813   2.050 to 2.093
-report port registers           4.685 to 4.749   2.011 to 2.037
-ring port registers             4.578 to 4.582   2.022 to 2.027
-``div_sync_`` registers         4.921 to 4.949   2.112 to 2.123
+clk_dsp, 8,156 sinks            4.716 to 4.867   2.028 to 2.154
+clk_sym, 1,366 sinks            4.590 to 4.844   1.986 to 2.081
+clk_upd, 2,914 sinks            4.631 to 4.788   1.984 to 2.088
+clk_ring, 68 sinks              4.612 to 4.625   2.033 to 2.040
+west port registers (clk_sym)   4.748 to 4.844   2.041 to 2.078
+east port registers (clk_sym)   4.762 to 4.830   2.052 to 2.081
+report port registers           4.734 to 4.788   2.026 to 2.046
+ring port registers             4.612 to 4.624   2.034 to 2.039
+``div_sync_`` registers         4.722 to 4.838   2.039 to 2.059
 ==============================  ===============  ===============
 
 clk_ring is asynchronous to the rest and has no window of its own, but its tree is
-delayed to the same target of 4.8 ns.
+delayed toward the same target of 4.8 ns and reaches about 4.6 ns.
 
 The neighbours' interface flops are balanced to 5.1 ns, counted from the point of the
 chip's clock tree that feeds the block's ``clk_dsp`` pin. The chip must therefore reach
 that pin and the neighbours' tree roots at the same time. A neighbour flop clocked at
-5.1 ns then sees the block's synchronous port registers 0.15 to 0.42 ns earlier at the
+5.1 ns then sees the block's synchronous port registers 0.26 to 0.38 ns earlier at the
 slow corner, within the specification's skew limit of 0.7 ns. The port budgets below
-count from the block's mean register arrival of each clock, which is about 4.7 ns, so a
+count from the block's mean register arrival of each clock, which is 4.73 to 4.81 ns, so a
 neighbour whose flops are clocked later than that must take the difference from its own
 share.
 
@@ -92,9 +95,9 @@ neighbour can use.
 
 Each phase register is placed within a 40 um guide at the rows nearest its pin, because
 the port's budget leaves the wire outside only half a clk_dsp cycle. The receiving flop
-must also stand near its side of the edge. In the flat timing of run top-route-5 the three
-outputs kept +1.659 (``div_sync_w``), +1.658 (``div_sync_e``) and +1.032 ns
-(``div_sync_n``) of setup slack against that budget.
+must also stand near its side of the edge. On the flat design of the closure run's
+layout, at the slow corner, the three outputs kept +1.446 (``div_sync_w``), +1.556
+(``div_sync_e``) and +1.404 ns (``div_sync_n``) of setup slack against that budget.
 
 Port budgets
 ------------
@@ -207,16 +210,16 @@ bits 24 to 28                  the top's own flops  405 or 406  2
 bit 29                         the ring node        64          none
 =============================  ===================  ==========  ==============
 
-The lengths are those of the stitching reports of runs lane-route-3 and top-route-5,
-12,460 flops in all. Each chain is ordered by clock domain (clk_dsp, clk_upd, clk_sym),
+The lengths are those of the stitching reports of the closure run's layouts, 12,460
+flops in all. Each chain is ordered by clock domain (clk_dsp, clk_upd, clk_sym),
 with a lockup latch (``sg13g2_dllrq_1``) at each change of domain. The ring node's flops
 have a chain of their own on clk_ring. The divider registers and the reset synchronizers
 are on no chain. The ten SRAMs are not tested by the chains, and their BIST inputs are
 tied inactive.
 
 Only the shift mode is timed. A capture cycle (``test_mode`` high, ``scan_en`` low) is
-not one of the specified modes, and its timing was not checked. In the flat timing of run
-top-route-5 the shift mode kept +0.097 ns of hold slack at the fast corner.
+not one of the specified modes, and its timing was not checked. In the flat timing of the
+closure run the shift mode kept +0.094 ns of hold slack at the fast corner.
 
 Power
 -----
@@ -232,10 +235,13 @@ strap ends.
 The specification's limit of 3% static IR drop per rail is shared between the levels,
 since their drops add:
 
+.. TOP-SIGNOFF-PENDING: the top row still holds the drop of run top-route-5. Replace it
+   with the figures of the closure run's top sign-off once that run ends.
+
 =======  ======  ============================  =============  ==================================
 Level    Share   Drop at sign-off              Run            Supplied at
 =======  ======  ============================  =============  ==================================
-lane     1.5%    0.054% (VSS)                  lane-route-3   its TopMetal1 pins
+lane     1.5%    0.054% (VSS)                  closure-1      its TopMetal1 pins
 top      1.5%    0.109% (VDD), 0.112% (VSS)    top-route-5    every TopMetal2 strap, over its
                                                               whole length
 =======  ======  ============================  =============  ==================================
@@ -246,6 +252,9 @@ TopMetal2 sheet resistance (0.0145 ohm per square, 9.6 ohm for a 5 um strap acro
 die) and the 153.2 mW of the workload at the typical corner spread over the 43 VDD straps
 gives about 0.3% of 1.2 V when every strap is fed at both ends, and about 1.2% when it is
 fed at one end only. No analysis of the chip grid was run.
+
+.. TOP-SIGNOFF-PENDING: the 153.2 mW above is the top's workload power of run
+   top-route-5. Replace it with the closure run's figure and scale the estimate.
 
 Keep-outs
 ---------
@@ -272,12 +281,16 @@ and a manifest of the files.
 Not covered by sign-off
 -----------------------
 
-The sign-off runs of both levels passed (run table, lane-route-3 and top-route-5). They
-leave out the following, as they report or as their set-up implies:
+The lane passed sign-off in the closure run of commit a10a8c2, and the top passed it in
+run top-route-5. The runs leave out the following, as they report or as their set-up
+implies:
+
+.. TOP-SIGNOFF-PENDING: the top's verdict above is that of run top-route-5. Replace it
+   with the closure run's verdict once that run ends.
 
 - The kit's extra DRC rules are not run at the top (``[decks] extra_rules = false``), on a
-  design of over 10,000 cells where they would take over an hour. Density is not checked
-  at either level.
+  design of over 10,000 cells where they would take over an hour. The lane's release run
+  left them out for the same size. Density is not checked at either level.
 - The lanes and the kit's memories are black boxes in the top's DRC and LVS. Each lane
   passed its own.
 - Sign-off does not see antennas on nets across a lane's edge. A stricter copy of the
@@ -286,9 +299,9 @@ leave out the following, as they report or as their set-up implies:
   estimate. Paths across the lane boundary are timed on extracted wires only in the
   project's flat timing, which uses the kit's nominal extraction.
 - Only the functional and shift modes are timed. Capture cycles in test mode are not.
-- The scan shift simulation is zero-delay, and it runs the top's placed netlist with the
-  routed lanes.
+- The scan shift simulation is zero-delay. In the closure run it ran the routed netlists
+  of both levels.
 - The top's IR drop assumes ideal supplies on its TopMetal2 straps, as set out under
   Power.
-- The release bars (``signoff run --release``) have not been applied. Six mutants survive
-  the testbench.
+- The lane passed with the release bars (``signoff run --release``) in the closure run,
+  and six mutants survive its testbench. The top has not yet been run with them.

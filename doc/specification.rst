@@ -91,18 +91,28 @@ pin of clk_dsp, clk_sym and clk_upd, the root group aside, is clocked between 4.
 of skew against the block. The lanes' clock pins lie 1.2 to 2.0 mm from the root, so the
 trunks run on Metal5 and TopMetal1 with large buffers. The insertion budget is:
 
-=====================================  ==========  ====================
+=====================================  ==========  ===========================================
 Segment                                Budget      Built (slow corner)
-=====================================  ==========  ====================
-pin, clock mux, common delay, divider  1.0 ns      about 2.3 ns
-top trunk to a lane's clock pins       1.4 ns      about 1.4 ns
-inside a lane                          2.0 ns      0.97 to 1.09 ns
-total                                  4.4 ns      4.56 to 4.82 ns
-=====================================  ==========  ====================
+=====================================  ==========  ===========================================
+pin, clock mux, common delay, divider  1.0 ns      2.30 ns (clk_dsp), 2.67 to 2.68 ns (clk_sym,
+                                                   clk_upd)
+top trunk to a lane's clock pins       1.4 ns      1.60 to 1.64 ns (clk_dsp), 0.96 to 1.03 ns
+                                                   (clk_sym, clk_upd)
+inside a lane                          2.0 ns      0.82 to 1.08 ns
+total                                  4.4 ns      4.59 to 4.87 ns
+=====================================  ==========  ===========================================
+
+The built figures come from the flat design of the closure run of commit a10a8c2
+(runs/closure-1.rst). The first segment ends at the balancing buffer for clk_dsp and at
+the bypass muxes for the divided clocks, the second at the input of each lane's first
+clock buffer, and the total covers every sink of the three clocks.
 
 Every site (the top's own tree and each lane's trunk) ends in a delay chain that brings
 its sinks to 4.8 ns at the slow corner. The budget of the lane's insertion is not used
-in full, and the common delay takes what it leaves.
+in full, and the common delay takes what it leaves. The lanes' clk_dsp pins are delayed
+0.1 ns past the target of the other clock pins, because each lane's active-bank clock
+gate sits at the lane's clk_dsp root, about 0.72 ns ahead of the lane's clk_sym
+registers, and takes its enable from the clk_sym reset synchronizer.
 
 Skew is judged per path: for every timed path between clk_dsp and clk_sym or clk_upd, in
 both directions and at both corners, the launch clock arrival minus the capture clock
@@ -133,7 +143,7 @@ the share left to the lane. P is the clk_dsp period of 5.882 ns.
 =================================  =========  ===============================================  ============  ============
 Ports                              Clock      Top path                                         Outside       Lane
 =================================  =========  ===============================================  ============  ============
-``bc_*`` in                        clk_dsp    broadcast register, up to 2 mm, to lane input   0.7 P         1.59 ns
+``bc_*`` in                        clk_dsp    broadcast register, up to 2 mm, to lane input    0.7 P         1.59 ns
 ``rot_phase`` in                   clk_sym    correction register to lane phase register       2 P           11.06 ns
 ``tap_*``, ``cap_*`` in            clk_upd    engine registers to shadow bank or SRAM port     P             5.53 ns
 ``tap_swap_done``, ``cap_*`` out   clk_upd    lane registers to the engine                     P             5.53 ns
@@ -209,15 +219,15 @@ Lane
 The plan estimated about 410,000 um2 of routed cells and one 685.5 by 219.8 um macro
 (150,700 um2), about 560,000 um2 in all, which at 52% and 1.6:1 gave a core of about 820
 by 1310 um. The first placement at T = 3 measured 342,700 um2 of placed cells (21,400
-cells, of which 18,000 are logic and the rest buffers, inverters and ties), and the
-routed lane 352,900 um2. With 5% added for the clock tree and repair, cells and macro
-need 945,000 um2 of core at 52%, so the core is corrected to 784 by 1255 um (1.60:1) and
-the lane's outline, with its grid margin, to 794.4 by 1270.1 um. The routed lane reaches
-51.7%. The macro sits unrotated at the north
-edge with its pins, all on its lower edge, facing south into the logic. The lane's pins
-are all on its south edge, the clocks at the centre and the ``bc_`` pins beside them.
-Lane signals use Metal1 to Metal5. The grid has Metal5 straps, which also cross the
-macro's Metal4 supply pins, and TopMetal1, on which the lane's supply pins lie.
+cells, of which 18,000 are logic and the rest buffers, inverters and ties). With 5% added
+for the clock tree and repair, cells and macro need 945,000 um2 of core at 52%, so the
+core is corrected to 784 by 1255 um (1.60:1) and the lane's outline, with its grid
+margin, to 794.4 by 1270.1 um. In the closure run of commit a10a8c2 the routed lane holds
+364,255 um2 of cells and reaches 52.3%. The macro sits unrotated at the north edge with
+its pins, all on its lower edge, facing south into the logic. The lane's pins are all on
+its south edge, the clocks at the centre and the ``bc_`` pins beside them. Lane signals
+use Metal1 to Metal5. The grid has Metal5 straps, which also cross the macro's Metal4
+supply pins, and TopMetal1, on which the lane's supply pins lie.
 
 .. image:: images/prc_lane_final.png
    :width: 300

@@ -39,33 +39,32 @@ It ends with a non-zero status on any FAIL.
 Results
 ~~~~~~~
 
-The figures come from the routed layouts of commit 13f9539 for the top and e60ec7a for
-the lane, timed with the constraints of edb35f7 in which the clk_sym to clk_ring bound is
-already narrowed to its two reset paths. make was given ``-o`` on the four flat inputs,
-so nothing was rebuilt, and ran on 2 threads. Each session took about 12 s. The figures
-are to be measured again on the layout of the closure run.
+The figures come from the closure run of commit a10a8c2 (record runs/closure-1.rst),
+which ran ``make release`` on a clean clone of that commit and built both levels' layouts
+from it. The four sessions read those layouts with the constraints of the same commit, on
+2 threads.
 
 Functional mode, worst slack in ns:
 
 =====================  ==========  =========  ==========  =========  ==========
 Launch to capture      Setup slow  Hold slow  Setup fast  Hold fast  Endpoints
 =====================  ==========  =========  ==========  =========  ==========
-clk_dsp to clk_dsp     +0.314      +0.290     +1.733      +0.097     14,597
-clk_dsp to clk_sym     +0.271      +0.238     +1.288      +0.084     125
-clk_dsp to clk_upd     +0.274      +0.375     +1.573      +0.134     16
+clk_dsp to clk_dsp     +0.342      +0.289     +1.745      +0.097     14,597
+clk_dsp to clk_sym     +0.378      +0.380     +1.419      +0.135     125
+clk_dsp to clk_upd     +0.228      +0.456     +1.575      +0.162     16
 clk_dsp to clk_ring    untimed     untimed    untimed     untimed    0
-clk_sym to clk_dsp     +0.508      +0.472     +1.834      +0.139     2,565
-clk_sym to clk_sym     +7.492      +0.253     +10.322     +0.105     3,840
-clk_sym to clk_upd     +4.695      +0.683     +8.619      +0.252     2,111
-clk_sym to clk_ring    +2.207      untimed    +4.355      untimed    2
-clk_upd to clk_dsp     +0.345      +0.428     +1.812      +0.124     1,935
-clk_upd to clk_sym     +1.708      +0.872     +4.638      +0.318     203
-clk_upd to clk_upd     +1.009      +0.337     +4.297      +0.115     6,073
-clk_upd to clk_ring    +10.382     untimed    +11.198     untimed    18
+clk_sym to clk_dsp     +0.610      +0.455     +1.806      +0.153     2,565
+clk_sym to clk_sym     +6.144      +0.197     +9.772      +0.102     3,840
+clk_sym to clk_upd     +3.821      +0.661     +8.268      +0.243     2,111
+clk_sym to clk_ring    +3.018      untimed    +4.676      untimed    2
+clk_upd to clk_dsp     +0.679      +0.399     +1.878      +0.107     1,935
+clk_upd to clk_sym     +2.219      +0.891     +4.634      +0.318     203
+clk_upd to clk_upd     +1.335      +0.285     +4.344      +0.115     6,073
+clk_upd to clk_ring    +10.403     untimed    +11.205     untimed    18
 clk_ring to clk_dsp    untimed     untimed    untimed     untimed    0
 clk_ring to clk_sym    untimed     untimed    untimed     untimed    0
-clk_ring to clk_upd    +7.856      untimed    +10.165     untimed    64
-clk_ring to clk_ring   +16.661     +0.352     +17.931     +0.120     177
+clk_ring to clk_upd    +8.180      untimed    +10.291     untimed    64
+clk_ring to clk_ring   +16.476     +0.343     +17.825     +0.117     177
 =====================  ==========  =========  ==========  =========  ==========
 
 Shift mode defines scan_clk alone:
@@ -73,22 +72,31 @@ Shift mode defines scan_clk alone:
 =====================  ==========  =========  ==========  =========  ==========
 Launch to capture      Setup slow  Hold slow  Setup fast  Hold fast  Endpoints
 =====================  ==========  =========  ==========  =========  ==========
-scan_clk to scan_clk   +21.673     +0.176     +22.758     +0.097     25,519
+scan_clk to scan_clk   +21.504     +0.197     +22.680     +0.094     25,519
 =====================  ==========  =========  ==========  =========  ==========
 
-Every pair passes. The smallest margins are the single-cycle crossings out of clk_dsp
-at the slow corner and the hold of clk_dsp to clk_sym at the fast corner::
+Every pair passes. The smallest setup margins are the single-cycle paths out of clk_dsp
+at the slow corner, and the smallest hold margin is at the divide-by-4 register at the
+fast corner. Lines of the slow and the fast report::
 
-    PASS setup clk_dsp  to clk_sym    +0.271 ns     125 endpoints  worst at u_serializer.sym_toggle$_DFF_PN0_/SCD
-    PASS hold  clk_dsp  to clk_sym    +0.084 ns     125 endpoints  worst at u_lane2/u_rotator.level_frame$_DFF_PN0_/D
-    PASS setup clk_sym  to clk_ring   +2.207 ns       2 endpoints  worst at u_control.u_datapath_ring_sync.stage2$_DFF_PN0_/RESET_B
+    clock pairs, func mode, slow corner, 112837 cells
+    PASS setup clk_dsp  to clk_upd    +0.228 ns      16 endpoints  worst at u_lane0/u_taps.g_stream[0].g_tap[1].entry[28]$_DFF_PN0_/SCD
+    PASS setup clk_dsp  to clk_dsp    +0.342 ns   14597 endpoints  worst at u_lane0/g_tap[0].u_real_real.carry_q[7]$_DFF_P_/SCD
+    PASS setup clk_dsp  to clk_sym    +0.378 ns     125 endpoints  worst at u_serializer.sym_toggle$_DFF_PN0_/SCD
+    PASS setup clk_sym  to clk_ring   +3.018 ns       2 endpoints  worst at u_control.u_datapath_ring_sync.stage1$_DFF_PN0_/RESET_B
+    clock pairs: 23 checks pass in the func mode, slow corner
 
-The worst setup and hold of each functional session equal the flat timing's WNS on the
-same layout (+0.271 and +0.238 ns slow, +1.288 and +0.084 ns fast). In shift mode the
-flat timing's worst setup (+1.075 ns slow, +7.314 ns fast) is on the reset paths, which
-have no launch clock. clk_dsp and clk_ring exchange no data, and clk_ring
-reaches clk_sym by no path. The three untimed hold checks are removed by the exceptions
-on the ring crossings.
+    clock pairs, func mode, fast corner, 112837 cells
+    PASS hold  clk_dsp  to clk_dsp    +0.097 ns   14597 endpoints  worst at u_clock_reset.sym_div[1]$_DFF_PN0_/D
+    PASS hold  clk_sym  to clk_sym    +0.102 ns    3840 endpoints  worst at u_in_cap2.u_sram.u_macro/A_DIN[17]
+    clock pairs: 23 checks pass in the func mode, fast corner
+
+The worst setup and hold of each functional session equal the flat timing's WNS of the
+same run (+0.228 and +0.197 ns slow, +1.419 and +0.097 ns fast). In shift mode the worst
+hold equals it too (+0.197 ns slow, +0.094 ns fast), while the flat timing's worst setup
+(+1.448 ns slow, +7.512 ns fast) is on the reset paths, which have no launch clock.
+clk_dsp and clk_ring exchange no data, and clk_ring reaches clk_sym by no path. The three
+untimed hold checks are removed by the exceptions on the ring crossings.
 
 Failures seen
 ~~~~~~~~~~~~~
@@ -106,6 +114,9 @@ folder
 functional constraints
 ``clock-pairs`` on the layout above           every pair PASS or untimed                 0
 ============================================  =========================================  ======
+
+The three failing runs were made on the earlier layouts of commits 13f9539 (top) and
+e60ec7a (lane), and were not repeated on the layout of the closure run.
 
 ``make clock-pairs-fault`` tightens clk_dsp to ``FAULT_PERIOD`` (4.5 ns), and the divided
 clocks follow it::
@@ -133,7 +144,10 @@ exception covers nothing. A selection of a block's pins alone is measured on the
 because those pins are hierarchical in the flat design and match no path there.
 
 No constraint file holds a ``set_multicycle_path`` or a ``set_disable_timing``. The
-lane's constraints and the top's shift constraints define no generated clock.
+lane's constraints and the top's shift constraints define no generated clock. The line
+numbers are those of the constraints at commit a10a8c2, and the counts and slacks were
+measured with ``make exception-paths`` on the layouts of the closure run (2 threads,
+``-o`` on every layout file, so nothing was rebuilt). All six sessions passed.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +185,7 @@ lane's constraints and the top's shift constraints define no generated clock.
        ``set_false_path -hold``, from ``rst_n`` and ``rst_ring_n``
      - Both reset pins reach only two-stage synchronizers, which time the release, so
        the assertion needs one clk_dsp cycle and no hold check.
-     - 12 endpoints, worst setup slack +4.080 ns: the RESET_B pins of both stages of
+     - 12 endpoints, worst setup slack +4.911 ns: the RESET_B pins of both stages of
        ``u_clock_reset.u_root_sync``, ``u_clock_reset.u_domain_sync``,
        ``u_control.u_ring_sync`` and ``u_control.u_ring_upd_sync``, and the deselected
        inputs of their four bypass muxes.
@@ -181,7 +195,7 @@ lane's constraints and the top's shift constraints define no generated clock.
      - clk_ring is asynchronous to the divided clocks. The request and acknowledge pass
        two-stage synchronizers, and the fields beside them are held until the far side
        has seen the request, so a transfer needs only to arrive within one clk_upd cycle.
-     - 64 D pins in ``u_control.u_regs``, worst setup slack +7.856 ns:
+     - 64 D pins in ``u_control.u_regs``, worst setup slack +8.180 ns:
        ``answer_rdata`` (16), ``level_limit`` (13), ``loop_thr`` (8), ``tap_sel`` (6),
        ``loop_kp``, ``loop_ki``, ``step_mu`` and ``step_smooth`` (4 each),
        ``fetch_pending``, ``arm_pending``, ``update_en``, ``answer_bad`` and
@@ -189,7 +203,7 @@ lane's constraints and the top's shift constraints define no generated clock.
    * - prc_top_func, 112 and 113
      - The same bound and hold exception from clk_upd to clk_ring
      - The acknowledge and the read answer return under the same rule.
-     - 18 D pins in ``u_control.u_ring``, worst setup slack +10.382 ns: ``read_data``
+     - 18 D pins in ``u_control.u_ring``, worst setup slack +10.403 ns: ``read_data``
        (16), ``read_bad`` and ``u_ack_sync.stage1``.
    * - prc_top_func, 119 and 120
      - ``set_max_delay`` of one clk_dsp period without clock latency, and
@@ -198,7 +212,7 @@ lane's constraints and the top's shift constraints define no generated clock.
      - The domain reset clears the ring side of the handshake only through the reset
        pins of a clk_ring synchronizer, so it takes the same bound as the reset pins.
      - 2 endpoints, the RESET_B pins of ``stage1`` and ``stage2``, worst setup slack
-       +2.207 ns. These are the only paths from clk_sym to clk_ring.
+       +3.018 ns. These are the only paths from clk_sym to clk_ring.
    * - prc_top_shift, 7
      - ``set_case_analysis 1`` on ``test_mode``
      - Selects scan_clk at the root and the balanced root at every bypass mux, and takes
@@ -215,7 +229,7 @@ lane's constraints and the top's shift constraints define no generated clock.
        reset pins through the bypass muxes, the root group's included, which is clocked
        2.2 ns ahead of the rest. They take the longest bound that the specification
        allows, with no hold check.
-     - 5,527 endpoints in the flat design, worst setup slack +1.075 ns: 5,450 RESET_B
+     - 5,527 endpoints in the flat design, worst setup slack +1.448 ns: 5,450 RESET_B
        pins of registers in both levels, the GATE pins of the lanes' 60 clock gates, 13 D
        pins and 4 mux inputs.
    * - prc_top_shift, 55
@@ -226,7 +240,7 @@ lane's constraints and the top's shift constraints define no generated clock.
        shift mode, up to 4.22 ns plus 0.29 ns of recovery at the slow corner, so the top
        keeps the bound less 4.6 ns up to the lane pins.
      - The 4 lane pins ``u_lane0/rst_n`` to ``u_lane3/rst_n`` on the top with the lanes
-       as blocks, worst setup slack +1.793 ns. Nothing in the flat design, where the
+       as blocks, worst setup slack +2.298 ns. Nothing in the flat design, where the
        bound of line 45 applies to the lanes' registers themselves.
    * - prc_lane_func, 25
      - ``set_case_analysis 0`` on ``test_mode``
@@ -254,19 +268,20 @@ lane's constraints and the top's shift constraints define no generated clock.
      - The same 2,607 SCE pins as in the functional mode.
 
 No hold path is left under any of the hold exceptions, so each of them is in force. The
-exceptions that end
-on a reset synchronizer also match the deselected input of the synchronizer's bypass mux,
-where the constant on ``test_mode`` ends the path. Lines of the report::
+exceptions that end on a reset synchronizer also match the deselected input of the
+synchronizer's bypass mux, where the constant on ``test_mode`` ends the path. Lines of
+the report::
 
     11, line 119, set_max_delay 5.882 -ignore_clock_latency -from 1 (1 u_clock_reset.u_domain_sync.stage2$_DFF_PN0_) -to 2 (...)
-      setup side: 2 endpoints, worst slack +2.207 ns
+      setup side: 2 endpoints, worst slack +3.018 ns
         by pin: 2 RESET_B
       hold side: no endpoint
     5, line 55, set_max_delay 7.164 -ignore_clock_latency -from 1 (1 rst_n) -to 4 (4 u_lane*/rst_n)
-      setup side: 4 endpoints, worst slack +1.793 ns
+      setup side: 4 endpoints, worst slack +2.298 ns
         by pin: 4 rst_n
 
-The check was seen to fail on a copy of the lane's functional constraints with
+On an earlier run, the check was seen to fail on a copy of the lane's functional
+constraints with
 ``set_false_path -hold -from [get_ports rst_n] -to [get_ports out_valid]`` added, which
 matches no path::
 

@@ -45,6 +45,10 @@ than the specification's 8.
 Results
 -------
 
+The lines below come from the closure run of commit a10a8c2 (runs/closure-1.rst), which
+ran both targets on a clean clone of that commit, the netlist run on the layouts that the
+closure run built.
+
 RTL, ``make divider-phase``:
 
 ::
@@ -57,9 +61,7 @@ RTL, ``make divider-phase``:
     divider_phase: rst_n, ring held: latency, port to port 7 7 7 7 clk_sym cycles, first access taken at F+14, out_valid first high at F+42
     divider_phase PASS
 
-Routed netlists, ``make divider-phase-netlist``. The netlists are those of the stored
-layouts built from commit 13f9539 (top) and commit e60ec7a (lane). The figures must be
-taken again on the netlists of the closing run.
+Routed netlists, ``make divider-phase-netlist``:
 
 ::
 
@@ -117,7 +119,9 @@ Run                          Dividers, domain,   Levels wrong    Port to     Res
 ===========================  ==================  ==============  ==========  ==================
 
 The levels column counts clk_dsp cycles for the passing runs and wrong levels, across
-all lanes and ports, for the fault. The figures are the same after all three resets.
+all lanes and ports, for the fault. The figures are the same after all three resets. The
+closure run made the two passing runs only. The fault runs, in make and by hand, come
+from earlier runs on the RTL and were not repeated in it.
 
 Not checked
 -----------
