@@ -165,7 +165,7 @@ than the 710 um below which the output capture macro would no longer fit unrotat
 Findings from implementation
 ----------------------------
 
-Five cases were found by running the design rather than by reading the plan. Each changed
+Seven cases were found by running the design rather than by reading the plan. Each changed
 the design or its constraints, and the run that covers it is named.
 
 .. list-table::
@@ -218,3 +218,21 @@ the design or its constraints, and the run that covers it is named.
      - medium
      - The lane's hold repair allows 0.15 ns more on transfers into clk_dsp.
      - flat timing, shift mode, fast corner
+   * - I6
+     - A lane's active-bank clock gate sits at the lane's clk_dsp root, 0.72 ns ahead of
+       the lane's clk_sym registers, and its enable comes from the clk_sym reset
+       synchronizer. With the lanes' clk_dsp and clk_sym pins clocked together, that
+       crossing exceeds the 0.7 ns skew limit; it read 0.686 ns with the offset that the
+       lane's views happened to give.
+     - medium
+     - The top delays each lane's clk_dsp pin 0.1 ns past its target. The crossing reads
+       0.536 ns.
+     - clock report, slow corner
+   * - I7
+     - After timing repair on global routes, a NAND2 of the serializer's data select
+       drove 1.3 mm at a slew of 2.1 ns. Sign-off's extraction read that path 0.48 ns
+       later than the flow's and missed setup by 0.344 ns.
+     - medium
+     - The top's repair on global routes keeps the smallest buffer out and holds slews to
+       40% of the library's limit, as after the clock tree.
+     - sign-off slack, slow corner

@@ -273,10 +273,43 @@ its TopMetal2 straps.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block to ``build/handoff/``: the
-GDS, the LEF abstract, Liberty at three corners, netlists with and without supply pins,
-SPEF at three extraction corners, the constraints of the functional and the shift mode,
-and a manifest of the files.
+``make handoff`` writes the views that integration reads, for the lane and for the top,
+into ``build/handoff/prc_lane/`` and ``build/handoff/prc_top/``. Every view comes from the
+level's routed database and the files written with it, and no layout stage runs again.
+
+==========================================================  ==========================================
+File                                                        Contents
+==========================================================  ==========================================
+``LEVEL.gds``                                               layout, the top with the routed lane and
+                                                            the memories merged in
+``LEVEL.lef``                                               abstract with signal pins, obstructions
+                                                            and VDD and VSS on their layers
+``LEVEL.v``, ``LEVEL_pg.v``                                 final netlist without and with supply
+                                                            connections, fill cells left out
+``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``   timing model of each corner
+``LEVEL_nom.spef``, ``LEVEL_max.spef``, ``LEVEL_min.spef``  parasitics of each extraction corner
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``                     constraints of the two modes
+``MANIFEST.txt``                                            name, size and SHA-256 of each file
+==========================================================  ==========================================
+
+The kit's extraction rules hold a nominal model only, so the max and min SPEF are the
+nominal SPEF with every capacitance, coupling included, times 1.12 and 0.88, as sign-off
+takes them. Resistance is nominal in all three. Each timing model is written in a session
+of its own, with max RC at the slow corner, nominal at typical and min at the fast corner,
+because a session with several corners gives every model the slow corner's
+clock-to-output. The models are timed without the ports' driving cells. A model cannot
+carry a path exception with ``-to`` or ``-through``, so the top's models are tighter than
+the top on the ring crossings and on the domain reset into the ring synchronizer. The
+constraints of each mode are read on the routed design and written out again, so that
+every port budget is a plain number against a named reference register.
+
+Every view is read back before the manifest is written, and the target fails on a
+missing or unreadable view. KLayout reads the LEF and GDS and compares the LEF's pins with
+the ports of the netlist with supply pins. OpenSTA reads the netlist with each corner's
+model, SPEF and functional constraints, and the shift constraints at the fast corner,
+checks that every driver with a load has parasitics, and times the design. A warning
+fails the step. ``make handoff-fault`` reads back a copy of the lane's views with its slow
+model cut short, and must fail.
 
 Not covered by sign-off
 -----------------------
