@@ -9,9 +9,8 @@ north side and ten SRAMs of the kit. The ports and their timing in cycles are sp
 in the Interface chapter.
 
 The layouts described here are those of the closure run of commit a10a8c2
-(runs/closure-1.rst), and every figure taken from a layout comes from that run. The lane
-passed sign-off in it. The top's sign-off figures quoted below are still those of run
-top-route-5.
+(runs/closure-1.rst), and every figure taken from a layout comes from that run. Both
+levels passed sign-off in it with the release bars.
 
 Pin map
 -------
@@ -235,26 +234,20 @@ strap ends.
 The specification's limit of 3% static IR drop per rail is shared between the levels,
 since their drops add:
 
-.. TOP-SIGNOFF-PENDING: the top row still holds the drop of run top-route-5. Replace it
-   with the figures of the closure run's top sign-off once that run ends.
-
 =======  ======  ============================  =============  ==================================
 Level    Share   Drop at sign-off              Run            Supplied at
 =======  ======  ============================  =============  ==================================
 lane     1.5%    0.054% (VSS)                  closure-1      its TopMetal1 pins
-top      1.5%    0.109% (VDD), 0.112% (VSS)    top-route-5    every TopMetal2 strap, over its
+top      1.5%    0.111% (VDD), 0.136% (VSS)    closure-1      every TopMetal2 strap, over its
                                                               whole length
 =======  ======  ============================  =============  ==================================
 
 The top's figure holds every TopMetal2 strap at the supply, so the drop along the straps
 from where the chip feeds them is in neither share. A hand estimate from the kit's
 TopMetal2 sheet resistance (0.0145 ohm per square, 9.6 ohm for a 5 um strap across the
-die) and the 153.2 mW of the workload at the typical corner spread over the 43 VDD straps
+die) and the 153.9 mW of the workload at the typical corner spread over the 43 VDD straps
 gives about 0.3% of 1.2 V when every strap is fed at both ends, and about 1.2% when it is
 fed at one end only. No analysis of the chip grid was run.
-
-.. TOP-SIGNOFF-PENDING: the 153.2 mW above is the top's workload power of run
-   top-route-5. Replace it with the closure run's figure and scale the estimate.
 
 Keep-outs
 ---------
@@ -314,20 +307,18 @@ model cut short, and must fail.
 Not covered by sign-off
 -----------------------
 
-The lane passed sign-off in the closure run of commit a10a8c2, and the top passed it in
-run top-route-5. The runs leave out the following, as they report or as their set-up
+Both levels passed sign-off with the release bars in the closure run of commit a10a8c2
+(runs/closure-1.rst). The runs leave out the following, as they report or as their set-up
 implies:
 
-.. TOP-SIGNOFF-PENDING: the top's verdict above is that of run top-route-5. Replace it
-   with the closure run's verdict once that run ends.
-
-- The kit's extra DRC rules are not run at the top (``[decks] extra_rules = false``), on a
-  design of over 10,000 cells where they would take over an hour. The lane's release run
-  left them out for the same size. Density is not checked at either level.
+- A release of over 10,000 cells leaves out the kit's extra DRC rules, at both levels.
+  The lane's GDS passed them in its earlier whole run, and the top's were run on their
+  own on the release GDS (runs/closure-1.rst). Density is not checked at either level.
 - The lanes and the kit's memories are black boxes in the top's DRC and LVS. Each lane
   passed its own.
 - Sign-off does not see antennas on nets across a lane's edge. A stricter copy of the
-  kit's antenna deck, run on the top's GDS with the lanes included, found no marker.
+  kit's antenna deck, run on the release GDS of the top with the lanes included, found no
+  marker.
 - The top is timed with the lanes' timing views, which are timed on the placer's wire
   estimate. Paths across the lane boundary are timed on extracted wires only in the
   project's flat timing, which uses the kit's nominal extraction.
@@ -336,5 +327,5 @@ implies:
   of both levels.
 - The top's IR drop assumes ideal supplies on its TopMetal2 straps, as set out under
   Power.
-- The lane passed with the release bars (``signoff run --release``) in the closure run,
-  and six mutants survive its testbench. The top has not yet been run with them.
+- Six mutants survive the testbench at each level, since the bench may not reach inside
+  the design (runs/mutants.rst).

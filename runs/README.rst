@@ -129,6 +129,26 @@ without the macros. The record of each run follows the table.
      - 0
      - 0
      - 310,081
+   * - closure-1, lane
+     - a10a8c2
+     - prc_lane, T = 3, from an empty build folder
+     - GDS, release sign-off
+     - +0.419
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 364,255
+   * - closure-1, top
+     - a10a8c2
+     - prc_top, lanes of closure-1
+     - GDS, release sign-off, flat timing, clock report
+     - +0.138 (sign-off); flat +0.228
+     - 0
+     - +0.090 (sign-off); flat +0.097, +0.094 in shift mode
+     - 0
+     - 0
+     - 317,172
 
 Records
 -------
@@ -144,3 +164,6 @@ Records
 * `First whole sign-off runs <signoff-1.rst>`_
 * `Top level to sign-off <signoff-2.rst>`_
 * `Rebuild for the flat misses, and sign-off of both levels <signoff-3.rst>`_
+* `Closure run from an empty build folder, release 1.0 <closure-1.rst>`_
+* `Clock pairs and timing exceptions <clock-pairs.rst>`_
+* `Divider phase after each reset <divider-phase.rst>`_

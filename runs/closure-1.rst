@@ -1,9 +1,9 @@
 Closure run 1: release 1.0
 ==========================
 
-``make release`` was run on a clean clone of commit a10a8c2, with an empty build folder
-and nothing else on the machine but the hand-off target and the top's DRC with the kit's
-extra rules (below). It is ``make signoff`` with ``--release`` given to both sign-off
+``make release`` was run on a clean clone of commit a10a8c2, with an empty build folder.
+Beside it ran the hand-off target, the top's DRC with the kit's extra rules and a stricter
+antenna deck (below), and once the continuous-integration script on another clone. It is ``make signoff`` with ``--release`` given to both sign-off
 runs: the lane is built to GDS and its views at 8 threads, then the lane's sign-off runs
 beside the top's layout at 6 threads and the project's checks on 2, and the top's
 sign-off runs last. Both levels give SIGNOFF PASS under the release bars, and every
@@ -35,18 +35,45 @@ mutant-probe                pass    1
 divider-phase               pass    0
 divider-phase-netlist       pass    5
 signoff-lane                pass    493
-signoff-top                 open
+signoff-top                 pass    6202
+summary                     pass    1
 ==========================  ======  =============
 
-The top's sign-off was still running when this record was first written. The summary (``build/closure/summary.md``) fills the targets
-table of the README.
+The whole run took 112 minutes 40 s. Its summary (``build/closure/summary.md``) fills
+the targets table of the README.
 
 Sign-off
 --------
 
-::
+The lane's verdict, and the last lines of the top's run::
 
     SIGNOFF PASS prc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+    PASS  mutants      2 of 2 items passed, 5738 s
+    PASS  ir           2 of 2 items passed, 5839 s
+    PASS  lvs          12 of 12 items passed, 6033 s
+    PASS  drc          3 of 3 items passed, 6196 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_dsp_cycles_per_sample=4 synth_cells=12810 die_area_um2=7.293e+06 core_area_um2=2.8746e+06
+      cell_area_um2=3.1717e+05 wire_length_um=2.3095e+06 power_mw=153.89 period_ns=5.882 setup_slack_ns=0.13753
+      hold_slack_ns=0.090299 timed_endpoints=12922 exceptions=15 excepted_endpoints=2970 max_delays_ns=24.81
+    SIGNOFF PASS prc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+==========================  ======================  ======================
+Figure (sign-off)           prc_lane                prc_top
+==========================  ======================  ======================
+Setup, slow corner          +0.419 ns               +0.138 ns
+Hold, fast corner           +0.114 ns               +0.090 ns
+Static IR drop              0.054% (VSS)            0.111% (VDD), 0.136% (VSS)
+Power, workload             34.6 mW                 153.9 mW
+Placed cells                22,900                  21,223, 87,083 with the lanes
+Die area (goal)             1,008,952 um2           7,293,044 um2
+                            (1,010,000)             (7,300,000)
+Mutants caught              28 of 30, 16 of 20      28 of 30, 16 of 20
+DRC, LVS                    0 markers, clean        0 markers, clean
+==========================  ======================  ======================
 
 Both runs were release runs (``"release": true`` in their reports). ``lock`` is N/A in
 the clone, which has no locked copy beside it. The working tree's ``make test`` compares
@@ -142,6 +169,30 @@ Project checks
 
 Scan shift ran on both levels' final netlists (``SCAN_TOP_STAGE=final``), and the
 floorplan and scan check on both routed databases.
+
+Hand-off views
+--------------
+
+``make handoff`` on the clone wrote and read back every view of both levels in 2 minutes
+15 s::
+
+    PASS prc_lane abstract and layout read back
+    INFO prc_lane func fast worst setup slack 1.081 ns, hold 0.115 ns
+    PASS prc_lane shift fast read back
+    INFO build/handoff/prc_top/prc_top.lef has the 382 ports of prc_top_pg.v, 641 pin shapes
+    INFO prc_lane drawn, placed 4 times
+    PASS prc_top abstract and layout read back
+    INFO prc_top func slow worst setup slack 0.219 ns, hold 0.205 ns
+    INFO prc_top func fast worst setup slack 1.473 ns, hold 0.096 ns
+    PASS prc_top shift fast read back
+
+These slacks are OpenSTA's on the hand-off views, not sign-off figures.
+
+Antennas across the lanes' edges
+--------------------------------
+
+The stricter copy of the kit's antenna deck (runs/signoff-3.rst) ran on the clone's top
+GDS, lanes included, in 20 minutes: 31 rule categories, 0 markers.
 
 The top's DRC with the extra rules
 ----------------------------------

@@ -14,60 +14,67 @@ The routed top level: four lanes along the north, the input captures along the s
 edge, the engine's memories at the band centre, the report wires in the centre channel
 and the ring wires in the channel between lanes 2 and 3.
 
+## Release 1.0
+
+Release 1.0 is the layout that commit `a10a8c2` builds. `make release` on a clean clone
+of that commit rebuilt both levels from an empty build folder, signed off both under the
+release bars (`signoff run --release`) and passed every check of the project
+([closure-1](runs/closure-1.rst)). The build repeats bit for bit at the thread counts
+pinned in the Makefile. Later commits change documents only.
+
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in [runs/](runs/README.rst):
-both levels from the RTL of commit `aab2536`, the lane from the flow of `e60ec7a` and the
-top from the flow of `13f9539`. Flat figures read the top's and the lanes' final netlists
-and parasitics together (the project's own scripts, nominal extraction); sign-off figures
-come from the `signoff` command, which times the top with the lanes' timing views.
+Every figure comes from that closure run. Flat figures read the top's and the lanes'
+final netlists and parasitics together (the project's own scripts, nominal extraction);
+sign-off figures come from the `signoff` command, which extracts the routed layout itself
+and times the top with the lanes' timing views.
 
-| Target (specification) | Limit | Lane | Top | Run |
-|---|---|---|---|---|
-| Throughput, clk_dsp cycles per output sample | at most 4.0 | | 4.000 | bench `test=workload` |
-| Latency port to port, clk_sym cycles | at most 8, equal on all streams | | 7, 7, 7, 7 | [latency](runs/latency.rst) |
-| Latency phase word to output, clk_sym cycles | at most 7 | | 7 | [latency](runs/latency.rst) |
-| Setup slack, slow corner, 5% OCV | not negative | +0.419 ns (sign-off) | +0.075 ns (sign-off); flat +0.271 ns | [signoff-3](runs/signoff-3.rst) |
-| Hold slack, fast corner | not negative | +0.114 ns (sign-off) | +0.096 ns (sign-off); flat +0.084 ns, shift mode +0.097 ns | [signoff-3](runs/signoff-3.rst) |
-| Clock insertion, slow corner | 4.4 to 5.1 ns | 0.89 to 1.00 ns inside the lane | 4.594 to 4.950 ns, every sink, flat | flat clock report, [signoff-3](runs/signoff-3.rst) |
-| Skew within a domain, slow corner | at most 0.7 ns | 0.07 ns | 0.356 ns (clk_dsp) | flat clock report |
-| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.686 ns | flat clock report |
-| Utilization | lane 52% | 52.3% routed | 71.6% with the lanes as macros | floorplan check, [signoff-3](runs/signoff-3.rst) |
-| Aspect | lane 1.6:1, block 1.5:1 | 1.601 | 1.497 | floorplan check |
-| Channels | at most 25 um | | 19.68 to 20.16 um | floorplan check |
-| Static IR drop per level | 1.5% | 0.054% | 0.112% | [signoff-3](runs/signoff-3.rst) |
-| Placed cells | estimates: 84,500 in all, lane 18,000 | 22,901 routed (18,053 logic) | 20,816 own, routed; 87,165 over both levels (sign-off) | [signoff-3](runs/signoff-3.rst) |
-| Scan chains | at most 500 flops | 6 of 432 | 5 of 405 to 406, ring 64 | [scan-shift](runs/scan-shift.rst), [signoff-3](runs/signoff-3.rst) |
-| Coverage of lines, branches | 90% | | 99.9%, 99.3% | `make coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | | passed, 6 survivors listed | [mutants](runs/mutants.rst) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (30 checks) | [signoff-3](runs/signoff-3.rst) |
+| Target (specification) | Limit | Lane | Top |
+|---|---|---|---|
+| Throughput, clk_dsp cycles per output sample | at most 4.0 | | 4.000 (bench `test=workload`) |
+| Latency port to port, clk_sym cycles | at most 8, equal on all streams | | 7, 7, 7, 7 |
+| Latency phase word to output, clk_sym cycles | at most 7 | | 7, 7, 7, 7 |
+| Setup slack, slow corner, 5% OCV | not negative | +0.419 ns (sign-off) | +0.138 ns (sign-off); flat +0.228 ns |
+| Hold slack, fast corner | not negative | +0.114 ns (sign-off) | +0.090 ns (sign-off); flat +0.097 ns, shift mode +0.094 ns |
+| Clock insertion, slow corner | 4.4 to 5.1 ns | | 4.590 to 4.867 ns, every sink, flat |
+| Skew within a domain, slow corner | at most 0.7 ns | | 0.254 ns (clk_sym) |
+| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.536 ns |
+| Utilization | lane 52% | 52.3% routed | 71.7% with the lanes as macros |
+| Aspect | lane 1.6:1, block 1.5:1 | 1.601 | 1.497 |
+| Channels | at most 25 um | | 19.68 to 20.16 um |
+| Die area, outline at RTL freeze | lane 1,010,000 um2, top 7,300,000 um2 | 1,008,952 um2 | 7,293,044 um2 |
+| Static IR drop per level | 1.5% | 0.054% | 0.136% |
+| Placed cells | estimates: 84,500 in all, lane 18,000 | 22,900 (18,752 logic) | 21,223 own; 87,083 over both levels |
+| Power, workload, typical corner | | 34.6 mW | 153.9 mW with the lanes |
+| Scan chains | at most 500 flops, every chain shifts | 6 of 432 | 5 of 405 to 406 and the ring's 64, 30 chains shift |
+| Coverage of lines, branches | 90% | | 99.9%, 99.3% |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) |
 
 ## Status
 
-Closed: the specification and interface chapters, the design review table, the
-reference model, the full RTL of both levels, the twelve-run testbench, coverage and the
-mutant check in CI, the constraints of both levels and modes, synthesis, scan insertion,
-floorplans, power grids, placement, clock trees, routing and GDS of both levels, the tap
-count (T = 3), and the project's own checks on the routed layouts: flat timing in both
-modes at both corners, clock insertion and crossing skew, utilization, aspect and
-channels, scan shift through all 30 chains, four-state reset and latency, all passing.
-Both levels are signed off in both modes: `signoff run` gives SIGNOFF PASS for the lane
-of commit `e60ec7a` (28 checks) and for the top of commit `13f9539` (30 checks, levels
-included) ([signoff-3](runs/signoff-3.rst)). `signoff/pending` lists no open item.
+Closed: the RTL of both levels and its testbench, coverage and the mutant check; the
+constraints of both levels and modes; synthesis, scan, floorplans, power grids,
+placement, clock trees, routing and GDS of both levels; `make signoff`, which rebuilds
+everything from an empty build folder and runs sign-off and the project's checks; the
+hand-off views (`make handoff`); the integration notes; the clock-pair report and the
+table of timing exceptions ([clock-pairs](runs/clock-pairs.rst)); the divider-phase
+result after each reset on the RTL and on the final netlists
+([divider-phase](runs/divider-phase.rst)). Both levels give SIGNOFF PASS under the
+release bars, and `signoff/pending` lists no open item.
 
-RTL freeze: commit `aab2536`. From there on an RTL change needs a reason from a report,
-a review or a failing test. The last two RTL changes each have one: the engine's lane
-decode (the mutant check's reading of the RTL) and the lane's clock gates in reset (the
-top's gate-level check). The rebuild from `5016048` to `13f9539` changed placement, scan
-order, repair and constraints, not the RTL.
+RTL freeze: commit `aab2536`. No RTL change since.
 
-Not covered by the sign-off runs, as they report: the kit's extra DRC rules at the top
-(`[decks] extra_rules = false`, a design of over 10,000 cells) and density at both
-levels; the lanes and the kit's memories are black boxes in the top's DRC and LVS, and
-the lanes passed their own. Sign-off does not see antennas on nets across a lane's edge;
-a stricter copy of the kit's antenna deck, run on the top's GDS, found none. The placed cell count, 87,165 over both levels, is 3% over the specification's estimate of 84,500. Six
-mutants survive the bench and are listed in [mutants](runs/mutants.rst). The release
-bars (`signoff run --release`) have not been applied.
+Not covered, as the sign-off runs report: density at both levels; the lanes and the
+kit's memories are black boxes in the top's DRC and LVS, and the lanes passed their own;
+at a release of over 10,000 cells the kit's extra DRC rules are left out, so they were
+run on their own on the release GDS ([closure-1](runs/closure-1.rst)). Sign-off does not see antennas on nets across a lane's
+edge; a stricter copy of the kit's antenna deck, run on the release GDS of the top, found
+none. The placed cell
+count over both levels is 87,083, 3% over the specification's estimate of 84,500. Six mutants of the top survive the sign-off bench, which may not reach inside
+the design; an internal-state probe shows each of them ([mutants](runs/mutants.rst)).
+The lock check is N/A in a clone without the locked copy beside it; `make test` in the
+working tree compares the lock and passes.
 
 ## Use
 
@@ -83,15 +90,31 @@ The test command is
 which runs the sign-off command's lock, design and bench checks on both levels. `make ci`
 adds the mutant check, the lane's flow through placement with its floorplan and scan
 check, equivalence of the placed lane with the RTL, and the early constraint checks of
-both levels; `.ci/run` calls it. Other targets: `make place-lane`, `make final-lane`,
-`make place-top`, `make xcheck`, `make latency`, `make scan-shift-lane`,
-`make scan-shift-top`, `make signoff-lane`, `make signoff-top`. Build results go to
-`build/`.
+both levels; `.ci/run` calls it.
+
+`make signoff` (or `make release`, with the release bars) starts from an empty build
+folder: the lane to GDS and its views, the lane's sign-off beside the top's layout and
+the project's checks, then the top's sign-off. It stops at the first failed step, names
+it, and writes `build/closure/summary.md`, from which the table above is taken. It took
+1 hour 53 minutes on this machine.
+
+`make handoff` writes the views for chip integration of both levels to `build/handoff/`:
+GDS, LEF with supply pins, Liberty at the slow, typical and fast corners, netlists with
+and without supply pins, SPEF at three extraction corners, the SDC of both modes and a
+manifest of checksums, and reads every view back with KLayout and OpenSTA. The
+[integration notes](doc/integration.rst) describe them.
+
+Other targets: `make final-lane`, `make final-top`, `make flat-timing`,
+`make clock-report`, `make clock-pairs`, `make xcheck`, `make latency`,
+`make scan-shift-lane`, `make scan-shift-top`, `make divider-phase`, `make mutant-probe`,
+`make pin-map`. Build results go to `build/`.
 
 ## Documents
 
 - [Specification](doc/specification.rst): the plan, floorplan, clocking and budgets.
 - [Interface](doc/interface.rst): ports, formats, arithmetic, latency, resets, ring and
   registers.
+- [Integration notes](doc/integration.rst): pins, clocks and insertion, port budgets,
+  resets, scan, power and the hand-off views.
 - [Design review](doc/design_review.rst): findings R1 to R17 and their tests.
 - [Runs](runs/README.rst): the run table and records.
