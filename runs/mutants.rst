@@ -131,3 +131,107 @@ so the sign-off bench was left as it is:
   ``div_sync_w`` high in every cycle on the RTL and in one cycle of four with the mutant.
   The specification states no function of ``div_sync_`` in shift mode, so the sign-off
   bench does not test it.
+
+Lane survivors
+--------------
+
+In the release run (the closure run of commit a10a8c2) the top's survivors were the six
+above, with 28 of 30 and 16 of 20 caught. The lane also caught 28 of 30 and 16 of 20,
+and left six survivors. Its mutant 9 was set aside, as was the top's 107, and its 17 and
+97 were replaced as equivalent.
+
+==========  ============================================================================
+Mutant      Change
+==========  ============================================================================
+13          the clock gate of shadow entry {s, t} = {2, 1} runs on the inverted clk_upd
+28          ``u_input.capture_q`` not reset
+90          ``u_capture.u_sram.read_pending`` stuck at 1
+94          ``u_accumulator.level_loaded`` inverted
+95          ``cap_clear`` stuck at 0 as the condition that clears ``u_capture.closed``
+107         ``u_rotator.level_capture`` not reset
+==========  ============================================================================
+
+``make mutant-probe`` runs a second bench after the top's, ``tests/mutant_probe_lane_tb.sv``,
+on ``prc_lane`` alone, and ``make mutant-probe-lane-NN`` applies
+``tests/cases/mutant_lane_NN_*.patch`` to a copy of the RTL and must fail. These patches
+change the lane's modules themselves, as the lane's mutants do. The bench drives
+clk_sym and clk_upd from clk_dsp edges as the top's divider flops do, stops them low
+in reset, and drives the broadcast bus as the top does, with a frame strobe every 64
+samples and a gap in every ninth. It applies the power-up reset, writes all 16 shadow
+addresses (the four with t = 3 are ignored), swaps, runs two capture windows with
+``cap_clear`` held between them, reads 16 words of each window, and resets the lane
+once while ``u_input.capture_q`` is high and once while ``u_rotator.level_capture`` is
+high.
+
+============================================  =================================  ========
+Check                                         Basis                              Mutant
+============================================  =================================  ========
+read data equals the recorded output word,    stated in Interface, Lane ports    \-
+after edge u+1 for a read at edge u
+``cap_closed`` is 0 once ``cap_clear`` has    stated in Interface, Lane ports    95
+been high for 4 clk_upd cycles
+result register changes only on clk_dsp edge  stated in Interface, Latency       94
+E+13 (one edge after a common edge)
+shadow bank changes only on a rising edge of  implementation                     13
+clk_upd
+``read_pending`` equals ``cap_re`` at the     implementation                     90
+last clk_upd edge
+12 flag registers, ``capture_q`` and          implementation                     28, 107
+``level_capture`` among them, are 0 in reset
+============================================  =================================  ========
+
+The limit of 4 clk_upd cycles for ``cap_clear`` is the bench's own, since the
+specification gives no figure. The RTL passes::
+
+    mutant_probe_lane: window 1 closed at 15343.197 ns
+    mutant_probe_lane: window 2 closed at 28895.325 ns
+    mutant_probe_lane: reset at 30266.331 ns with u_input.capture_q=1
+    mutant_probe_lane: reset at 31966.229 ns with u_rotator.level_capture=1
+    mutant_probe_lane: 12 shadow changes, 1258 result changes, 32 reads compared, 2788 read_pending samples, 86 clk_dsp samples in reset
+    mutant_probe_lane PASS
+
+All six planted copies fail:
+
+======  =============================================================================================
+Mutant  First failing line
+======  =============================================================================================
+13      ``773.483 ns: FAIL shadow bank changed 5.882 ns after the last rising edge of clk_upd``
+28      ``30266.431 ns: FAIL u_input.capture_q is 1 0.1 ns after a reset at a capture flag``
+90      ``185.283 ns: FAIL u_capture.u_sram.read_pending is 1, cap_re was 0 at the last clk_upd edge``
+94      ``238.221 ns: FAIL result register changed on clk_dsp edge 2 after the common edge``
+95      ``15731.409 ns: FAIL cap_closed is 1 after cap_clear was high for 4 clk_upd cycles``, and
+        ``16866.635 ns: FAIL cap_rdata is f94ffdc0 for word 0, expected e303ada0``
+107     ``13.400 ns: FAIL u_rotator.level_capture is x 0.1 ns after power-up reset``, and
+        ``31966.329 ns: FAIL u_rotator.level_capture is 1 0.1 ns after a reset at a rotator capture flag``
+======  =============================================================================================
+
+The top's six planted copies were run again with the lane bench in place and fail with
+the same first lines as in the table of the previous section.
+
+The bench writes every lane port at each falling edge of clk_upd into a trace
+(``+port_trace``). Against the RTL's trace, the traces of 13, 28, 90, 94 and 107 are
+identical, and that of 95 differs from 15690.235 ns on. The trace samples twice per
+clk_sym cycle, so it shows values held across an edge, not glitches. Only 95 changes a
+behaviour that the lane's port description states. In the top the lane's ``cap_closed``
+reaches only the engine, and what the mutant changes there was not measured. For the
+other five:
+
+* 28 flushes at the first clk_dsp edge in reset, because ``bc_cap`` is reset in the top.
+  The tag pipeline behind it is cleared within six clk_dsp edges, while the lane stays
+  in reset for two clk_sym cycles after the top.
+* 107 keeps its value through reset, because clk_sym is stopped, and flushes at the
+  first clk_sym edge after the dividers restart, since ``result_capture`` is reset.
+  ``rotated_capture`` is held in reset for two more clk_sym edges, so no window starts.
+* 94 opens the result gate on E+14, E+15 and E+16 instead of E+13. The register takes
+  the new sum one clk_dsp edge late, and on the common edge E+16 it reloads the same sum,
+  because the level register is reloaded on that edge too. clk_sym takes the same word
+  at E+16 as before. The mutant costs power and moves a stage of the latency table,
+  which no port shows.
+* 90 makes the read register reload on every clk_upd edge. The kit's model holds
+  ``B_DOUT`` between reads, so the register reloads the word it already holds and
+  ``cap_rdata`` is unchanged. It costs power only.
+* 13 clocks entry {2, 1} on the falling edge of clk_upd, half a cycle before the other
+  entries, with the same data, because ``tap_data`` is launched on the rising edge.
+  That falling edge is a clk_dsp edge, so no swap can fall between the early and the
+  regular write, and the engine arms a swap only after its last shadow write. In the
+  layout it would be a half-cycle path from the top's tap registers.
