@@ -20,7 +20,7 @@ Release 1.0 is the layout that commit `a10a8c2` builds. `make release` on a clea
 of that commit rebuilt both levels from an empty build folder, signed off both under the
 release bars (`signoff run --release`) and passed every check of the project
 ([closure-1](runs/closure-1.rst)). The build repeats bit for bit at the thread counts
-pinned in the Makefile. Later commits change documents only.
+pinned in the Makefile. Later commits change documents and the project's own tests only.
 
 ## Targets and results
 
@@ -67,14 +67,18 @@ RTL freeze: commit `aab2536`. No RTL change since.
 
 Not covered, as the sign-off runs report: density at both levels; the lanes and the
 kit's memories are black boxes in the top's DRC and LVS, and the lanes passed their own;
-at a release of over 10,000 cells the kit's extra DRC rules are left out, so they were
-run on their own on the release GDS ([closure-1](runs/closure-1.rst)). Sign-off does not see antennas on nets across a lane's
-edge; a stricter copy of the kit's antenna deck, run on the release GDS of the top, found
-none. The placed cell
-count over both levels is 87,083, 3% over the specification's estimate of 84,500. Six mutants of the top survive the sign-off bench, which may not reach inside
-the design; an internal-state probe shows each of them ([mutants](runs/mutants.rst)).
-The lock check is N/A in a clone without the locked copy beside it; `make test` in the
-working tree compares the lock and passes.
+at a release of over 10,000 cells the kit's extra DRC rules are left out, so the top's
+were run on their own on the release GDS ([closure-1](runs/closure-1.rst)). Sign-off does
+not see antennas on nets across a lane's edge; a stricter copy of the kit's antenna deck,
+run on the release GDS of the top, found none. The lock check is N/A in a clone without
+the locked copy beside it; `make test` in the working tree compares the lock and passes.
+
+Open: six mutants survive the sign-off bench at each level, since that bench may not
+reach inside the design. Internal-state probes (`make mutant-probe`) show all twelve
+([mutants](runs/mutants.rst)). One of them, the lane's mutant 95, changes `cap_closed` at
+the lane's ports; the sign-off bench does not show it, and has no run yet that would.
+The placed cell count over both levels is 87,083, 3% over the specification's estimate
+of 84,500.
 
 ## Use
 
