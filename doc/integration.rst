@@ -312,8 +312,8 @@ Both levels passed sign-off with the release bars in the closure run of commit a
 implies:
 
 - A release of over 10,000 cells leaves out the kit's extra DRC rules, at both levels.
-  The lane's GDS passed them in its earlier whole run, and the top's were run on their
-  own on the release GDS (runs/closure-1.rst). Density is not checked at either level.
+  The lane's GDS passed them in its earlier whole run, and the top's passed on their
+  own on the release GDS, with the lanes as black boxes (runs/closure-1.rst). Density is not checked at either level.
 - The lanes and the kit's memories are black boxes in the top's DRC and LVS. Each lane
   passed its own.
 - Sign-off does not see antennas on nets across a lane's edge. A stricter copy of the

@@ -197,9 +197,16 @@ GDS, lanes included, in 20 minutes: 31 rule categories, 0 markers.
 The top's DRC with the extra rules
 ----------------------------------
 
-``signoff run signoff/prc_top_extra_rules.toml --only drc`` runs the main and the extra
-rules on the clone's top GDS, beside the top's sign-off. It was still running when this
-record was first written.
+``signoff run signoff/prc_top_extra_rules.toml --only drc`` ran the main and the extra
+rules on the clone's top GDS, beside the top's sign-off, in 2 hours 9 minutes::
+
+    PASS  drc          3 of 3 items passed, 7753 s
+            note: black boxes, not checked inside: prc_lane (passed in build/signoff/prc_lane/report.json)
+            note: density was not checked
+    deck: ran 862 KLayout rules; markers in build/signoff/prc_top.extra/drc
+
+The release run's own DRC ran 590 rules, so the extra rules added 272, with no marker.
+The lanes stay black boxes here too; the lane's GDS passed the extra rules in signoff-3.
 
 Not covered
 -----------

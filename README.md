@@ -68,7 +68,8 @@ RTL freeze: commit `aab2536`. No RTL change since.
 Not covered, as the sign-off runs report: density at both levels; the lanes and the
 kit's memories are black boxes in the top's DRC and LVS, and the lanes passed their own;
 at a release of over 10,000 cells the kit's extra DRC rules are left out, so the top's
-were run on their own on the release GDS ([closure-1](runs/closure-1.rst)). Sign-off does
+were run on their own on the release GDS and passed with no marker
+([closure-1](runs/closure-1.rst)). Sign-off does
 not see antennas on nets across a lane's edge; a stricter copy of the kit's antenna deck,
 run on the release GDS of the top, found none. The lock check is N/A in a clone without
 the locked copy beside it; `make test` in the working tree compares the lock and passes.
