@@ -23,11 +23,12 @@ define layout
 	-log $(LEVEL_DIR)/logs/$(2).log flow/$(2).tcl > /dev/null
 endef
 
-# timing view of one corner, $(2), and at the slow corner the abstract, from stage $(3)
+# timing view of one corner, $(2), and at the slow corner the abstract, from stage $(3),
+# with the constraints $(4) and the parasitics $(5), or estimated wires where it is empty
 define timing_view
 	mkdir -p $(LEVEL_DIR)/logs
 	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_RESULTS=$(LEVEL_DIR) FLOW_THREADS=$(THREADS) \
-	VIEW_CORNER=$(2) VIEW_STAGE=$(3) VIEW_SDC=$(4) $(PNR_TOOL) $(PNR_FLAGS) \
+	VIEW_CORNER=$(2) VIEW_STAGE=$(3) VIEW_SDC=$(4) VIEW_SPEF=$(5) $(PNR_TOOL) $(PNR_FLAGS) \
 	-log $(LEVEL_DIR)/logs/views_$(2).log flow/views.tcl > /dev/null
 endef
 
