@@ -82,10 +82,11 @@ clean-lane:
 	rm -rf $(LANE_DIR)
 
 # abstract views of the lane for the top
-# The views come from the routed lane, timed with its own clock trees, so their
-# constraints mark the tree as built. LANE_VIEW_STAGE=place gives views of the placed lane
-# with ideal clocks instead. The driving cells are left out, because the top drives these
-# pins with its own cells.
+# The views come from the routed lane, timed with its own clock trees and its extracted
+# wires at each corner's RC (maximum at slow, nominal at typical, minimum at fast), so
+# their constraints mark the tree as built. LANE_VIEW_STAGE=place gives views of the
+# placed lane with ideal clocks and estimated wires instead. The driving cells are left
+# out, because the top drives these pins with its own cells.
 LANE_VIEWS := $(LANE_DIR)/views
 LANE_VIEW_STAGE ?= final
 LANE_PLACED_VIEW_SDC := $(LANE_VIEWS)/prc_lane_views.sdc
@@ -102,11 +103,16 @@ $(LANE_FINAL_VIEW_SDC): $(SDC_prc_lane)
 	grep -v '^set_driving_cell' $< >> $@
 	echo 'set_propagated_clock [all_clocks]' >> $@
 
-$(LANE_VIEWS)/views.sum: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(LANE_VIEW_SDC) FORCE
-	$(call content_sum,$< $(LANE_VIEW_SDC) $(LANE_SETTINGS) flow/views.tcl)
+LANE_VIEW_SPEFS := $(if $(filter final,$(LANE_VIEW_STAGE)),$(addprefix $(LANE_DIR)/,final_max.spef final.spef final_min.spef))
+LANE_VIEW_SPEF_slow := $(if $(LANE_VIEW_SPEFS),$(LANE_DIR)/final_max.spef)
+LANE_VIEW_SPEF_typ := $(if $(LANE_VIEW_SPEFS),$(LANE_DIR)/final.spef)
+LANE_VIEW_SPEF_fast := $(if $(LANE_VIEW_SPEFS),$(LANE_DIR)/final_min.spef)
+
+$(LANE_VIEWS)/views.sum: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(LANE_VIEW_SDC) $(LANE_VIEW_SPEFS) FORCE
+	$(call content_sum,$< $(LANE_VIEW_SDC) $(LANE_VIEW_SPEFS) $(LANE_SETTINGS) flow/views.tcl)
 
 $(LANE_VIEWS)/prc_lane_%.lib: $(LANE_VIEWS)/views.sum
-	$(call timing_view,prc_lane,$*,$(LANE_VIEW_STAGE),$(LANE_VIEW_SDC))
+	$(call timing_view,prc_lane,$*,$(LANE_VIEW_STAGE),$(LANE_VIEW_SDC),$(LANE_VIEW_SPEF_$*))
 
 $(LANE_VIEWS)/prc_lane.lef: $(LANE_VIEWS)/prc_lane_slow.lib
 

@@ -42,3 +42,24 @@ picture-lane-final: $(LANE_DIR)/final.png
 # views of the routed lane
 views-lane-final:
 	$(MAKE) views-lane LANE_VIEW_STAGE=final
+
+# parasitics at the extraction corners
+# The kit's extraction rules hold one nominal model. Sign-off takes every capacitance,
+# coupling included, 1.12 times nominal at the slow corner and 0.88 times at the fast one,
+# with resistance nominal, and these copies of each level's final SPEF do the same.
+RC_SCALE_max := 1.12
+RC_SCALE_min := 0.88
+
+# SPEF scaled by $(1) from $< into $@
+define scale_spef
+	awk -v scale=$(1) '/^\*D_NET/ {$$3 = sprintf("%.6g", $$3 * scale)} \
+	  /^\*(CONN|RES|END)/ {cap = 0} cap && NF >= 3 {$$NF = sprintf("%.6g", $$NF * scale)} \
+	  /^\*CAP/ {cap = 1} {print}' $< > $@.tmp
+	mv $@.tmp $@
+endef
+
+$(BUILD)/%/final_max.spef: $(BUILD)/%/final.spef
+	$(call scale_spef,$(RC_SCALE_max))
+
+$(BUILD)/%/final_min.spef: $(BUILD)/%/final.spef
+	$(call scale_spef,$(RC_SCALE_min))

@@ -47,7 +47,8 @@ picture-top-final: $(TOP_DIR)/final.png
 # Each corner, and for flat timing each mode too, has a session of its own, so make -k
 # runs them all. The -fault targets must fail, one on a copy with delay cells planted in
 # front of a lane's clk_sym pin and the other with clk_dsp tightened to FAULT_PERIOD.
-FLAT_INPUTS := $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(LANE_DIR)/final.v $(LANE_DIR)/final.spef
+FLAT_INPUTS := $(TOP_DIR)/final.v $(LANE_DIR)/final.v \
+  $(foreach level,$(TOP_DIR) $(LANE_DIR),$(addprefix $(level)/,final.spef final_max.spef final_min.spef))
 FLAT_REPORTS := $(TOP_DIR)/reports/flat
 SKEW_FAULT_DIR := $(TOP_DIR)/skew_fault
 SKEW_FAULT_PIN ?= u_lane2/clk_sym
@@ -85,3 +86,23 @@ flat-timing-fault: LEVEL_DIR := $(TOP_DIR)
 flat-timing-fault: $(FLAT_INPUTS)
 	$(call level_script,prc_top,scripts/flat_timing.tcl,FLOW_SDC=$(SDC_prc_top) TIMING_MODE=func TIMING_CORNER=slow FLAT_PERIOD=$(FAULT_PERIOD),$(FLAT_REPORTS)/fault_func_slow.rpt)
 
+
+# paths across the lanes' edges, on the top with lane views and on the flat design
+# The first session lists the worst setup and hold paths through a lane's data pins,
+# with the lane clock pins' insertion that the views state. The second times the same
+# paths flat and gives the routed lanes' insertion.
+EDGE_REPORTS := $(TOP_DIR)/reports/edge
+LANE_EDGE := lane-edge-func-slow lane-edge-func-fast lane-edge-shift-slow lane-edge-shift-fast
+
+.PHONY: lane-edge $(LANE_EDGE)
+
+lane-edge: $(LANE_EDGE)
+
+$(LANE_EDGE): LEVEL_DIR := $(TOP_DIR)
+$(LANE_EDGE): lane-edge-%: $(FLAT_INPUTS) $(TOP_DIR)/final.odb $(TOP_CORNER_VIEWS) $(LANE_VIEWS)/prc_lane_typ.lib
+	$(call level_script,prc_top,scripts/lane_edge.tcl,FLOW_SDC=$(if $(filter shift-%,$*),$(SDC_SHIFT_prc_top),$(SDC_prc_top)) \
+	  TIMING_MODE=$(firstword $(subst -, ,$*)) TIMING_CORNER=$(lastword $(subst -, ,$*)) EDGE_DESIGN=top \
+	  EDGE_LIST=$(EDGE_REPORTS)/$*.list,$(EDGE_REPORTS)/$*_top.rpt)
+	$(call level_script,prc_top,scripts/lane_edge.tcl,FLOW_SDC=$(if $(filter shift-%,$*),$(SDC_SHIFT_prc_top),$(SDC_prc_top)) \
+	  TIMING_MODE=$(firstword $(subst -, ,$*)) TIMING_CORNER=$(lastword $(subst -, ,$*)) EDGE_DESIGN=flat \
+	  EDGE_LIST=$(EDGE_REPORTS)/$*.list,$(EDGE_REPORTS)/$*_flat.rpt)

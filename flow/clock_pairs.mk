@@ -42,11 +42,11 @@ $(EXCEPTION_FLAT): exception-paths-flat-%: $(FLAT_INPUTS)
 	$(call level_script,prc_top,scripts/exception_paths.tcl,FLOW_SDC=$(call mode_sdc,prc_top,$*) \
 	  EXCEPTION_DESIGN=flat TIMING_CORNER=slow,$(PAIRS_REPORTS)/exceptions_flat_$*.rpt)
 
-$(EXCEPTION_TOP): exception-paths-top-%: $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_BLOCK_VIEWS)
+$(EXCEPTION_TOP): exception-paths-top-%: $(TOP_DIR)/final.odb $(TOP_DIR)/final_max.spef $(TOP_BLOCK_VIEWS)
 	$(call level_script,prc_top,scripts/exception_paths.tcl,FLOW_SDC=$(call mode_sdc,prc_top,$*) \
 	  EXCEPTION_DESIGN=top TIMING_CORNER=slow,$(TOP_DIR)/reports/exceptions_$*.rpt)
 
 $(EXCEPTION_LANE): LEVEL_DIR := $(LANE_DIR)
-$(EXCEPTION_LANE): exception-paths-lane-%: $(LANE_DIR)/final.v $(LANE_DIR)/final.spef
+$(EXCEPTION_LANE): exception-paths-lane-%: $(LANE_DIR)/final.v $(LANE_DIR)/final_max.spef
 	$(call level_script,prc_lane,scripts/exception_paths.tcl,FLOW_SDC=$(call mode_sdc,prc_lane,$*) \
 	  EXCEPTION_DESIGN=lane TIMING_CORNER=slow,$(LANE_DIR)/reports/exceptions_$*.rpt)

@@ -1,10 +1,8 @@
 # hand-off views of both levels
-# Every view comes from the level's final database and its files. The kit's extraction
-# rules hold one nominal model, and the router's extraction has no corner option of its
-# own, so the nominal SPEF is the final one and the max and min SPEF are written from it
-# with every capacitance, coupling included, times 1.12 and 0.88. Resistance stays
-# nominal. The timing models take max RC at the slow corner, nominal at typical and min
-# at the fast corner, as sign-off does.
+# Every view comes from the level's final database and its files. The nominal SPEF is
+# the final one, and the max and min SPEF are its scaled copies at the extraction
+# corners, which the project's own timing reads too. The timing models take max RC at
+# the slow corner, nominal at typical and min at the fast corner, as sign-off does.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LEVELS := prc_lane prc_top
@@ -12,8 +10,6 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_SPEF_slow := max
 HANDOFF_SPEF_typ := nom
 HANDOFF_SPEF_fast := min
-RC_SCALE_max := 1.12
-RC_SCALE_min := 0.88
 HANDOFF_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # modes and corners that the read-back times
@@ -42,14 +38,6 @@ define handoff_session
 	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_ROOT=$(HANDOFF) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(3) \
 	HANDOFF_SDC=$(4) $(if $(5),HANDOFF_MODE=$(5)) $(PNR_TOOL) $(PNR_FLAGS) \
 	-log $(BUILD)/$(1)/logs/handoff_$(or $(5),$(2)).log flow/handoff.tcl > /dev/null
-endef
-
-# SPEF scaled by $(1) from $< into $@
-define scale_spef
-	awk -v scale=$(1) '/^\*D_NET/ {$$3 = sprintf("%.6g", $$3 * scale)} \
-	  /^\*(CONN|RES|END)/ {cap = 0} cap && NF >= 3 {$$NF = sprintf("%.6g", $$NF * scale)} \
-	  /^\*CAP/ {cap = 1} {print}' $< > $@.tmp
-	mv $@.tmp $@
 endef
 
 # read-back of level $(1) from the hand-off folder $(2) into the folder $(3)
@@ -83,9 +71,9 @@ $(HANDOFF)/$(1)/$(1)_nom.spef: $(BUILD)/$(1)/final.spef
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_max.spef $(HANDOFF)/$(1)/$(1)_min.spef: $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final.spef
+$(HANDOFF)/$(1)/$(1)_max.spef $(HANDOFF)/$(1)/$(1)_min.spef: $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final_%.spef
 	@mkdir -p $$(dir $$@)
-	$$(call scale_spef,$$(RC_SCALE_$$*))
+	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1)_typ.lib $(HANDOFF)/$(1)/$(1)_fast.lib: \
   $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1)_max.spef \

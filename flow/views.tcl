@@ -24,8 +24,12 @@ read_db $results/$source_stage.odb
 # The views are timed without the ports' driving cells, since the top drives these pins
 # with its own cells and would otherwise count the driver twice.
 read_sdc $::env(VIEW_SDC)
-source $rc_script
-estimate_parasitics -placement
+if {$::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    source $rc_script
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -56,7 +56,7 @@ proc read_lane_design {corner sdc} {
     link_design prc_lane
     set ::clock_tree_built 1
     read_sdc $sdc
-    read_spef $results/final.spef
+    read_spef [corner_spef $results $corner]
     set_propagated_clock [all_clocks]
 }
 
@@ -71,7 +71,7 @@ switch $design {
             read_views
             read_db $results/final.odb
             read_sdc $sdc
-            read_spef $results/final.spef
+            read_spef [corner_spef $results $corner]
             set_propagated_clock [all_clocks]
         } message]
     }

@@ -1,3 +1,17 @@
+# parasitics of a level's final layout at a corner
+# Sign-off takes maximum RC at the slow corner and minimum RC at the fast one.
+# TIMING_RC=nom reads the nominal extraction at every corner instead.
+proc corner_spef {dir corner} {
+    set rc [dict get {slow max typ nom fast min} $corner]
+    if {[info exists ::env(TIMING_RC)] && $::env(TIMING_RC) ne ""} {
+        set rc $::env(TIMING_RC)
+    }
+    if {$rc eq "nom"} {
+        return $dir/final.spef
+    }
+    return $dir/final_$rc.spef
+}
+
 # flat design from each level's final netlist and parasitics
 # The lanes are read as netlists and annotated by their own parasitics under their
 # instance names, so the timer sees every register of both levels.
@@ -20,9 +34,9 @@ proc read_flat_design {corner sdc} {
     link_design -hier prc_top
     set ::clock_tree_built 1
     read_sdc $sdc
-    read_spef $results/final.spef
+    read_spef [corner_spef $results $corner]
     foreach lane $lane_names {
-        read_spef -path $lane $block_dir/final.spef
+        read_spef -path $lane [corner_spef $block_dir $corner]
     }
     set_propagated_clock [all_clocks]
 }

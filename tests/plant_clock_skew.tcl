@@ -15,4 +15,6 @@ puts "planted three delay cells in front of $pin"
 # Extraction refuses the planted cells, which have no wires, so the copy keeps the
 # original parasitics and the new nets are timed without wire.
 write_verilog -remove_cells $fill_cells $copy/final.v
-file copy -force $results/final.spef $copy/final.spef
+foreach spef {final.spef final_max.spef final_min.spef} {
+    file copy -force $results/$spef $copy/$spef
+}
