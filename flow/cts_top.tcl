@@ -21,14 +21,14 @@ detailed_placement
 # The band's units sit up to 1.5 mm apart, and some of their nets were left unbuffered
 # over a millimetre, where sign-off's slow extraction found the serializer 0.5 ns later
 # than the flow's estimate. Repair buffers every net longer than the limit.
-# The smallest buffer is kept out of this repair: chains of it on millimetre nets were
-# the slow corner's worst paths.
+# The smallest buffers are kept out of this repair: chains of them on millimetre nets
+# were the slow corner's worst paths.
 # Slews are held to a share of the library's 2.5 ns limit: on the serializer's select
 # nets, slews of 1.4 to 2.1 ns made the delay so sensitive to capacitance that sign-off's
 # slow extraction read 0.42 ns more than the flow's estimate.
 estimate_parasitics -placement
-set_dont_use sg13g2_buf_1
-repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
+set_dont_use $repeater_dont_use
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 
 # sites of each tree
@@ -318,7 +318,7 @@ estimate_clock_wires
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin $setup_margin
-repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

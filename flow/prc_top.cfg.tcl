@@ -119,8 +119,16 @@ set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 Top
 # rules, which cost the top's long paths 0.1 to 0.2 ns, so repair aims above zero.
 set setup_margin 0.45
 set max_wire_length 500.0
+# Repeaters on long nets leave out the two smallest buffers. With the lanes' views
+# timed on extracted wires, chains of buf_2 over a millimetre took 0.5 to 0.7 ns a stage
+# at maximum RC and set the top's worst paths.
+set repeater_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 # percent of the library's slew limit kept in hand by electrical repair after placement
 set slew_margin 60
+# Sign-off's slow corner adds 12% to every capacitance, so electrical repair keeps 15% of
+# the library's capacitance limit in hand. Without it a flop of the engine drove 324 fF
+# against the 300 fF limit at sign-off.
+set cap_margin 15
 set report_paths 5
 
 # timing modes from the clock tree on

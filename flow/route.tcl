@@ -14,9 +14,15 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 # Short paths come out up to 0.09 ns faster on extracted wires than on the global routes,
 # which is most of the hold margin, so hold is repaired once more here and the nets that
 # this touches are routed again.
+# Detailed routing can also take a net far beyond its global route: a 370 um net of the
+# top's engine came out 1.37 mm long, over the capacitance limit at sign-off's maximum
+# RC, so at the top electrical repair runs once more on the extracted wires.
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_worst_slack -min
 global_route -start_incremental
+if {[info exists cap_margin]} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_hold
 detailed_placement
 global_route -end_incremental

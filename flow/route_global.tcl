@@ -21,17 +21,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # timing repair on routed wires
-# At the top, the smallest buffer stays out and slews are held to a share of the limit
+# At the top, the smallest buffers stay out and slews are held to a share of the limit
 # again after setup repair, as after the clock tree. Without that, a NAND2 of the
 # serializer's data select drove 1.3 mm at a slew of 2.1 ns, and sign-off's extraction
 # read its path 0.48 ns later than the flow's.
 global_route -start_incremental
-if {[info exists slew_margin]} {
-    set_dont_use sg13g2_buf_1
+if {[info exists repeater_dont_use]} {
+    set_dont_use $repeater_dont_use
 }
 repair_timing -setup -setup_margin $setup_margin
 if {[info exists slew_margin]} {
-    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
+    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -81,6 +81,7 @@ top_and_checks() {
         "flat-timing flat-timing"
         "clock-report clock-report"
         "clock-pairs clock-pairs"
+        "lane-edge lane-edge"
         "floorplan-lane check-floorplan-lane-final"
         "floorplan-top check-floorplan-top-final"
         "scan-shift-lane scan-shift-lane SCAN_LANE_STAGE=final"
