@@ -372,6 +372,11 @@ module prc_tb;
   int          ready_rise_upd = -1;
   int          last_taken_upd = -1;
 
+  // reports offered only up to this clk_dsp edge, and all taken ones count as drops
+  longint      drop_deadline = -1;
+  int          early_reports = 0;
+  longint      last_early_edge = -1;
+
   function automatic void report_cycle();
     bit taken;
     taken = rpt_valid && ready_before_edge;
@@ -379,13 +384,20 @@ module prc_tb;
       logic [31:0] word;
       word = report_queue.pop_front();
       last_taken_upd = upd_index;
-      foreach (models[c])
-        void'(models[c].report(word));
+      if (drop_deadline >= 0) begin
+        early_reports++;
+        last_early_edge = dsp_edge;
+        foreach (models[c])
+          models[c].drops = (models[c].drops + 1) & 'hffff;
+      end else begin
+        foreach (models[c])
+          void'(models[c].report(word));
+      end
       upd_since_last_report = 0;
     end else begin
       upd_since_last_report++;
     end
-    if (report_queue.size() > 0) begin
+    if (report_queue.size() > 0 && (drop_deadline < 0 || dsp_edge + 2 <= drop_deadline)) begin
       rpt_valid = 1;
       rpt_data = report_queue[0];
     end else begin

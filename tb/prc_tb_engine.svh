@@ -56,6 +56,37 @@
     check_register(REG_STATUS, 16'h77f0);
   endtask
 
+  // Word 511 of an output capture holds y(511), which first stands in the lane output register
+  // on edge E+24, E being the common edge that takes sample 511. No output capture can be closed
+  // at a clk_upd edge up to E+24, so every report taken by then must be dropped, although the
+  // input captures have closed before it.
+  task automatic reports_before_close(int start);
+    longint last_sample_edge;
+    while (sym_index < start + WINDOW - 4)
+      @(sym_tick);
+    // sample start + 507 was driven now and is taken four edges later
+    last_sample_edge = dsp_edge + 4 + 4 * 4;
+
+    early_reports = 0;
+    last_early_edge = -1;
+    drop_deadline = last_sample_edge + 24;
+    for (int r = 0; r < 16; r++)
+      report_queue.push_back(report_word($urandom_range(3), $urandom_range(511), 0,
+                                         int'($urandom_range(600)) - 300, int'($urandom_range(600)) - 300));
+    while (dsp_edge < drop_deadline)
+      @(upd_tick);
+    report_queue.delete();
+    drop_deadline = -1;
+    if (early_reports > 0)
+      note($sformatf("%0d reports taken from E-16 to E+24 of sample %0d, the last on E+%0d", early_reports,
+                     start + WINDOW - 1, last_early_edge - last_sample_edge));
+
+    wait_window_closed();
+    check_register(REG_DROPS);
+    if (early_reports == 0 || last_early_edge < last_sample_edge + 22)
+      fail("no report was taken on E+22 or E+24 of the last sample");
+  endtask
+
   // no frame is sent before the engine has armed the swap, so the model knows which frame takes it
   task automatic complete_update(output int swap_index);
     wait_status(ST_SWAP, 1, 1000);

@@ -349,7 +349,7 @@
     request_frame(start);
     if (models[0].window_start != start)
       fail("pending request did not start a window at the next frame");
-    wait_window_closed();
+    reports_before_close(start);
     send_reports(12, 4'hf, 1);
     complete_update(swap_index);
     check_master_taps(4'b1001);
