@@ -14,16 +14,16 @@ prc_lane,synth_cells,19941
 prc_lane,timed_endpoints,12585
 prc_lane,wire_length_um,897283
 prc_top,bench_dsp_cycles_per_sample,4
-prc_top,cell_area_um2,317172
+prc_top,cell_area_um2,331709
 prc_top,core_area_um2,2.8746e+06
 prc_top,die_area_um2,7.29304e+06
 prc_top,excepted_endpoints,2970
 prc_top,exceptions,15
-prc_top,hold_slack_ns,0.090299
+prc_top,hold_slack_ns,0.092965
 prc_top,max_delays_ns,24.81
 prc_top,period_ns,5.882
-prc_top,power_mw,153.889
-prc_top,setup_slack_ns,0.137529
-prc_top,synth_cells,12810
+prc_top,power_mw,154.133
+prc_top,setup_slack_ns,0.181379
+prc_top,synth_cells,12831
 prc_top,timed_endpoints,12922
-prc_top,wire_length_um,2.30948e+06
+prc_top,wire_length_um,2.39192e+06
