@@ -6,14 +6,14 @@ The lane was synthesized and placed at T = 3 and, from a copy of the same commit
 Counts are from the placement stage's cell report; synthesis counts for T = 4 come from a
 synthesis run alone.
 
-========  ===================  ======================  ============  ==========  ===============
-T         Synthesized cells    Placed cells, all       of them       Flops       Placed
-                                                       logic                     utilization
-========  ===================  ======================  ============  ==========  ===============
-2         14,915               16,076                  13,466        1,847       41%
-3         19,808               21,408                  17,984        2,577       50.2%
-4         about 24,100         not placed              \-            about 3,210 \-
-========  ===================  ======================  ============  ==========  ===============
+========  ===================  ======================  ============  ===========  ===============
+T         Synthesized cells    Placed cells, all       of them       Flops        Placed
+                                                       logic                      utilization
+========  ===================  ======================  ============  ===========  ===============
+2         14,915               16,076                  13,466        1,847        41%
+3         19,808               21,408                  17,984        2,577        50.2%
+4         about 24,100         not placed              \-            about 3,210  \-
+========  ===================  ======================  ============  ===========  ===============
 
 "Logic" leaves out the buffers, inverters and tie cells that placement and repair add.
 
