@@ -1,0 +1,20 @@
+set project [pwd]
+source flow/ihp-sg13g2.tcl
+
+# the configuration globs the patched copy's sources
+cd $::env(ECO_SOURCE)
+source $project/flow/$::env(FLOW_LEVEL).cfg.tcl
+
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+foreach macro $macros {
+    read_liberty [dict get [sram_views $macro] slow]
+}
+set box_options {}
+foreach block $blocks {
+    lappend box_options -blackbox $block
+}
+read_rtl -top $design -include rtl -include rtl/common {*}$box_options {*}$rtl_files
+remove_ports scan_out
+write_reference -findings $::env(EQ_DIR)/in/findings.txt $::env(EQ_DIR)/in/ref.v
