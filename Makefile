@@ -254,3 +254,6 @@ include flow/backend_top.mk
 include flow/clock_pairs.mk
 include doc/doc.mk
 include flow/handoff.mk
+include flow/eco.mk
+include flow/eco_route.mk
+include flow/eco_checks.mk

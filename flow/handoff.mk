@@ -4,6 +4,11 @@
 # corners, which the project's own timing reads too. The timing models take max RC at
 # the slow corner, nominal at typical and min at the fast corner, as sign-off does.
 HANDOFF := $(BUILD)/handoff
+
+# the layout that each level hands off: the lanes of the release and the top after the
+# ECO of release 1.2 (HANDOFF_SOURCE_prc_top=$(BUILD)/prc_top gives release 1.1's top)
+HANDOFF_SOURCE_prc_lane := $(BUILD)/prc_lane
+HANDOFF_SOURCE_prc_top ?= $(BUILD)/eco
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LEVELS := prc_lane prc_top
 HANDOFF_CORNERS := slow typ fast
@@ -34,7 +39,7 @@ $(TOP_FINAL_VIEW_SDC): $(SDC_prc_top)
 # constraints $(4) and, for a mode's constraints, the mode $(5)
 define handoff_session
 	mkdir -p $(BUILD)/$(1)/logs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_RESULTS=$(BUILD)/$(1) FLOW_THREADS=$(THREADS) \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) FLOW_THREADS=$(THREADS) \
 	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_ROOT=$(HANDOFF) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(3) \
 	HANDOFF_SDC=$(4) $(if $(5),HANDOFF_MODE=$(5)) $(PNR_TOOL) $(PNR_FLAGS) \
 	-log $(BUILD)/$(1)/logs/handoff_$(or $(5),$(2)).log flow/handoff.tcl > /dev/null
@@ -59,24 +64,24 @@ define readback
 endef
 
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_SOURCE_$(1))/final.gds
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_SOURCE_$(1))/final.v
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_nom.spef: $(BUILD)/$(1)/final.spef
+$(HANDOFF)/$(1)/$(1)_nom.spef: $(HANDOFF_SOURCE_$(1))/final.spef
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_max.spef $(HANDOFF)/$(1)/$(1)_min.spef: $(HANDOFF)/$(1)/$(1)_%.spef: $(BUILD)/$(1)/final_%.spef
+$(HANDOFF)/$(1)/$(1)_max.spef $(HANDOFF)/$(1)/$(1)_min.spef: $(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_SOURCE_$(1))/final_%.spef
 	@mkdir -p $$(dir $$@)
 	cp $$< $$@
 
 $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1)_typ.lib $(HANDOFF)/$(1)/$(1)_fast.lib: \
-  $(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1)_max.spef \
+  $(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF)/$(1)/$(1)_max.spef \
   $(HANDOFF)/$(1)/$(1)_nom.spef $(HANDOFF)/$(1)/$(1)_min.spef $(HANDOFF_VIEW_SDC_$(1)) \
   $(HANDOFF_SETTINGS_$(1)) flow/handoff.tcl
 	$$(call handoff_session,$(1),$$*,$(HANDOFF)/$(1)/$(1)_$$(HANDOFF_SPEF_$$*).spef,$(HANDOFF_VIEW_SDC_$(1)))
@@ -84,7 +89,7 @@ $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1)_typ.lib $(HANDOFF)/$(1)/$(1)_
 $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_pg.v: $(HANDOFF)/$(1)/$(1)_slow.lib
 
 $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc: $(HANDOFF)/$(1)/$(1)_%.sdc: \
-  constraints/$(1)_%.sdc $(BUILD)/$(1)/final.odb $(HANDOFF)/$(1)/$(1)_max.spef \
+  constraints/$(1)_%.sdc $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF)/$(1)/$(1)_max.spef \
   $(HANDOFF_SETTINGS_$(1)) flow/handoff.tcl
 	$$(call handoff_session,$(1),slow,$(HANDOFF)/$(1)/$(1)_max.spef,$$<,$$*)
 

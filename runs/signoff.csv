@@ -27,3 +27,17 @@ prc_top,setup_slack_ns,0.181379
 prc_top,synth_cells,12831
 prc_top,timed_endpoints,12922
 prc_top,wire_length_um,2.39192e+06
+prc_top_eco,bench_dsp_cycles_per_sample,4
+prc_top_eco,cell_area_um2,335027
+prc_top_eco,core_area_um2,2.8746e+06
+prc_top_eco,die_area_um2,7.29304e+06
+prc_top_eco,excepted_endpoints,3004
+prc_top_eco,exceptions,15
+prc_top_eco,hold_slack_ns,0.092965
+prc_top_eco,max_delays_ns,24.81
+prc_top_eco,period_ns,5.882
+prc_top_eco,power_mw,154.233
+prc_top_eco,setup_slack_ns,0.181827
+prc_top_eco,synth_cells,13209
+prc_top_eco,timed_endpoints,13000
+prc_top_eco,wire_length_um,2.4339e+06

@@ -123,6 +123,40 @@ foreach {interface patterns} $interfaces {
     }
 }
 
+# insertion at listed registers
+# CLOCK_WATCH names a file whose lines give a register's instance in their third field,
+# such as the registers that an ECO added. Each must be found and clocked.
+if {[info exists ::env(CLOCK_WATCH)] && $::env(CLOCK_WATCH) ne ""} {
+    set watch [open $::env(CLOCK_WATCH)]
+    set watched [split [string trim [read $watch]] \n]
+    close $watch
+    set times {}
+    foreach line $watched {
+        set name [string trimleft [lindex $line 2] \\]
+        set cell [get_cells -quiet $name]
+        set clock_pin [expr {[llength $cell] == 1 ? [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] : ""}]
+        set time ""
+        foreach clock $synchronous_clocks {
+            if {$clock_pin ne "" && [set time [arrival_of $clock $clock_pin]] ne ""} {
+                break
+            }
+        }
+        if {$time eq ""} {
+            report_line "FAIL listed register $name has no clocked pin"
+            incr misses
+            continue
+        }
+        lappend times $time
+        report_line [format "INFO listed register %s clocked by %s at %.3f ns" $name $clock $time]
+    }
+    if {[llength $times] > 0} {
+        report_line "INFO insertion [summary "listed registers $corner" $times]"
+    } else {
+        report_line "FAIL no listed register in $::env(CLOCK_WATCH)"
+        incr misses
+    }
+}
+
 # insertion window at the slow corner
 if {$corner eq "slow"} {
     lassign $window low high

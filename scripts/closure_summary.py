@@ -46,9 +46,40 @@ def figure(figures, name, level):
     return figures[name]
 
 
+def flat_figures(folder, name):
+    """Setup, hold and clock figures of one top layout from its flat reports."""
+    func_slow = read(folder / "func_slow.rpt")
+    func_fast = read(folder / "func_fast.rpt")
+    shift_fast = read(folder / "shift_fast.rpt")
+    result = {
+        "setup": find(r"^\w+ setup func\s+slow WNS (\S+) ns", func_slow, f"{name} func_slow.rpt").group(1),
+        "hold": find(r"^\w+ hold\s+func\s+fast WNS (\S+) ns", func_fast, f"{name} func_fast.rpt").group(1),
+        "shift_hold": find(r"^\w+ hold\s+shift fast WNS (\S+) ns", shift_fast, f"{name} shift_fast.rpt").group(1),
+    }
+    clock = read(folder / "clock_slow.rpt")
+    insertion = {}
+    for clock_name in ("clk_dsp", "clk_sym", "clk_upd"):
+        match = find(rf"^INFO insertion {clock_name} slow\s+\d+ pins\s+min (\S+)\s+mean \S+\s+max (\S+)\s+spread (\S+) ns",
+                     clock, f"{name} clock_slow.rpt")
+        insertion[clock_name] = tuple(float(value) for value in match.groups())
+    result["low"] = min(value[0] for value in insertion.values())
+    result["high"] = max(value[1] for value in insertion.values())
+    result["spread"] = max(value[2] for value in insertion.values())
+    crossing = 0.0
+    for corner in ("slow", "fast"):
+        text = read(folder / f"clock_{corner}.rpt")
+        skews = re.findall(rf"^\w+ skew \S+ to \S+ at {corner}: \d+ paths, worst (\S+) ns", text, re.MULTILINE)
+        if len(skews) != 4:
+            raise Missing(f"{name} clock_{corner}.rpt gives {len(skews)} crossing skews, not 4")
+        crossing = max(crossing, *(abs(float(value)) for value in skews))
+    result["crossing"] = crossing
+    return result
+
+
 def main():
     build = Path(sys.argv[1])
     output = Path(sys.argv[2])
+    with_eco = "--eco" in sys.argv[3:]
     closure = build / "closure"
     rows = []
     problems = []
@@ -166,11 +197,53 @@ def main():
                  f"SIGNOFF {levels['prc_top'][0]['verdict']} ({levels['prc_top'][1]} checks"
                  f"{', release' if levels['prc_top'][0]['release'] else ''})"))
 
+    # the top after the ECO
+    eco_rows = []
+    if with_eco:
+        report, passed, failed, eco = signoff_report(build, "prc_top_eco")
+        if report["verdict"] != "PASS":
+            problems.append(f"prc_top_eco: sign-off verdict {report['verdict']}, failed: {', '.join(failed)}")
+        before = flat_figures(build / "prc_top" / "reports" / "flat", "prc_top")
+        after = flat_figures(build / "eco" / "reports" / "flat", "eco")
+        eco_scan = find(r"^scan: (\d+) chains, (\d+) flops.*?(\d+) chains failed", read(closure / "eco-scan-shift.log"),
+                        "eco-scan-shift.log")
+        eco_rows = [
+            ("Setup slack, slow corner (sign-off)", f"{figure(top_figures, 'setup_slack_ns', 'prc_top'):+.3f} ns",
+             f"{figure(eco, 'setup_slack_ns', 'prc_top_eco'):+.3f} ns"),
+            ("Hold slack, fast corner (sign-off)", f"{figure(top_figures, 'hold_slack_ns', 'prc_top'):+.3f} ns",
+             f"{figure(eco, 'hold_slack_ns', 'prc_top_eco'):+.3f} ns"),
+            ("Setup slack, flat", f"{float(before['setup']):+.3f} ns", f"{float(after['setup']):+.3f} ns"),
+            ("Hold slack, flat, functional and shift mode", f"{float(before['hold']):+.3f}, {float(before['shift_hold']):+.3f} ns",
+             f"{float(after['hold']):+.3f}, {float(after['shift_hold']):+.3f} ns"),
+            ("Clock insertion, every sink, flat", f"{before['low']:.3f} to {before['high']:.3f} ns",
+             f"{after['low']:.3f} to {after['high']:.3f} ns"),
+            ("Skew within a domain", f"{before['spread']:.3f} ns", f"{after['spread']:.3f} ns"),
+            ("Skew on crossings", f"{before['crossing']:.3f} ns", f"{after['crossing']:.3f} ns"),
+            ("Static IR drop", f"{figure(top_figures, 'ir_drop_pct', 'prc_top'):.3f}%",
+             f"{figure(eco, 'ir_drop_pct', 'prc_top_eco'):.3f}%"),
+            ("Power, workload", f"{figure(top_figures, 'power_mw', 'prc_top'):.1f} mW",
+             f"{figure(eco, 'power_mw', 'prc_top_eco'):.1f} mW"),
+            ("Placed cells, own", f"{figure(top_figures, 'placed_cells', 'prc_top'):,}",
+             f"{figure(eco, 'placed_cells', 'prc_top_eco'):,}"),
+            ("Scan shift", f"{top_scan.group(1)} chains, {top_scan.group(3)} failed",
+             f"{eco_scan.group(1)} chains, {eco_scan.group(3)} failed"),
+            ("Cells added, removed, moved", "",
+             f"{figure(eco, 'cells_added', 'prc_top_eco'):,}, {figure(eco, 'cells_removed', 'prc_top_eco'):,}, "
+             f"{figure(eco, 'cells_moved', 'prc_top_eco'):,}"),
+            ("Nets rerouted", "", f"{figure(eco, 'nets_rerouted', 'prc_top_eco'):,}"),
+            ("Sign-off", f"SIGNOFF {levels['prc_top'][0]['verdict']}",
+             f"SIGNOFF {report['verdict']} ({passed} checks{', release' if report['release'] else ''})"),
+        ]
+
     lines = ["# Closure run summary", ""]
     lines.append("| Target | Limit | Lane | Top |")
     lines.append("|---|---|---|---|")
     for row in rows:
         lines.append("| " + " | ".join(row) + " |")
+    if eco_rows:
+        lines += ["", "| Top, before and after the ECO | Before | After |", "|---|---|---|"]
+        for row in eco_rows:
+            lines.append("| " + " | ".join(row) + " |")
     lines += ["", "| Step | Status | Wall time (s) |", "|---|---|---|"]
     for name, (status, seconds) in steps.items():
         lines.append(f"| {name} | {status} | {seconds} |")
@@ -179,7 +252,8 @@ def main():
         lines.append("Misses:")
         lines += [f"- {problem}" for problem in problems]
     else:
-        lines.append("Both levels SIGNOFF PASS and every step passed.")
+        lines.append(("Both levels and the ECO'd top SIGNOFF PASS" if with_eco else "Both levels SIGNOFF PASS")
+                     + " and every step passed.")
     output.write_text("\n".join(lines) + "\n")
     if problems:
         for problem in problems:

@@ -41,6 +41,33 @@ proc read_flat_design {corner sdc} {
     set_propagated_clock [all_clocks]
 }
 
+# the top with its lanes as timing views of this corner
+proc read_top_design {corner sdc} {
+    global tech_lef cell_lef macros blocks results
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach macro $macros {
+        read_lef [dict get [sram_views $macro] lef]
+    }
+    foreach block $blocks {
+        read_lef [dict get [block_views $block] lef]
+    }
+    foreach lib [set ::${corner}_libs] {
+        read_liberty $lib
+    }
+    foreach macro $macros {
+        read_liberty [dict get [sram_views $macro] $corner]
+    }
+    foreach block $blocks {
+        read_liberty [dict get [block_views $block] $corner]
+    }
+    read_db $results/final.odb
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    read_spef [corner_spef $results $corner]
+    set_propagated_clock [all_clocks]
+}
+
 # report lines go to the terminal and to the report file
 set report_file [open $::env(TIMING_REPORT) w]
 

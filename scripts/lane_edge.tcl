@@ -7,33 +7,6 @@ set design $::env(EDGE_DESIGN)
 set edge_list $::env(EDGE_LIST)
 set limit 0.05
 
-# the top with its lanes as timing views of this corner
-proc read_top_design {corner sdc} {
-    global tech_lef cell_lef macros blocks results
-    read_lef $tech_lef
-    read_lef $cell_lef
-    foreach macro $macros {
-        read_lef [dict get [sram_views $macro] lef]
-    }
-    foreach block $blocks {
-        read_lef [dict get [block_views $block] lef]
-    }
-    foreach lib [set ::${corner}_libs] {
-        read_liberty $lib
-    }
-    foreach macro $macros {
-        read_liberty [dict get [sram_views $macro] $corner]
-    }
-    foreach block $blocks {
-        read_liberty [dict get [block_views $block] $corner]
-    }
-    read_db $results/final.odb
-    set ::clock_tree_built 1
-    read_sdc $sdc
-    read_spef [corner_spef $results $corner]
-    set_propagated_clock [all_clocks]
-}
-
 proc early_late {clock pin} {
     with_output_to_variable text [list report_arrival -digits 4 $pin]
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
