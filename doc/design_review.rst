@@ -165,8 +165,9 @@ than the 710 um below which the output capture macro would no longer fit unrotat
 Findings from implementation
 ----------------------------
 
-Seven cases were found by running the design rather than by reading the plan. Each changed
-the design or its constraints, and the run that covers it is named.
+Ten cases were found by running the design or by reading its run records rather than
+the plan. Each changed the design, its constraints, its flow or its bench, and the run
+that covers it is named.
 
 .. list-table::
    :header-rows: 1
@@ -236,3 +237,104 @@ the design or its constraints, and the run that covers it is named.
      - The top's repair on global routes keeps the smallest buffer out and holds slews to
        40% of the library's limit, as after the clock tree.
      - sign-off slack, slow corner
+   * - I8
+     - The lane's timing views were written from the placer's wire estimate, and the top
+       was built and signed off against them. On the layout of release 1.0, paths across
+       the lanes' edges read up to 0.46 ns apart between the views and flat timing on
+       extracted wires (lane outputs into the east register), and clock pins up to
+       0.1 ns apart.
+     - medium
+     - The views are written from the routed lane's own extraction, at maximum RC for
+       the slow corner and minimum RC for the fast one, and the top is rebuilt on them.
+       Its long nets then needed stronger repeaters and a capacitance margin.
+     - lane-edge report and sign-off slack, closure run 2
+   * - I9
+     - Flat timing, the clock report and the clock-pair report read the nominal
+       extraction at both corners, while sign-off and the insertion and skew targets
+       take maximum RC at the slow corner. At maximum RC the crossing skew of release
+       1.0 read 0.568 ns, not 0.536 ns.
+     - medium
+     - The project's timing scripts read each level's SPEF scaled to the corner's RC,
+       as sign-off does.
+     - flat timing, clock report and clock pairs, closure run 2
+   * - I10
+     - The lane's mutant 95 keeps the output capture closed, so the engine takes a
+       window as closed once the input captures close, up to 24 clk_dsp edges before
+       the last output is recorded. The sign-off bench never offered a report in that
+       gap, and the mutant survived it.
+     - low
+     - The capture run offers reports up to the edge on which the last output first
+       stands in the lane's output register and expects each to be dropped and counted.
+     - ``+test=capture``; the lane's mutant check
+
+
+Transmit mute (release 1.2)
+---------------------------
+
+The per-stream transmit mute was reviewed as a plan before it was made, as an ECO on the
+routed top of release 1.1. The review worked concrete cases across ordinary operation,
+limits and resets. Each finding changed the plan, and the interface specification
+(Transmit mute, Captures, Channel reports) carries its fix. The bench runs named below
+are those of the release 1.2 bench, which the ECO's patch makes from the released one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With UPDATE_EN set and every loop locked, a muted stream 0 leaves the captures
+       with unmuted samples while the far receiver reports the errors of a silent antenna.
+       Every update then drives row 0's taps towards the level limit and moves the terms
+       of rows 1 to 3 that cancel antenna 0's leakage, and no lock-lost bit holds a row.
+     - high
+     - Each window keeps a mute record, set if a sample of the window left with a
+       non-zero applied setting. An update on such a window holds every row. Software
+       reads the record as ``MUTE`` bit 8.
+     - ``+test=gaps``: taps held after a window with a muted stream and changed after the
+       next clean one, the record at window indices 511 and 512
+   * - M2
+     - 0x0B was unmapped, so its decode fed ``answer_bad`` and ``answer_rdata``. Copying
+       the changed registers' cones from a new synthesis leaves released decode gates
+       without load, which the frozen placement check counts as removed cells.
+     - medium
+     - The new decode and read path are written in front of the released answer logic,
+       which stays in use whole. What the change still leaves dead is swept, named under
+       the frozen check's ``except`` with its reason and bounded by a goal on
+       ``cells_removed``.
+     - the ECO's sign-off, checks frozen and goals
+   * - M3
+     - The router moves neighbouring nets and clock trunks on an incremental run. A lane
+       trunk moved by 0.12 ns would eat most of the crossing-skew and hold margins.
+     - medium
+     - Only the changed nets are routed, every other net held, and the ECO's wiring stays
+       below Metal5. Via4 to TopMetal2 are frozen layers.
+     - the ECO's frozen check; clock report and flat hold on the ECO'd layout
+   * - M4
+     - A write that reaches ``MUTE`` on the clk_sym edge on which ``out_frame`` rises has
+       no stated outcome, and the bench cannot see the write's clk_upd edge from the
+       ports, since the request passes a synchronizer.
+     - medium
+     - A boundary takes ``MUTE`` as held before its edge. The interface chapter states
+       which boundaries of a ring frame may take either setting, and the bench follows
+       both there.
+     - ``+test=workload``, consecutive writes, seeds 1 to 5
+   * - M5
+     - The read-back shows the new ``MUTE`` one ring frame after the write, but the mute
+       applies at the next ``out_frame``, which may be a long frame or a pause away.
+     - medium
+     - ``STATUS`` bit 15, mute pending, is high while ``MUTE`` differs from the applied
+       setting.
+     - ``+test=saturate`` and ``+test=ring``, the pending bit around each boundary
+   * - M6
+     - The ring node answers with the reset status until the domain reset has passed its
+       clk_ring synchronizer, so no write can land in the first clk_upd cycle after
+       ``rst_n``.
+     - low
+     - The case is the first ring frame whose byte 3 is not answered with the reset
+       status, with the frame before it leaving ``MUTE`` at 0.
+     - ``+test=reset_dsp``, reset release swept around the first two frames

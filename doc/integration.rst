@@ -8,9 +8,11 @@ south edge. The block contains four hardened copies of ``prc_lane`` in a row alo
 north side and ten SRAMs of the kit. The ports and their timing in cycles are specified
 in the Interface chapter.
 
-The layouts described here are those of the closure run of commit a10a8c2
-(runs/closure-1.rst), and every figure taken from a layout comes from that run. Both
-levels passed sign-off in it with the release bars.
+The layouts described here are those of release 1.1, the closure run of commit 009f44b
+(run record Closure run 2), and every figure taken from a layout comes from that run.
+Both levels passed sign-off in it with the release bars. The project's timing figures
+are read at sign-off's extraction corners, maximum RC at the slow corner and minimum RC
+at the fast one.
 
 Pin map
 -------
@@ -50,32 +52,31 @@ macro of clk_dsp, clk_sym and clk_upd, the lanes' registers included. The specif
 holds every such sink between 4.4 and 5.1 ns at the slow corner. Only the divider
 registers and their reset synchronizer are exempt. They follow the 2.2 ns common delay
 after the root mux and are clocked about 2.1 ns after the pin at the slow corner. The flat
-clock report of the top and the lanes together, on the layout of the closure run of
-commit a10a8c2 (runs/closure-1.rst), gives:
+clock report of the top and the lanes together, on the layout of release 1.1, gives:
 
 ==============================  ===============  ===============
 Sinks                           Slow (ns)        Fast (ns)
 ==============================  ===============  ===============
-clk_dsp, 8,156 sinks            4.716 to 4.867   2.028 to 2.154
-clk_sym, 1,366 sinks            4.590 to 4.844   1.986 to 2.081
-clk_upd, 2,914 sinks            4.631 to 4.788   1.984 to 2.088
-clk_ring, 68 sinks              4.612 to 4.625   2.033 to 2.040
-west port registers (clk_sym)   4.748 to 4.844   2.041 to 2.078
-east port registers (clk_sym)   4.762 to 4.830   2.052 to 2.081
-report port registers           4.734 to 4.788   2.026 to 2.046
-ring port registers             4.612 to 4.624   2.034 to 2.039
-``div_sync_`` registers         4.722 to 4.838   2.039 to 2.059
+clk_dsp, 8,156 sinks            4.775 to 4.954   2.018 to 2.140
+clk_sym, 1,366 sinks            4.628 to 4.885   1.950 to 2.081
+clk_upd, 2,914 sinks            4.721 to 4.918   1.984 to 2.056
+clk_ring, 68 sinks              4.706 to 4.716   2.006 to 2.011
+west port registers (clk_sym)   4.650 to 4.778   1.963 to 1.989
+east port registers (clk_sym)   4.704 to 4.724   1.976 to 1.986
+report port registers           4.779 to 4.917   2.011 to 2.050
+ring port registers             4.706 to 4.715   2.006 to 2.010
+``div_sync_`` registers         4.775 to 4.850   2.018 to 2.040
 ==============================  ===============  ===============
 
 clk_ring is asynchronous to the rest and has no window of its own, but its tree is
-delayed toward the same target of 4.8 ns and reaches about 4.6 ns.
+delayed toward the same target of 4.8 ns and reaches about 4.7 ns.
 
 The neighbours' interface flops are balanced to 5.1 ns, counted from the point of the
 chip's clock tree that feeds the block's ``clk_dsp`` pin. The chip must therefore reach
 that pin and the neighbours' tree roots at the same time. A neighbour flop clocked at
-5.1 ns then sees the block's synchronous port registers 0.26 to 0.38 ns earlier at the
+5.1 ns then sees the block's synchronous port registers 0.18 to 0.45 ns earlier at the
 slow corner, within the specification's skew limit of 0.7 ns. The port budgets below
-count from the block's mean register arrival of each clock, which is 4.73 to 4.81 ns, so a
+count from the block's mean register arrival of each clock, which is 4.75 to 4.89 ns, so a
 neighbour whose flops are clocked later than that must take the difference from its own
 share.
 
@@ -94,9 +95,9 @@ neighbour can use.
 
 Each phase register is placed within a 40 um guide at the rows nearest its pin, because
 the port's budget leaves the wire outside only half a clk_dsp cycle. The receiving flop
-must also stand near its side of the edge. On the flat design of the closure run's
-layout, at the slow corner, the three outputs kept +1.446 (``div_sync_w``), +1.556
-(``div_sync_e``) and +1.404 ns (``div_sync_n``) of setup slack against that budget.
+must also stand near its side of the edge. On the flat design of release 1.1, at the
+slow corner, the three outputs kept +1.612 (``div_sync_w``), +1.683 (``div_sync_e``) and
++1.088 ns (``div_sync_n``) of setup slack against that budget.
 
 Port budgets
 ------------
@@ -209,7 +210,7 @@ bits 24 to 28                  the top's own flops  405 or 406  2
 bit 29                         the ring node        64          none
 =============================  ===================  ==========  ==============
 
-The lengths are those of the stitching reports of the closure run's layouts, 12,460
+The lengths are those of the stitching reports of release 1.1's layouts, 12,460
 flops in all. Each chain is ordered by clock domain (clk_dsp, clk_upd, clk_sym),
 with a lockup latch (``sg13g2_dllrq_1``) at each change of domain. The ring node's flops
 have a chain of their own on clk_ring. The divider registers and the reset synchronizers
@@ -217,8 +218,9 @@ are on no chain. The ten SRAMs are not tested by the chains, and their BIST inpu
 tied inactive.
 
 Only the shift mode is timed. A capture cycle (``test_mode`` high, ``scan_en`` low) is
-not one of the specified modes, and its timing was not checked. In the flat timing of the
-closure run the shift mode kept +0.094 ns of hold slack at the fast corner.
+not one of the specified modes, and its timing was not checked. In the flat timing of
+release 1.1 the shift mode kept +0.040 ns of hold slack at the fast corner, at the east
+output pins, whose budget counts from the flat design's mean register arrival.
 
 Power
 -----
@@ -237,8 +239,8 @@ since their drops add:
 =======  ======  ============================  =============  ==================================
 Level    Share   Drop at sign-off              Run            Supplied at
 =======  ======  ============================  =============  ==================================
-lane     1.5%    0.054% (VSS)                  closure-1      its TopMetal1 pins
-top      1.5%    0.111% (VDD), 0.136% (VSS)    closure-1      every TopMetal2 strap, over its
+lane     1.5%    0.054% (VSS)                  closure-2      its TopMetal1 pins
+top      1.5%    0.128% (VDD), 0.107% (VSS)    closure-2      every TopMetal2 strap, over its
                                                               whole length
 =======  ======  ============================  =============  ==================================
 
@@ -262,6 +264,31 @@ core edge. Inside a lane the core is set 5 um in, and a placement blockage cover
 capture macro and its 20 um halo up to the lane's north core edge. The lane's abstract
 obstructs Metal1 to TopMetal1 over the whole lane, which the top then crosses only with
 its TopMetal2 straps.
+
+Transmit mute (release 1.2)
+---------------------------
+
+Release 1.2 lets the modem silence single transmit streams at the DAC interface, for
+example during antenna calibration, while the others keep running. It is the top of
+release 1.1 with an ECO. The pins, the outline, the placement of every released cell,
+the clock trunks and the supply grid are those of release 1.1, and the lanes are
+unchanged.
+
+Software writes the streams to be muted into ``MUTE`` bits 3:0 (address 0x0B) over the
+ring. The setting takes effect only at the next output frame boundary, the sample that
+leaves with ``out_frame`` high, on all four streams at once, and a muted stream drives 0
+on its ``out_i`` and ``out_q`` bits. ``out_valid`` and ``out_frame`` run on as before.
+``STATUS`` bit 15 stays high from the write until that boundary, so software polls it
+before it starts a measurement that needs the antenna silent (or transmitting again).
+Where a frame boundary falls between byte 3 of the ring frame and the moment byte 9
+leaves the block, the boundary may take either setting (Interface, Transmit mute).
+
+A silent antenna disturbs the errors that the far receiver reports for every row, so an
+update must not learn from such a window. Each capture window keeps a mute record, set
+if any of its outputs left with a stream muted, and the update of such a window holds
+every row of the master taps. Software reads the record as ``MUTE`` bit 8. After
+unmuting, the first window whose outputs all left unmuted adapts again. ``rst_n`` clears
+``MUTE``, the applied setting and the record; ``rst_ring_n`` leaves them.
 
 Hand-off views
 --------------
@@ -307,25 +334,30 @@ model cut short, and must fail.
 Not covered by sign-off
 -----------------------
 
-Both levels passed sign-off with the release bars in the closure run of commit a10a8c2
-(runs/closure-1.rst). The runs leave out the following, as they report or as their set-up
-implies:
+Both levels passed sign-off with the release bars in the closure run of release 1.1
+(run record Closure run 2). The runs leave out the following, as they report or as their
+set-up implies:
 
 - A release of over 10,000 cells leaves out the kit's extra DRC rules, at both levels.
   The lane's GDS passed them in its earlier whole run, and the top's passed on their
-  own on the release GDS, with the lanes as black boxes (runs/closure-1.rst). Density is not checked at either level.
+  own on the GDS of release 1.0, with the lanes as black boxes (run record Closure run 1).
+  Density is not checked at either level.
 - The lanes and the kit's memories are black boxes in the top's DRC and LVS. Each lane
   passed its own.
 - Sign-off does not see antennas on nets across a lane's edge. A stricter copy of the
   kit's antenna deck, run on the release GDS of the top with the lanes included, found no
   marker.
-- The top is timed with the lanes' timing views, which are timed on the placer's wire
-  estimate. Paths across the lane boundary are timed on extracted wires only in the
-  project's flat timing, which uses the kit's nominal extraction.
+- The top is timed with the lanes' timing views, which are written from each routed
+  lane's own extraction at the corner's RC and are the hand-off models. Across the lanes'
+  functional ports they agree with flat timing within 2 ps. On the scan ports, whose
+  budgets count from a mean register arrival that differs between the two designs, and
+  on ``rst_n`` in shift mode, which the views leave out, they differ by more than 50 ps
+  (run record Closure run 2, Lane views from extracted wires).
 - Only the functional and shift modes are timed. Capture cycles in test mode are not.
 - The scan shift simulation is zero-delay. In the closure run it ran the routed netlists
   of both levels.
 - The top's IR drop assumes ideal supplies on its TopMetal2 straps, as set out under
   Power.
-- Six mutants survive the testbench at each level, since the bench may not reach inside
-  the design (runs/mutants.rst).
+- Five mutants survive the testbench at the lane's level and six at the top's, since the
+  bench may not reach inside the design. Internal-state probes show each of them (run
+  record Mutants).

@@ -34,9 +34,9 @@ Top-level ports
 ==================  =====  =========  ===========================================================
 Port                Dir    Clock      Function
 ==================  =====  =========  ===========================================================
-``clk_dsp``         in               sample clock, 170 MHz
-``clk_ring``        in               register ring clock, 25 MHz
-``scan_clk``        in               scan shift clock
+``clk_dsp``         in                sample clock, 170 MHz
+``clk_ring``        in                register ring clock, 25 MHz
+``scan_clk``        in                scan shift clock
 ``rst_n``           in     async      datapath reset, low active, for clk_dsp, clk_sym, clk_upd
 ``rst_ring_n``      in     async      ring node reset, low active
 ``test_mode``       in     static     high in shift mode, low in functional mode
@@ -136,20 +136,20 @@ Latency
 All four output streams leave on the same clk_sym edge, and every output depends only on
 input samples taken on one clk_sym edge and earlier.
 
-========================================  ================  ===============
-Stage                                     Clock             Edge (clk_dsp)
-========================================  ================  ===============
-input register, west pins                 clk_sym           E
-serializer, stream s                      clk_dsp           E+1+s
-broadcast register                        clk_dsp           E+2+s
-lane input register                       clk_dsp           E+3+s
-tap select, multiply, tap sum, accumulate clk_dsp           E+4+s to E+8+s
-result register, last stream              clk_dsp           E+13
-transfer, saturated, with sine and cosine clk_sym           E+16
-rotator products                          clk_sym           E+20
-lane output register                      clk_sym           E+24
-output register, east pins                clk_sym           E+28
-========================================  ================  ===============
+=========================================  ================  ===============
+Stage                                      Clock             Edge (clk_dsp)
+=========================================  ================  ===============
+input register, west pins                  clk_sym           E
+serializer, stream s                       clk_dsp           E+1+s
+broadcast register                         clk_dsp           E+2+s
+lane input register                        clk_dsp           E+3+s
+tap select, multiply, tap sum, accumulate  clk_dsp           E+4+s to E+8+s
+result register, last stream               clk_dsp           E+13
+transfer, saturated, with sine and cosine  clk_sym           E+16
+rotator products                           clk_sym           E+20
+lane output register                       clk_sym           E+24
+output register, east pins                 clk_sym           E+28
+=========================================  ================  ===============
 
 Port to port, a sample taken at the west pins on edge E leaves at the east pins on edge
 E+28, which is 7 clk_sym cycles, for every stream and every T from 2 to 4. The result
@@ -160,16 +160,16 @@ edge, where the timed hardware gives the old one. For the same reason the lane r
 a swap to clk_upd one clk_dsp edge after the common edge on which it takes effect. The phase
 path:
 
-========================================  ================  ===============
-Stage                                     Clock             Edge (clk_sym)
-========================================  ================  ===============
-phase input register                      clk_sym           P
-loop update (theta', f', cnt', lock)      clk_sym           P+1
-correction register (``rot_phase``)       clk_sym           P+2
-lane phase register                       clk_sym           P+3
-sine and cosine register                  clk_sym           P+4
-output register, east pins                clk_sym           P+7
-========================================  ================  ===============
+=========================================  ================  ===============
+Stage                                      Clock             Edge (clk_sym)
+=========================================  ================  ===============
+phase input register                       clk_sym           P
+loop update (theta', f', cnt', lock)       clk_sym           P+1
+correction register (``rot_phase``)        clk_sym           P+2
+lane phase register                        clk_sym           P+3
+sine and cosine register                   clk_sym           P+4
+output register, east pins                 clk_sym           P+7
+=========================================  ================  ===============
 
 A phase word taken on edge P first changes the output that leaves on edge P+7, which is 7
 clk_sym cycles. The correction applied to output n is ``c`` computed from the phase words
@@ -278,13 +278,14 @@ Address   Name         Mode  Reset     Fields
 0x08      ``TAP_SEL``  RW    0x0000    bits 5:0 master tap index {k, s, t}; a write starts a fetch
 0x09      ``TAP_I``    RO    0x0000    fetched master tap, in-phase
 0x0A      ``TAP_Q``    RO    0x0000    fetched master tap, quadrature
+0x0B      ``MUTE``     RW    0x0000    bits 3:0 stream k muted, bit 8 mute record (RO), release 1.2
 ========  ===========  ====  ========  =============================================================
 
 ``STATUS`` bits: 3:0 lock of loops 0 to 3; 7:4 lock-lost record of the last closed
 window; 8 capture request pending, in ``CTRL`` or accepted and waiting for its frame
 strobe; 9 window open (started, not yet closed in all captures); 10 window closed and
 held until the engine releases it; 11 engine busy; 12 initialization done; 13 tap fetch
-pending; 14 swap pending.
+pending; 14 swap pending; 15 mute pending (release 1.2).
 
 ARM reads back as 1 while the request is pending. Writing 1 sets it, writing 0 leaves it.
 The request is accepted only when no window is held: a window is held from the
@@ -296,6 +297,40 @@ earlier request, the new request stays pending.
 A ``TAP_SEL`` write starts a fetch of that master tap into ``TAP_I`` and ``TAP_Q``, which
 the engine serves when it is idle, between reports. A second write before the fetch ends
 replaces the index.
+
+Transmit mute
+-------------
+
+Release 1.2 adds the ``MUTE`` register and the mute record. In releases 1.0 and 1.1
+address 0x0B is unmapped and ``STATUS`` bit 15 reads 0.
+
+A muted stream drives 0 on its 14 bits of ``out_i`` and ``out_q``. ``out_valid`` and
+``out_frame`` are unchanged, and the lanes are not affected: their output captures
+record the unmuted samples. Bits 3:0 of ``MUTE`` read back as written. ``rst_n`` clears
+``MUTE``, the applied setting and the mute record, so no stream is muted after reset.
+``rst_ring_n`` leaves them as they are.
+
+The east output register keeps an applied setting, which changes only at a frame
+boundary, on all four streams at once. A boundary is a clk_sym edge on which the output
+register takes a sample with its frame flag set, so that ``out_frame`` is high after
+it. On a boundary the applied setting takes the value that ``MUTE`` held just before
+that edge, and the sample taken on it is already muted by the new setting. Every other
+sample uses the applied setting as it stands. A write that reaches ``MUTE`` on the edge
+of a boundary therefore applies at the next one. ``STATUS`` bit 15 is high while
+``MUTE`` bits 3:0 differ from the applied setting.
+
+A ring write reaches ``MUTE`` on a clk_upd edge after the clk_ring edge on which byte 3
+of its frame is taken from ``ring_in`` and, for a frame answered with done, before the
+clk_ring edge on which byte 9 leaves ``ring_out``. A boundary at or before the first of
+these two edges keeps the old setting, a boundary after the second takes the new one, and
+a boundary between them may take either. A frame answered with the reset or busy status
+makes no access. After ``rst_n`` the ring node answers with the reset status until the
+domain reset has passed its clk_ring synchronizer, so the first frame that can write
+``MUTE`` is the first whose byte 3 is not answered with the reset status.
+
+``MUTE`` is written in clk_upd and read by the east output register in clk_sym as a timed
+synchronous path. The applied setting returns to clk_upd for the pending bit in the same
+way.
 
 Captures
 --------
@@ -312,6 +347,12 @@ releases the window, so a read never meets a write.
 Each loop keeps a lock-lost record over the window: bit k is set if loop k was out of
 lock at any sample index of the window, judged with the lock flag registered with the
 correction that was applied to that sample.
+
+From release 1.2 each window also keeps a mute record, which is cleared when the window
+starts, together with the lock-lost record. It is set once the output of any of the
+window's sample indices 0 to 511 leaves the east pins with a non-zero applied setting,
+and it then holds until the next window starts. Sample index a leaves the east pins 7
+clk_sym cycles after the west pins take it. Software reads the record as ``MUTE`` bit 8.
 
 Channel reports
 ---------------
@@ -340,8 +381,8 @@ is processed as follows, with ``phi`` the upper byte of input capture k at index
 
 ``sat32`` limits to ±(2^31 - 1). After the report with ``last`` set, the engine reads all
 four output captures and sets ``over[k]`` if any word of lane k has ``|y_i|`` or ``|y_q|``
-greater than ``LEVEL``. Then, for every row k with UPDATE_EN set and lock-lost bit k
-clear, for every s and t::
+greater than ``LEVEL``. Then, for every row k with UPDATE_EN set, lock-lost bit k
+clear and the window's mute record clear, for every s and t::
 
     est'  = (est + ((acc - est) >>> SMOOTH)) mod 2^32
     d     = est' >>> MU
@@ -349,7 +390,10 @@ clear, for every s and t::
 
 and ``est`` and ``h`` take the new values. UPDATE_EN, MU, SMOOTH and LEVEL are taken when
 the last report is processed and hold for the whole update, so a ring write during an
-update acts on the next one. Rows that are held keep ``h`` and ``est``.
+update acts on the next one. Rows that are held keep ``h`` and ``est``. A window with its
+mute record set holds every row, since a silent antenna disturbs the errors that the far
+receiver reports for all rows. The record is final once the window's last output has
+left, more than 500 clk_upd cycles before the engine reaches its row updates.
 Every accumulator is cleared. The engine then loads all master taps into the lanes' shadow
 banks, arms a swap, waits until every lane reports it, releases the window, and counts the
 update. Reports offered meanwhile wait, since ``rpt_ready`` is low.
@@ -362,9 +406,9 @@ All lane ports are on its south edge.
 =====================  =====  =========  ==========================================================
 Port                   Dir    Clock      Function
 =====================  =====  =========  ==========================================================
-``clk_dsp``            in               sample clock
-``clk_sym``            in               symbol clock
-``clk_upd``            in               update clock
+``clk_dsp``            in                sample clock
+``clk_sym``            in                symbol clock
+``clk_upd``            in                update clock
 ``rst_n``              in     async      domain reset from the top, low active
 ``test_mode``          in     static     shift mode: reset retiming bypassed
 ``scan_en``            in     scan_clk   scan shift enable

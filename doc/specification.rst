@@ -102,8 +102,9 @@ inside a lane                          2.0 ns      0.82 to 1.08 ns
 total                                  4.4 ns      4.59 to 4.87 ns
 =====================================  ==========  ===========================================
 
-The built figures come from the flat design of the closure run of commit a10a8c2
-(runs/closure-1.rst). The first segment ends at the balancing buffer for clk_dsp and at
+The built figures come from the flat design of release 1.0 at nominal RC (run record
+Closure run 1). On release 1.1, read at maximum RC as sign-off reads the slow corner, the
+total is 4.63 to 4.95 ns (run record Closure run 2). The first segment ends at the balancing buffer for clk_dsp and at
 the bypass muxes for the divided clocks, the second at the input of each lane's first
 clock buffer, and the total covers every sink of the three clocks.
 

@@ -149,6 +149,26 @@ without the macros. The record of each run follows the table.
      - 0
      - 0
      - 317,172
+   * - closure-2, lane
+     - 009f44b
+     - prc_lane, T = 3, from an empty build folder, views from extracted wires
+     - GDS, release sign-off
+     - +0.419
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 364,255
+   * - closure-2, top
+     - 009f44b
+     - prc_top, lanes of closure-2
+     - GDS, release sign-off, flat timing and clock report at the RC corners
+     - +0.181 (sign-off); flat +0.074
+     - 0
+     - +0.093 (sign-off); flat +0.088, +0.040 in shift mode
+     - 0
+     - 0
+     - 331,709
 
 Records
 -------
@@ -165,5 +185,6 @@ Records
 * `Top level to sign-off <signoff-2.rst>`_
 * `Rebuild for the flat misses, and sign-off of both levels <signoff-3.rst>`_
 * `Closure run from an empty build folder, release 1.0 <closure-1.rst>`_
+* `Closure run 2, release 1.1 <closure-2.rst>`_
 * `Clock pairs and timing exceptions <clock-pairs.rst>`_
 * `Divider phase after each reset <divider-phase.rst>`_

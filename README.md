@@ -14,72 +14,86 @@ The routed top level: four lanes along the north, the input captures along the s
 edge, the engine's memories at the band centre, the report wires in the centre channel
 and the ring wires in the channel between lanes 2 and 3.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the layout that commit `a10a8c2` builds. `make release` on a clean clone
+Release 1.1 is the layout that commit `009f44b` builds. `make release` on a clean clone
 of that commit rebuilt both levels from an empty build folder, signed off both under the
-release bars (`signoff run --release`) and passed every check of the project
-([closure-1](runs/closure-1.rst)). The build repeats bit for bit at the thread counts
-pinned in the Makefile. Later commits change documents and the project's own tests only.
+release bars (`signoff run --release`) and passed every check of the project in
+2 hours 18 minutes ([Closure run 2](runs/closure-2.rst)). Against release 1.0 the lane's
+timing views are written from the routed lane's own extraction at each corner's RC, the
+top was rebuilt on them, the project's timing scripts read sign-off's RC corners, and
+the bench's capture run catches the lane's mutant 95. The lane's layout is unchanged.
+
+Release 1.0 was the layout of commit `a10a8c2` ([Closure run 1](runs/closure-1.rst)).
+The build repeats bit for bit at the thread counts pinned in the Makefile.
+
+Release 1.2, the per-stream transmit mute made as an ECO on the routed top of release
+1.1, is built and signed off by `make signoff` after release 1.1. Its sign-off from a
+clean clone is not yet recorded.
 
 ## Targets and results
 
-Every figure comes from that closure run. Flat figures read the top's and the lanes'
-final netlists and parasitics together (the project's own scripts, nominal extraction);
-sign-off figures come from the `signoff` command, which extracts the routed layout itself
-and times the top with the lanes' timing views.
+Every figure comes from closure run 2 (release 1.1). Flat figures read the top's and the
+lanes' final netlists and parasitics together (the project's own scripts, at sign-off's
+RC corners: maximum RC at the slow corner, minimum at the fast); sign-off figures come
+from the `signoff` command, which extracts the routed layout itself and times the top
+with the lanes' timing views.
 
 | Target (specification) | Limit | Lane | Top |
 |---|---|---|---|
 | Throughput, clk_dsp cycles per output sample | at most 4.0 | | 4.000 (bench `test=workload`) |
 | Latency port to port, clk_sym cycles | at most 8, equal on all streams | | 7, 7, 7, 7 |
 | Latency phase word to output, clk_sym cycles | at most 7 | | 7, 7, 7, 7 |
-| Setup slack, slow corner, 5% OCV | not negative | +0.419 ns (sign-off) | +0.138 ns (sign-off); flat +0.228 ns |
-| Hold slack, fast corner | not negative | +0.114 ns (sign-off) | +0.090 ns (sign-off); flat +0.097 ns, shift mode +0.094 ns |
-| Clock insertion, slow corner | 4.4 to 5.1 ns | | 4.590 to 4.867 ns, every sink, flat |
-| Skew within a domain, slow corner | at most 0.7 ns | | 0.254 ns (clk_sym) |
-| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.536 ns |
-| Utilization | lane 52% | 52.3% routed | 71.7% with the lanes as macros |
+| Setup slack, slow corner, 5% OCV | not negative | +0.419 ns (sign-off) | +0.181 ns (sign-off); flat +0.074 ns |
+| Hold slack, fast corner | not negative | +0.114 ns (sign-off) | +0.093 ns (sign-off); flat +0.088 ns, shift mode +0.040 ns |
+| Clock insertion, slow corner | 4.4 to 5.1 ns | | 4.628 to 4.954 ns, every sink, flat |
+| Skew within a domain, slow corner | at most 0.7 ns | | 0.257 ns (clk_sym) |
+| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.684 ns |
+| Utilization | lane 52% | 52.3% routed | 71.9% with the lanes as macros |
 | Aspect | lane 1.6:1, block 1.5:1 | 1.601 | 1.497 |
 | Channels | at most 25 um | | 19.68 to 20.16 um |
 | Die area, outline at RTL freeze | lane 1,010,000 um2, top 7,300,000 um2 | 1,008,952 um2 | 7,293,044 um2 |
-| Static IR drop per level | 1.5% | 0.054% | 0.136% |
-| Placed cells | estimates: 84,500 in all, lane 18,000 | 22,900 (18,752 logic) | 21,223 own; 87,083 over both levels |
-| Power, workload, typical corner | | 34.6 mW | 153.9 mW with the lanes |
+| Static IR drop per level | 1.5% | 0.054% | 0.128% |
+| Placed cells | estimates: 84,500 in all, lane 18,000 | 22,900 (18,752 logic) | 21,332 own; 87,056 over both levels |
+| Power, workload, typical corner | | 34.6 mW | 154.1 mW with the lanes |
 | Scan chains | at most 500 flops, every chain shifts | 6 of 432 | 5 of 405 to 406 and the ring's 64, 30 chains shift |
 | Coverage of lines, branches | 90% | | 99.9%, 99.3% |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 16 of 20 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) |
 
 ## Status
 
 Closed: the RTL of both levels and its testbench, coverage and the mutant check; the
 constraints of both levels and modes; synthesis, scan, floorplans, power grids,
-placement, clock trees, routing and GDS of both levels; `make signoff`, which rebuilds
-everything from an empty build folder and runs sign-off and the project's checks; the
-hand-off views (`make handoff`); the integration notes; the clock-pair report and the
-table of timing exceptions ([clock-pairs](runs/clock-pairs.rst)); the divider-phase
-result after each reset on the RTL and on the final netlists
-([divider-phase](runs/divider-phase.rst)). Both levels give SIGNOFF PASS under the
-release bars, and `signoff/pending` lists no open item.
+placement, clock trees, routing and GDS of both levels; the lanes' timing views from
+extracted wires; `make signoff`, which rebuilds everything from an empty build folder
+and runs sign-off and the project's checks; the hand-off views (`make handoff`); the
+integration notes; the clock-pair report and the table of timing exceptions
+([Clock pairs and timing exceptions](runs/clock-pairs.rst)); the divider-phase result
+after each reset on the RTL and on the final netlists
+([Divider phase after each reset](runs/divider-phase.rst)). Both levels give SIGNOFF
+PASS under the release bars, and `signoff/pending` lists no open item.
 
-RTL freeze: commit `aab2536`. No RTL change since.
+RTL freeze of the released design: commit `aab2536`. No change to `rtl/` since; the
+transmit mute is a patch to a copy (`eco/mute.patch`).
 
 Not covered, as the sign-off runs report: density at both levels; the lanes and the
 kit's memories are black boxes in the top's DRC and LVS, and the lanes passed their own;
 at a release of over 10,000 cells the kit's extra DRC rules are left out, so the top's
-were run on their own on the release GDS and passed with no marker
-([closure-1](runs/closure-1.rst)). Sign-off does
-not see antennas on nets across a lane's edge; a stricter copy of the kit's antenna deck,
-run on the release GDS of the top, found none. The lock check is N/A in a clone without
-the locked copy beside it; `make test` in the working tree compares the lock and passes.
+were run on their own on the GDS of release 1.0 and passed with no marker
+([Closure run 1](runs/closure-1.rst)); they were not run again on release 1.1. Sign-off
+does not see antennas on nets across a lane's edge; a stricter copy of the kit's antenna
+deck, run on the GDS of release 1.0, found none. The maximum and minimum SPEF are the
+nominal extraction scaled by 1.12 and 0.88, as sign-off scales its own, since the kit's
+rules are nominal only. The lock check is N/A in a clone without the locked copy beside
+it; `make test` in the working tree compares the lock and passes.
 
-Open: six mutants survive the sign-off bench at each level, since that bench may not
-reach inside the design. Internal-state probes (`make mutant-probe`) show all twelve
-([mutants](runs/mutants.rst)). One of them, the lane's mutant 95, changes `cap_closed` at
-the lane's ports; the sign-off bench does not show it, and has no run yet that would.
-The placed cell count over both levels is 87,083, 3% over the specification's estimate
-of 84,500.
+Open: five mutants survive the sign-off bench at the lane's level and six at the top's,
+since that bench may not reach inside the design. Internal-state probes
+(`make mutant-probe`) show all of them ([Mutants](runs/mutants.rst)). The crossing from a
+lane's reset synchronizer to its active-bank clock gate reads 0.684 ns at maximum RC
+against the 0.7 ns limit. The placed cell count over both levels is 87,056, 3% over the
+specification's estimate of 84,500.
 
 ## Use
 
@@ -98,12 +112,14 @@ check, equivalence of the placed lane with the RTL, and the early constraint che
 both levels; `.ci/run` calls it.
 
 `make signoff` (or `make release`, with the release bars) starts from an empty build
-folder: the lane to GDS and its views, the lane's sign-off beside the top's layout and
-the project's checks, then the top's sign-off. It stops at the first failed step, names
-it, and writes `build/closure/summary.md`, from which the table above is taken. It took
-1 hour 53 minutes on this machine.
+folder: the lane to GDS and its views, the lane's sign-off beside the top's layout, the
+project's checks, the ECO of release 1.2 and the same checks on its layout, then the
+sign-off of the top and of the ECO'd top side by side. It stops at the first failed
+step, names it, and writes `build/closure/summary.md`, from which the table above is
+taken. Without the ECO it took 2 hours 18 minutes on this machine.
 
-`make handoff` writes the views for chip integration of both levels to `build/handoff/`:
+`make handoff` writes the views for chip integration of the lane and of the ECO'd top
+(`HANDOFF_SOURCE_prc_top=build/prc_top` gives release 1.1's top) to `build/handoff/`:
 GDS, LEF with supply pins, Liberty at the slow, typical and fast corners, netlists with
 and without supply pins, SPEF at three extraction corners, the SDC of both modes and a
 manifest of checksums, and reads every view back with KLayout and OpenSTA. The
@@ -112,7 +128,8 @@ manifest of checksums, and reads every view back with KLayout and OpenSTA. The
 Other targets: `make final-lane`, `make final-top`, `make flat-timing`,
 `make clock-report`, `make clock-pairs`, `make xcheck`, `make latency`,
 `make scan-shift-lane`, `make scan-shift-top`, `make divider-phase`, `make mutant-probe`,
-`make pin-map`. Build results go to `build/`.
+`make pin-map`, `make lane-edge`, and for the ECO `make eco-final` and `make eco-checks`.
+Build results go to `build/`.
 
 ## Documents
 
@@ -121,5 +138,6 @@ Other targets: `make final-lane`, `make final-top`, `make flat-timing`,
   registers.
 - [Integration notes](doc/integration.rst): pins, clocks and insertion, port budgets,
   resets, scan, power and the hand-off views.
-- [Design review](doc/design_review.rst): findings R1 to R17 and their tests.
+- [Design review](doc/design_review.rst): findings R1 to R17, I1 to I10 and M1 to M6, and
+  their tests.
 - [Runs](runs/README.rst): the run table and records.
