@@ -239,6 +239,16 @@ lane   28 of 30, 16 of 20  28 of 30, 17 of 20
 top    28 of 30, 16 of 20  28 of 30, 16 of 20
 =====  ==================  ==================
 
+Hand-off
+--------
+
+``make handoff`` ran on the working build of the same commit, whose layouts equal the
+clone's, in 2 min 9 s, and read every view of both levels back (KLayout for the abstract
+and layout, OpenSTA for each corner's model, SPEF and the two modes' constraints). The
+lane's hand-off Liberty of each corner is now byte for byte the view that the top was
+built and signed off with. At release 1.0 the hand-off models came from the extracted
+wires while the top's views came from the estimate.
+
 What this run did not check
 ---------------------------
 
