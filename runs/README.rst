@@ -186,5 +186,6 @@ Records
 * `Rebuild for the flat misses, and sign-off of both levels <signoff-3.rst>`_
 * `Closure run from an empty build folder, release 1.0 <closure-1.rst>`_
 * `Closure run 2, release 1.1 <closure-2.rst>`_
+* `ECO 1: per-stream transmit mute, release 1.2 <eco-mute.rst>`_
 * `Clock pairs and timing exceptions <clock-pairs.rst>`_
 * `Divider phase after each reset <divider-phase.rst>`_

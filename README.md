@@ -27,9 +27,14 @@ the bench's capture run catches the lane's mutant 95. The lane's layout is uncha
 Release 1.0 was the layout of commit `a10a8c2` ([Closure run 1](runs/closure-1.rst)).
 The build repeats bit for bit at the thread counts pinned in the Makefile.
 
-Release 1.2, the per-stream transmit mute made as an ECO on the routed top of release
-1.1, is built and signed off by `make signoff` after release 1.1. Its sign-off from a
-clean clone is not yet recorded.
+Release 1.2 adds the per-stream transmit mute (`MUTE`, Interface, Transmit mute) as an
+ECO on the routed top of release 1.1 ([ECO 1](runs/eco-mute.rst)): 279 cells added, 13
+removed, none moved, 505 nets rerouted on Metal1 to Metal4, with Via4 to TopMetal2 and
+every released cell's place frozen. `make release` on a clean clone of commit `85aab91`
+rebuilt release 1.1, applied the ECO and passed every project check on both tops. The
+ECO'd top's sign-off had passed 24 checks under the release bars, frozen, equivalence,
+RTL, bench and gate-level bench among them, when this was written; its mutant, IR, LVS
+and DRC checks, and the top's, were still running, so release 1.2 is not yet signed off.
 
 ## Targets and results
 
