@@ -212,6 +212,13 @@ What failed on the way
 * Repair had added repeaters to 22 released nets and cut into their wiring. It now
   buffers new nets only.
 
+Hand-off
+--------
+
+``make handoff`` now hands off the ECO'd top with the released lanes. On the working
+build it wrote and read back every view of both levels in 3 min 54 s, the top's GDS being
+the ECO's final GDS (SHA-256 589a9d5f...).
+
 Antennas across the lanes' edges
 --------------------------------
 
