@@ -172,45 +172,60 @@ eco-paths                  pass    8
 eco-floorplan              pass    4
 eco-scan-shift             pass    5
 eco-divider-phase-netlist  pass    6
+signoff-eco                pass    9646
+signoff-top                fail    9656
 =========================  ======  ====
 
-The sign-off of the top and of the ECO'd top run side by side. When this record was
-written the ECO's run had passed 24 checks under the release bars, among them frozen
-(12 of 12), equiv, rtl, bench, gatesim (the release 1.2 bench on the ECO's final
-netlist), coverage, crossings, slack, electrical, clocks and routing, and its mutant,
-IR, LVS and DRC checks were still running::
+The sign-off of the top and of the ECO'd top ran side by side, 2 h 41 min each, and the
+whole run took 2 h 57 min.
 
-    PASS  equiv        6 of 6 items passed, 92 s
-    PASS  bench        17 of 17 items passed, 1029 s
-    PASS  coverage     3 of 3 items passed, 1118 s
-    PASS  frozen       12 of 12 items passed, 1271 s
-            note: placement: frozen.except allows 13 changes
-            note: layer/Via4: frozen.except allows 6 changes
-            note: layer/Metal5: frozen.except allows 6 changes
-    PASS  gatesim      24 of 24 items passed, 2314 s
-    PASS  rtl          7 of 7 items passed, 8989 s
+* ``prc_lane``: SIGNOFF PASS under the release bars, 29 checks, as in closure run 2.
+* ``prc_top_eco``: SIGNOFF PASS under the release bars, 31 checks: frozen, equivalence
+  with the patched synthesis, the RTL check against the patched RTL, the release 1.2
+  bench on the RTL and on the final netlist (gatesim), coverage, mutants (28 of 30, 16 of
+  20, the six survivors all in released code), DRC, LVS, IR and goals among them.
+* ``prc_top``, release 1.1's top, again: SIGNOFF FAIL. Its mutant check stopped with an
+  error on one run, ``mutant 110 was stopped from outside: no verdict after 10.3
+  minutes``. The bench had already failed that mutant's saturate run in 1.2 s; the
+  proof of the same mutant, a call of the checker's ABC limited to 20 s of processor
+  time, had written nothing after ten minutes. Every other check passed, 29 of them.
+  The same layout, RTL and bench passed the whole check in closure run 2, mutant 110
+  included (its proof took 31 s there). The top's mutant check alone was run again on
+  the clone with the release bars (below).
 
-What failed on the way
-----------------------
+The ECO's last lines::
 
-* A plain ``set_keep_hierarchy keep_net`` dissolved the pass-through instances, since
-  they hold wires only, and the cones then reached back through the released read
-  multiplexer. They are kept with their ports.
-* The first route, on a patch of release 1.0's layout, stopped with 47 router violations,
-  and the same scripts left 11 on release 1.1: Metal1 and Metal2 spacing at the new east
-  gates against abutting cells whose nets keep Metal5 wiring, shorts with clock leaf
-  nets, and new wiring against held wiring. Placing each gate at its register's D pin,
-  two free sites beside every new cell and pins clear of released wiring brought it to 0.
-* That route also cut 140 wires and vias above Metal4 on 40 nets, because it removed the
-  whole piece of an old net that ran to a lost pin. It now cuts only the piece on the
-  pin, back to the kept via stack, and only the three nets above lose Metal5 wiring.
-* The spliced layout then showed 13 antenna violations, on the east nets whose released
-  ratio was close to the limit, then 14 DRC errors and 90 wiring faults from joints that
-  the wiring check does not count. Diodes on those nets, a route that bridges antennas
-  with metal only, short wires from branch ends to the kept vias and two filled notches
-  cleared them.
-* Repair had added repeaters to 22 released nets and cut into their wiring. It now
-  buffers new nets only.
+    PASS  mutants      2 of 2 items passed, 9051 s
+    PASS  ir           2 of 2 items passed, 9157 s
+    PASS  lvs          12 of 12 items passed, 9521 s
+    PASS  drc          3 of 3 items passed, 9636 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_dsp_cycles_per_sample=4 synth_cells=13209 die_area_um2=7.293e+06 core_area_um2=2.8746e+06
+      cell_area_um2=3.3503e+05 wire_length_um=2.4339e+06 power_mw=154.23 period_ns=5.882 setup_slack_ns=0.18183
+      hold_slack_ns=0.092965 timed_endpoints=13000 exceptions=15 excepted_endpoints=3004 max_delays_ns=24.81
+    SIGNOFF PASS prc_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+
+==================  ==========================  ==========================
+Figure (sign-off)   prc_top (release 1.1)       prc_top_eco (release 1.2)
+==================  ==========================  ==========================
+Setup, slow corner  +0.181 ns                   +0.182 ns
+Hold, fast corner   +0.093 ns                   +0.093 ns
+Static IR drop      0.128% (VDD), 0.107% (VSS)  0.129% (VDD), 0.107% (VSS)
+Power, workload     154.1 mW                    154.2 mW
+Placed cells        21,332, 87,056 in all       21,617, 87,275 in all
+Mutants caught      no verdict (above)          28 of 30, 16 of 20
+DRC, LVS            0 markers, clean            0 markers, clean
+Verdict             FAIL (mutant check error)   PASS, release
+==================  ==========================  ==========================
+
+Because the run stopped at the top's sign-off, it wrote no closure summary; the figures
+above are read from the three sign-off reports.
+
+The top's mutant check alone was started again on the clone with the release bars
+(``signoff run signoff/prc_top.toml --release --only mutants``). Its result is not in
+this record yet.
 
 Hand-off
 --------

@@ -10,7 +10,7 @@ SRAMs.
 
 ![routed top level](doc/images/prc_top_final.png)
 
-The routed top level: four lanes along the north, the input captures along the south
+The routed top level of release 1.2: four lanes along the north, the input captures along the south
 edge, the engine's memories at the band centre, the report wires in the centre channel
 and the ring wires in the channel between lanes 2 and 3.
 
@@ -31,10 +31,13 @@ Release 1.2 adds the per-stream transmit mute (`MUTE`, Interface, Transmit mute)
 ECO on the routed top of release 1.1 ([ECO 1](runs/eco-mute.rst)): 279 cells added, 13
 removed, none moved, 505 nets rerouted on Metal1 to Metal4, with Via4 to TopMetal2 and
 every released cell's place frozen. `make release` on a clean clone of commit `85aab91`
-rebuilt release 1.1, applied the ECO and passed every project check on both tops. The
-ECO'd top's sign-off had passed 24 checks under the release bars, frozen, equivalence,
-RTL, bench and gate-level bench among them, when this was written; its mutant, IR, LVS
-and DRC checks, and the top's, were still running, so release 1.2 is not yet signed off.
+rebuilt release 1.1, applied the ECO, passed every project check on both tops and gave
+SIGNOFF PASS under the release bars for the lane (29 checks) and for the ECO'd top (31
+checks, frozen, equivalence, RTL, bench on RTL and netlist, mutants, DRC and LVS among
+them), in 2 hours 57 minutes. The sign-off of release 1.1's top in that run failed on
+one mutant run that gave no verdict in ten minutes; every other check passed, and the
+same top passed in full in closure run 2 (its mutant check alone was started again on the clone and has not finished at this commit). So release 1.2 is signed off;
+one `make signoff` giving PASS for all three configurations is still to be shown.
 
 ## Targets and results
 
