@@ -41,33 +41,34 @@ one `make signoff` giving PASS for all three configurations is still to be shown
 
 ## Targets and results
 
-Every figure comes from closure run 2 (release 1.1). Flat figures read the top's and the
+Every figure of release 1.1 comes from closure run 2, and every figure of release 1.2
+from the clean-clone run of its record (ECO 1). Flat figures read the top's and the
 lanes' final netlists and parasitics together (the project's own scripts, at sign-off's
 RC corners: maximum RC at the slow corner, minimum at the fast); sign-off figures come
 from the `signoff` command, which extracts the routed layout itself and times the top
 with the lanes' timing views.
 
-| Target (specification) | Limit | Lane | Top |
-|---|---|---|---|
-| Throughput, clk_dsp cycles per output sample | at most 4.0 | | 4.000 (bench `test=workload`) |
-| Latency port to port, clk_sym cycles | at most 8, equal on all streams | | 7, 7, 7, 7 |
-| Latency phase word to output, clk_sym cycles | at most 7 | | 7, 7, 7, 7 |
-| Setup slack, slow corner, 5% OCV | not negative | +0.419 ns (sign-off) | +0.181 ns (sign-off); flat +0.074 ns |
-| Hold slack, fast corner | not negative | +0.114 ns (sign-off) | +0.093 ns (sign-off); flat +0.088 ns, shift mode +0.040 ns |
-| Clock insertion, slow corner | 4.4 to 5.1 ns | | 4.628 to 4.954 ns, every sink, flat |
-| Skew within a domain, slow corner | at most 0.7 ns | | 0.257 ns (clk_sym) |
-| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.684 ns |
-| Utilization | lane 52% | 52.3% routed | 71.9% with the lanes as macros |
-| Aspect | lane 1.6:1, block 1.5:1 | 1.601 | 1.497 |
-| Channels | at most 25 um | | 19.68 to 20.16 um |
-| Die area, outline at RTL freeze | lane 1,010,000 um2, top 7,300,000 um2 | 1,008,952 um2 | 7,293,044 um2 |
-| Static IR drop per level | 1.5% | 0.054% | 0.128% |
-| Placed cells | estimates: 84,500 in all, lane 18,000 | 22,900 (18,752 logic) | 21,332 own; 87,056 over both levels |
-| Power, workload, typical corner | | 34.6 mW | 154.1 mW with the lanes |
-| Scan chains | at most 500 flops, every chain shifts | 6 of 432 | 5 of 405 to 406 and the ring's 64, 30 chains shift |
-| Coverage of lines, branches | 90% | | 99.9%, 99.3% |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 16 of 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) |
+| Target (specification) | Limit | Lane | Top, release 1.1 | Top, release 1.2 (ECO) |
+|---|---|---|---|---|
+| Throughput, clk_dsp cycles per output sample | at most 4.0 | | 4.000 (bench `test=workload`) | 4.000 (release 1.2 bench) |
+| Latency port to port, clk_sym cycles | at most 8, equal on all streams | | 7, 7, 7, 7 | 7, 7, 7, 7 |
+| Latency phase word to output, clk_sym cycles | at most 7 | | 7, 7, 7, 7 | 7, 7, 7, 7 |
+| Setup slack, slow corner, 5% OCV | not negative | +0.419 ns (sign-off) | +0.181 ns (sign-off); flat +0.074 ns | +0.182 ns (sign-off); flat +0.074 ns |
+| Hold slack, fast corner | not negative | +0.114 ns (sign-off) | +0.093 ns (sign-off); flat +0.088 ns, shift mode +0.040 ns | +0.093 ns (sign-off); flat +0.088 ns, shift mode +0.041 ns |
+| Clock insertion, slow corner | 4.4 to 5.1 ns | | 4.628 to 4.954 ns, every sink, flat | 4.628 to 4.954 ns |
+| Skew within a domain, slow corner | at most 0.7 ns | | 0.257 ns (clk_sym) | 0.257 ns (clk_sym) |
+| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.684 ns | 0.684 ns |
+| Utilization | lane 52% | 52.3% routed | 71.9% with the lanes as macros | 71.9% |
+| Aspect | lane 1.6:1, block 1.5:1 | 1.601 | 1.497 | 1.497 |
+| Channels | at most 25 um | | 19.68 to 20.16 um | 19.68 to 20.16 um |
+| Die area, outline at RTL freeze | lane 1,010,000 um2, top 7,300,000 um2 | 1,008,952 um2 | 7,293,044 um2 | 7,293,044 um2 |
+| Static IR drop per level | 1.5% | 0.054% | 0.128% | 0.129% |
+| Placed cells | estimates: 84,500 in all, lane 18,000 | 22,900 (18,752 logic) | 21,332 own; 87,056 over both levels | 21,617 own; 87,275 over both levels |
+| Power, workload, typical corner | | 34.6 mW | 154.1 mW with the lanes | 154.2 mW with the lanes |
+| Scan chains | at most 500 flops, every chain shifts | 6 of 432 | 5 of 405 to 406 and the ring's 64, 30 chains shift | 5 of 405 to 415 and the ring's 64, 30 chains shift |
+| Coverage of lines, branches | 90% | | 99.9%, 99.3% | 99.9%, 99.4% (release 1.2 bench) |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) | SIGNOFF PASS, release (31 checks) |
 
 ## Status
 
@@ -79,8 +80,11 @@ and runs sign-off and the project's checks; the hand-off views (`make handoff`);
 integration notes; the clock-pair report and the table of timing exceptions
 ([Clock pairs and timing exceptions](runs/clock-pairs.rst)); the divider-phase result
 after each reset on the RTL and on the final netlists
-([Divider phase after each reset](runs/divider-phase.rst)). Both levels give SIGNOFF
-PASS under the release bars, and `signoff/pending` lists no open item.
+([Divider phase after each reset](runs/divider-phase.rst)); the transmit mute of
+release 1.2 as an ECO on the routed top, with its own sign-off configuration, bench
+cases (design review M1 to M6) and the project's checks on its layout. Both levels and
+the ECO'd top give SIGNOFF PASS under the release bars, and `signoff/pending` lists no
+open item.
 
 RTL freeze of the released design: commit `aab2536`. No change to `rtl/` since; the
 transmit mute is a patch to a copy (`eco/mute.patch`).
@@ -96,7 +100,10 @@ nominal extraction scaled by 1.12 and 0.88, as sign-off scales its own, since th
 rules are nominal only. The lock check is N/A in a clone without the locked copy beside
 it; `make test` in the working tree compares the lock and passes.
 
-Open: five mutants survive the sign-off bench at the lane's level and six at the top's,
+Open: `make signoff` has not yet given SIGNOFF PASS for the lane, release 1.1's top and
+the ECO'd top in one run: in the run of release 1.2 the top's mutant check stopped on a
+run with no verdict (Releases, above). Five mutants survive the sign-off bench at the
+lane's level and six at the top's,
 since that bench may not reach inside the design. Internal-state probes
 (`make mutant-probe`) show all of them ([Mutants](runs/mutants.rst)). The crossing from a
 lane's reset synchronizer to its active-bank clock gate reads 0.684 ns at maximum RC
