@@ -12,7 +12,10 @@ The layouts described here are those of release 1.1, the closure run of commit 0
 (run record Closure run 2), and every figure taken from a layout comes from that run.
 Both levels passed sign-off in it with the release bars. The project's timing figures
 are read at sign-off's extraction corners, maximum RC at the slow corner and minimum RC
-at the fast one.
+at the fast one. Release 1.2, which ``make handoff`` hands off, is this layout with the
+transmit-mute ECO (Transmit mute, below, and run record ECO 1). The figures here hold
+for it too, except that its latest clk_upd sink is clocked at 4.941 ns and its top's IR
+drop is 0.129% on VDD.
 
 Pin map
 -------
