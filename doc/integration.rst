@@ -14,7 +14,8 @@ Both levels passed sign-off in it with the release bars. The project's timing fi
 are read at sign-off's extraction corners, maximum RC at the slow corner and minimum RC
 at the fast one. Release 1.2, which ``make handoff`` hands off, is this layout with the
 transmit-mute ECO (Transmit mute, below, and run record ECO 1). The figures here hold
-for it too, except that its latest clk_upd sink is clocked at 4.941 ns and its top's IR
+for it too, except that its latest clk_upd sink is clocked at 4.941 ns, its top's own
+chains hold 405 to 415 flops (12,473 in all) and its top's IR
 drop is 0.129% on VDD.
 
 Pin map
