@@ -191,7 +191,7 @@ whole run took 2 h 57 min.
   time, had written nothing after ten minutes. Every other check passed, 29 of them.
   The same layout, RTL and bench passed the whole check in closure run 2, mutant 110
   included (its proof took 31 s there). The top's mutant check alone was run again on
-  the clone with the release bars (below).
+  the clone (below).
 
 The ECO's last lines::
 
@@ -223,9 +223,10 @@ Verdict             FAIL (mutant check error)   PASS, release
 Because the run stopped at the top's sign-off, it wrote no closure summary; the figures
 above are read from the three sign-off reports.
 
-The top's mutant check alone was started again on the clone with the release bars
-(``signoff run signoff/prc_top.toml --release --only mutants``). Its result is not in
-this record yet.
+The top's mutant check alone was started again on the clone
+(``signoff run signoff/prc_top.toml --only mutants``; the command refuses ``--release``
+with ``--only``, since a release runs every check). Its result is not in this record
+yet.
 
 Hand-off
 --------
