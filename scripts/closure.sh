@@ -129,6 +129,14 @@ top_and_checks() {
 
 step layout-lane make "${make_flags[@]}" final-lane views-lane THREADS="$lane_threads" || stop layout-lane
 side_by_side signoff_lane top_and_checks
-side_by_side signoff_top signoff_eco
+# The two top sign-offs run one after the other: a whole sign-off of the top takes most of
+# the machine's memory, and run side by side one of them lost a mutant's verdict.
+# Both run even if the first fails, so that the summary has both verdicts.
+top_failed=""
+signoff_top || top_failed="$top_failed signoff-top"
+signoff_eco || top_failed="$top_failed signoff-eco"
+if [ -n "$top_failed" ]; then
+    stop "${top_failed# }"
+fi
 step summary python3 scripts/closure_summary.py "$build" "$closure/summary.md" --eco || stop summary
 cat "$closure/summary.md"

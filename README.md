@@ -129,7 +129,8 @@ both levels; `.ci/run` calls it.
 `make signoff` (or `make release`, with the release bars) starts from an empty build
 folder: the lane to GDS and its views, the lane's sign-off beside the top's layout, the
 project's checks, the ECO of release 1.2 and the same checks on its layout, then the
-sign-off of the top and of the ECO'd top side by side. It stops at the first failed
+sign-off of the top and then of the ECO'd top, one after the other, since one whole
+sign-off of the top takes most of the machine's memory. It stops at the first failed
 step, names it, and writes `build/closure/summary.md`, from which the table above is
 taken. Without the ECO it took 2 hours 18 minutes on this machine.
 
