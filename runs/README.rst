@@ -169,6 +169,36 @@ without the macros. The record of each run follows the table.
      - 0
      - 0
      - 331,709
+   * - eco-1, lane
+     - 7bf79a8
+     - prc_lane, T = 3, from an empty build folder, as closure-2
+     - GDS, release sign-off
+     - +0.419
+     - 0
+     - +0.114 (fast)
+     - 0
+     - 0
+     - 364,255
+   * - eco-1, top 1.1
+     - 7bf79a8
+     - prc_top, release 1.1 again, lanes of eco-1
+     - GDS, release sign-off, flat timing and clock report at the RC corners
+     - +0.181 (sign-off); flat +0.074
+     - 0
+     - +0.093 (sign-off); flat +0.088, +0.040 in shift mode
+     - 0
+     - 0
+     - 331,709
+   * - eco-1, top 1.2
+     - 7bf79a8
+     - prc_top_eco, the transmit-mute ECO on the routed top of release 1.1
+     - GDS, release sign-off, flat timing and clock report at the RC corners
+     - +0.182 (sign-off); flat +0.074
+     - 0
+     - +0.093 (sign-off); flat +0.088, +0.041 in shift mode
+     - 0
+     - 0
+     - 335,027
 
 Records
 -------

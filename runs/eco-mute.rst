@@ -7,12 +7,14 @@ release 1.1, as an ECO. The lanes, the released RTL and the released layout scri
 unchanged, so ``make signoff`` still builds release 1.1 first. It then applies
 ``eco/mute.patch`` to a copy of the RTL, model and bench, copies the change into the
 routed top, routes it and signs off the ECO'd top with ``signoff/prc_top_eco.toml``
-beside the release's own sign-off.
+after the release's own sign-off.
 
 The figures below come from the working build at commit 85aab91, whose release layouts
 are byte for byte those of release 1.1. ``make release`` on a clean clone of that commit
 rebuilt release 1.1, applied the ECO and passed every project check on both tops; its
-GDS and DEF of both tops equal the working build's.
+GDS and DEF of both tops equal the working build's. ``make release`` on a clean clone of
+commit 7bf79a8, on a newly installed machine, built the same ECO'd GDS again (SHA-256
+589a9d5f...) and gave SIGNOFF PASS for all three configurations (Sign-off, below).
 
 How the change is made
 ----------------------
@@ -156,49 +158,44 @@ stays 0.684 ns.
 Sign-off
 --------
 
-Steps of the clean-clone run after the release's own checks, wall time in seconds:
+The closing run is ``make release`` on a clean clone of commit 7bf79a8, which runs the two
+top sign-offs one after the other. Its steps after the release's own checks, wall time
+in seconds, from its ``build/closure/summary.md``:
 
 =========================  ======  ====
 Step                       Result  Time
 =========================  ======  ====
-signoff-lane               pass    640
-eco-layout                 pass    117
-eco-equivalence            pass    14
-eco-flat-timing            pass    44
-eco-clock-report           pass    24
-eco-clock-pairs            pass    29
-eco-lane-edge              pass    27
-eco-paths                  pass    8
-eco-floorplan              pass    4
-eco-scan-shift             pass    5
-eco-divider-phase-netlist  pass    6
-signoff-eco                pass    9646
-signoff-top                fail    9656
+signoff-lane               pass    672
+eco-layout                 pass    97
+eco-equivalence            pass    11
+eco-flat-timing            pass    43
+eco-clock-report           pass    32
+eco-clock-pairs            pass    49
+eco-lane-edge              pass    51
+eco-paths                  pass    13
+eco-floorplan              pass    7
+eco-scan-shift             pass    7
+eco-divider-phase-netlist  pass    8
+signoff-top                pass    7709
+signoff-eco                pass    7841
 =========================  ======  ====
 
-The sign-off of the top and of the ECO'd top ran side by side, 2 h 41 min each, and the
-whole run took 2 h 57 min.
+Every step before them passed too (the summary's table). The whole run took 4 h 38 min,
+from 13:12 to 17:50 UTC.
 
 * ``prc_lane``: SIGNOFF PASS under the release bars, 29 checks, as in closure run 2.
+* ``prc_top``, release 1.1's top: SIGNOFF PASS under the release bars, 30 checks, with
+  closure run 2's figures (setup +0.181 ns, hold +0.093 ns, 154.1 mW) and its mutant
+  counts, 28 of 30 and 16 of 20; mutant 110 caught by the saturate run.
 * ``prc_top_eco``: SIGNOFF PASS under the release bars, 31 checks: frozen, equivalence
   with the patched synthesis, the RTL check against the patched RTL, the release 1.2
   bench on the RTL and on the final netlist (gatesim), coverage, mutants (28 of 30, 16 of
   20, the six survivors all in released code), DRC, LVS, IR and goals among them.
-* ``prc_top``, release 1.1's top, again: SIGNOFF FAIL. Its mutant check stopped with an
-  error on one run, ``mutant 110 was stopped from outside: no verdict after 10.3
-  minutes``. The bench had already failed that mutant's saturate run in 1.2 s; the
-  proof of the same mutant, a call of the checker's ABC limited to 20 s of processor
-  time, had written nothing after ten minutes. Every other check passed, 29 of them.
-  The same layout, RTL and bench passed the whole check in closure run 2, mutant 110
-  included (its proof took 31 s there). The top's mutant check alone was run again on
-  the clone (below).
 
 The ECO's last lines::
 
-    PASS  mutants      2 of 2 items passed, 9051 s
-    PASS  ir           2 of 2 items passed, 9157 s
-    PASS  lvs          12 of 12 items passed, 9521 s
-    PASS  drc          3 of 3 items passed, 9636 s
+    PASS  lvs          12 of 12 items passed, 7647 s
+    PASS  drc          3 of 3 items passed, 7833 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        9 of 9 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
@@ -215,18 +212,29 @@ Hold, fast corner   +0.093 ns                   +0.093 ns
 Static IR drop      0.128% (VDD), 0.107% (VSS)  0.129% (VDD), 0.107% (VSS)
 Power, workload     154.1 mW                    154.2 mW
 Placed cells        21,332, 87,056 in all       21,617, 87,275 in all
-Mutants caught      no verdict (above)          28 of 30, 16 of 20
+Mutants caught      28 of 30, 16 of 20          28 of 30, 16 of 20
 DRC, LVS            0 markers, clean            0 markers, clean
-Verdict             FAIL (mutant check error)   PASS, release
+Verdict             PASS, release               PASS, release
 ==================  ==========================  ==========================
 
-Because the run stopped at the top's sign-off, it wrote no closure summary; the figures
-above are read from the three sign-off reports.
+What failed on the way
+~~~~~~~~~~~~~~~~~~~~~~
 
-The top's mutant check alone was started again on the clone
-(``signoff run signoff/prc_top.toml --only mutants``; the command refuses ``--release``
-with ``--only``, since a release runs every check). Its result is not in this record
-yet.
+The first clean-clone run, of commit 85aab91, ran the sign-off of the top and of the
+ECO'd top side by side, 2 h 41 min each, and took 2 h 57 min in all. The lane and the
+ECO'd top gave SIGNOFF PASS under the release bars, with the figures above. Release
+1.1's top gave SIGNOFF FAIL on its mutant check alone: ``mutant 110 was stopped from
+outside: no verdict after 10.3 minutes``. The bench had already failed that mutant's
+saturate run in 1.2 s; the proof of the same mutant, a call of the checker's ABC limited
+to 20 s of processor time, had written nothing after ten minutes. Every other check
+passed, 29 of them. The same layout, RTL and bench passed the whole check in closure run
+2, mutant 110 included (its proof took 31 s there). That run shared the machine with the other
+top sign-off and with other work, where one whole sign-off at a time is the machine's
+rule; no cause was found beyond that. The mutant check alone was started
+again on that clone, but the machine was shut down before it ended, so it gave no
+result. The closure run since runs the two top sign-offs one after the other
+(commit 7bf79a8), and its run above passed the top's mutant check with mutant 110
+caught.
 
 Hand-off
 --------

@@ -30,19 +30,20 @@ The build repeats bit for bit at the thread counts pinned in the Makefile.
 Release 1.2 adds the per-stream transmit mute (`MUTE`, Interface, Transmit mute) as an
 ECO on the routed top of release 1.1 ([ECO 1](runs/eco-mute.rst)): 279 cells added, 13
 removed, none moved, 505 nets rerouted on Metal1 to Metal4, with Via4 to TopMetal2 and
-every released cell's place frozen. `make release` on a clean clone of commit `85aab91`
+every released cell's place frozen. `make release` on a clean clone of commit `7bf79a8`
 rebuilt release 1.1, applied the ECO, passed every project check on both tops and gave
-SIGNOFF PASS under the release bars for the lane (29 checks) and for the ECO'd top (31
-checks, frozen, equivalence, RTL, bench on RTL and netlist, mutants, DRC and LVS among
-them), in 2 hours 57 minutes. The sign-off of release 1.1's top in that run failed on
-one mutant run that gave no verdict in ten minutes; every other check passed, and the
-same top passed in full in closure run 2 (its mutant check alone was started again on the clone and has not finished at this commit). So release 1.2 is signed off;
-one `make signoff` giving PASS for all three configurations is still to be shown.
+SIGNOFF PASS under the release bars for the lane (29 checks), for release 1.1's top (30
+checks) and for the ECO'd top (31 checks, frozen, equivalence, RTL, bench on RTL and
+netlist, mutants, DRC and LVS among them), in 4 hours 38 minutes. Its ECO'd GDS is byte
+for byte that of the earlier run of commit `85aab91`, whose release 1.1 top lost one
+mutant's verdict while the two top sign-offs ran side by side; the closure run now runs
+them one after the other ([ECO 1](runs/eco-mute.rst)).
 
 ## Targets and results
 
 Every figure of release 1.1 comes from closure run 2, and every figure of release 1.2
-from the clean-clone run of its record (ECO 1). Flat figures read the top's and the
+from the clean-clone run of commit `7bf79a8` in its record (ECO 1), which gave release
+1.1's sign-off figures again unchanged. Flat figures read the top's and the
 lanes' final netlists and parasitics together (the project's own scripts, at sign-off's
 RC corners: maximum RC at the slow corner, minimum at the fast); sign-off figures come
 from the `signoff` command, which extracts the routed layout itself and times the top
@@ -83,7 +84,8 @@ after each reset on the RTL and on the final netlists
 ([Divider phase after each reset](runs/divider-phase.rst)); the transmit mute of
 release 1.2 as an ECO on the routed top, with its own sign-off configuration, bench
 cases (design review M1 to M6) and the project's checks on its layout. Both levels and
-the ECO'd top give SIGNOFF PASS under the release bars, and `signoff/pending` lists no
+the ECO'd top give SIGNOFF PASS under the release bars in one `make release` from a
+clean clone (commit `7bf79a8`), and `signoff/pending` lists no
 open item.
 
 RTL freeze of the released design: commit `aab2536`. No change to `rtl/` since; the
@@ -93,17 +95,14 @@ Not covered, as the sign-off runs report: density at both levels; the lanes and 
 kit's memories are black boxes in the top's DRC and LVS, and the lanes passed their own;
 at a release of over 10,000 cells the kit's extra DRC rules are left out, so the top's
 were run on their own on the GDS of release 1.0 and passed with no marker
-([Closure run 1](runs/closure-1.rst)); they were not run again on release 1.1. Sign-off
+([Closure run 1](runs/closure-1.rst)); they were not run again on releases 1.1 and 1.2. Sign-off
 does not see antennas on nets across a lane's edge; a stricter copy of the kit's antenna
-deck, run on the GDS of release 1.0, found none. The maximum and minimum SPEF are the
+deck, run on the GDS of releases 1.0 and 1.2, found none. The maximum and minimum SPEF are the
 nominal extraction scaled by 1.12 and 0.88, as sign-off scales its own, since the kit's
 rules are nominal only. The lock check is N/A in a clone without the locked copy beside
 it; `make test` in the working tree compares the lock and passes.
 
-Open: `make signoff` has not yet given SIGNOFF PASS for the lane, release 1.1's top and
-the ECO'd top in one run: in the run of release 1.2 the top's mutant check stopped on a
-run with no verdict (Releases, above). Five mutants survive the sign-off bench at the
-lane's level and six at the top's,
+Open: five mutants survive the sign-off bench at the lane's level and six at the top's,
 since that bench may not reach inside the design. Internal-state probes
 (`make mutant-probe`) show all of them ([Mutants](runs/mutants.rst)). The crossing from a
 lane's reset synchronizer to its active-bank clock gate reads 0.684 ns at maximum RC
@@ -132,7 +131,8 @@ project's checks, the ECO of release 1.2 and the same checks on its layout, then
 sign-off of the top and then of the ECO'd top, one after the other, since one whole
 sign-off of the top takes most of the machine's memory. It stops at the first failed
 step, names it, and writes `build/closure/summary.md`, from which the table above is
-taken. Without the ECO it took 2 hours 18 minutes on this machine.
+taken. At commit `7bf79a8` it took 4 hours 38 minutes on this machine, over 2 hours of it
+in each top's sign-off; without the ECO it took 2 hours 18 minutes.
 
 `make handoff` writes the views for chip integration of the lane and of the ECO'd top
 (`HANDOFF_SOURCE_prc_top=build/prc_top` gives release 1.1's top) to `build/handoff/`:
