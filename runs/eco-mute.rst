@@ -241,7 +241,8 @@ Hand-off
 
 ``make handoff`` now hands off the ECO'd top with the released lanes. On the working
 build it wrote and read back every view of both levels in 3 min 54 s, the top's GDS being
-the ECO's final GDS (SHA-256 589a9d5f...).
+the ECO's final GDS (SHA-256 589a9d5f...). On the build of the clean-clone run of
+7bf79a8 it wrote and read back every view again, with the same top GDS.
 
 Antennas across the lanes' edges
 --------------------------------
