@@ -278,14 +278,14 @@ Address   Name         Mode  Reset     Fields
 0x08      ``TAP_SEL``  RW    0x0000    bits 5:0 master tap index {k, s, t}; a write starts a fetch
 0x09      ``TAP_I``    RO    0x0000    fetched master tap, in-phase
 0x0A      ``TAP_Q``    RO    0x0000    fetched master tap, quadrature
-0x0B      ``MUTE``     RW    0x0000    bits 3:0 stream k muted, bit 8 mute record (RO), release 1.2
+0x0B      ``MUTE``     RW    0x0000    bits 3:0 stream k muted, bit 8 mute record (RO)
 ========  ===========  ====  ========  =============================================================
 
 ``STATUS`` bits: 3:0 lock of loops 0 to 3; 7:4 lock-lost record of the last closed
 window; 8 capture request pending, in ``CTRL`` or accepted and waiting for its frame
 strobe; 9 window open (started, not yet closed in all captures); 10 window closed and
 held until the engine releases it; 11 engine busy; 12 initialization done; 13 tap fetch
-pending; 14 swap pending; 15 mute pending (release 1.2).
+pending; 14 swap pending; 15 mute pending.
 
 ARM reads back as 1 while the request is pending. Writing 1 sets it, writing 0 leaves it.
 The request is accepted only when no window is held: a window is held from the
@@ -300,9 +300,6 @@ replaces the index.
 
 Transmit mute
 -------------
-
-Release 1.2 adds the ``MUTE`` register and the mute record. In releases 1.0 and 1.1
-address 0x0B is unmapped and ``STATUS`` bit 15 reads 0.
 
 A muted stream drives 0 on its 14 bits of ``out_i`` and ``out_q``. ``out_valid`` and
 ``out_frame`` are unchanged, and the lanes are not affected: their output captures
@@ -332,6 +329,9 @@ domain reset has passed its clk_ring synchronizer, so the first frame that can w
 synchronous path. The applied setting returns to clk_upd for the pending bit in the same
 way.
 
+The mute was introduced in release 1.2. Software that also serves releases 1.0 and 1.1
+must not rely on it there: address 0x0B is unmapped and ``STATUS`` bit 15 reads 0.
+
 Captures
 --------
 
@@ -348,11 +348,11 @@ Each loop keeps a lock-lost record over the window: bit k is set if loop k was o
 lock at any sample index of the window, judged with the lock flag registered with the
 correction that was applied to that sample.
 
-From release 1.2 each window also keeps a mute record, which is cleared when the window
-starts, together with the lock-lost record. It is set once the output of any of the
-window's sample indices 0 to 511 leaves the east pins with a non-zero applied setting,
-and it then holds until the next window starts. Sample index a leaves the east pins 7
-clk_sym cycles after the west pins take it. Software reads the record as ``MUTE`` bit 8.
+Each window also keeps a mute record, which is cleared when the window starts, together
+with the lock-lost record. It is set once the output of any of the window's sample
+indices 0 to 511 leaves the east pins with a non-zero applied setting, and it then holds
+until the next window starts. Sample index a leaves the east pins 7 clk_sym cycles after
+the west pins take it. Software reads the record as ``MUTE`` bit 8.
 
 Channel reports
 ---------------

@@ -24,8 +24,9 @@ Level       Module        Instances            Units
 ==========  ============  ===================  ==========================================================
 Top         ``prc_top``   1                    clock and reset block, input registers, serializer,
                                                broadcast register, four input captures, four
-                                               phase-tracking loops, output gather, ring node, register
-                                               file, update engine with its tap and estimate memories
+                                               phase-tracking loops, output gather with the transmit
+                                               mute, ring node, register file, update engine with its
+                                               tap and estimate memories
 Partition   ``prc_lane``  ``u_lane0`` to       broadcast input register, delay line, active and shadow
                           ``u_lane3``          tap banks, 4T real multipliers, tap sum, accumulator,
                                                result register, rotator, output capture
@@ -189,6 +190,12 @@ valid frame strobe, where it sets the capture flag. The flag travels with the fr
 on ``bc_`` and through the lane pipeline, so each lane's output capture starts with
 output sample 0 of the same frame. The engine reads a window only when all eight
 captures report it closed, and a new arm waits until the engine releases the window.
+
+The per-stream transmit mute is set in the register file (``MUTE``). The gather keeps the
+applied setting, which takes ``MUTE`` at each frame boundary, zeroes the muted streams
+ahead of the east output register, and keeps the window's mute record, which the engine
+reads to hold every row of the update. The Interface chapter gives the exact behaviour
+(Transmit mute, Captures, Channel reports).
 
 Memories
 --------

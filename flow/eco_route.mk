@@ -36,5 +36,9 @@ $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_DIR)/final.sp
 eco-route: $(ECO_DIR)/route.odb
 eco-final: $(ECO_DIR)/final.gds
 
+# The ECO's own sign-off configuration, with a [frozen] table and its goals, is named by
+# ECO_CONFIG.
+ECO_CONFIG ?= signoff/prc_top_eco.toml
+
 signoff-eco: eco-final
-	$(SIGNOFF) run signoff/prc_top_eco.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/prc_top_eco
+	$(SIGNOFF) run $(ECO_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_OUT)/$(basename $(notdir $(ECO_CONFIG)))

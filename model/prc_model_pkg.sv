@@ -21,7 +21,8 @@ package prc_model_pkg;
     REG_UPDATES = 'h07,
     REG_TAP_SEL = 'h08,
     REG_TAP_I   = 'h09,
-    REG_TAP_Q   = 'h0A
+    REG_TAP_Q   = 'h0A,
+    REG_MUTE    = 'h0B
   } reg_address_t;
 
   // status bits
@@ -32,6 +33,10 @@ package prc_model_pkg;
   localparam int ST_INIT_DONE   = 12;
   localparam int ST_FETCH       = 13;
   localparam int ST_SWAP        = 14;
+  localparam int ST_MUTE        = 15;
+
+  // MUTE bits
+  localparam int MUTE_RECORD = 8;
 
   // arithmetic helpers
 
@@ -150,6 +155,7 @@ package prc_model_pkg;
     bit  frame;
     int  correction[STREAMS];
     bit  lock[STREAMS];
+    bit  muted[STREAMS];
   } output_sample_t;
 
   typedef enum int {WINDOW_NONE, WINDOW_WAIT, WINDOW_OPEN, WINDOW_CLOSED} window_state_t;
@@ -168,6 +174,7 @@ package prc_model_pkg;
     int   tap_select;
     int   tap_i;
     int   tap_q;
+    logic [3:0] mute;
 
     // datapath
     int   index;
@@ -191,6 +198,11 @@ package prc_model_pkg;
     bit   lost_running[STREAMS];
     bit   lost_record[STREAMS];
     int   window_closed_index;
+    bit   mute_record;
+
+    // east output stage
+    logic [3:0] applied;
+    int   mute_changes[STREAMS][2];
 
     // engine
     engine_state_t engine;
@@ -223,6 +235,9 @@ package prc_model_pkg;
       tap_select = 0;
       tap_i = 0;
       tap_q = 0;
+      mute = 0;
+      applied = 0;
+      mute_record = 0;
       index = 0;
       foreach (history_i[s, t]) begin
         history_i[s][t] = 0;
@@ -269,6 +284,10 @@ package prc_model_pkg;
       twin.tap_select = tap_select;
       twin.tap_i = tap_i;
       twin.tap_q = tap_q;
+      twin.mute = mute;
+      twin.applied = applied;
+      twin.mute_record = mute_record;
+      twin.mute_changes = mute_changes;
       twin.index = index;
       twin.history_i = history_i;
       twin.history_q = history_q;
@@ -359,6 +378,7 @@ package prc_model_pkg;
       if (frame && window == WINDOW_WAIT) begin
         window = WINDOW_OPEN;
         window_start = index;
+        mute_record = 0;
         foreach (lost_running[k])
           lost_running[k] = 0;
       end
@@ -429,6 +449,27 @@ package prc_model_pkg;
       result.frame = frame;
       index++;
       return result;
+    endfunction
+
+    // a sample leaving the east pins, with the applied mute setting
+
+    function void east_output(inout output_sample_t sample);
+      if (sample.valid && sample.frame) begin
+        for (int k = 0; k < STREAMS; k++) begin
+          if (applied[k] != mute[k])
+            mute_changes[k][mute[k]]++;
+        end
+        applied = mute;
+      end
+      for (int k = 0; k < STREAMS; k++) begin
+        sample.muted[k] = applied[k];
+        if (applied[k]) begin
+          sample.y_i[k] = 0;
+          sample.y_q[k] = 0;
+        end
+      end
+      if (applied != 0 && window_start >= 0 && sample.index >= window_start && sample.index < window_start + WINDOW)
+        mute_record = 1;
     endfunction
 
     // channel reports
@@ -505,7 +546,7 @@ package prc_model_pkg;
         end
       end
       for (int k = 0; k < STREAMS; k++) begin
-        if (!update_enable || lost_record[k])
+        if (!update_enable || lost_record[k] || mute_record)
           continue;
         for (int s = 0; s < STREAMS; s++) begin
           for (int t = 0; t < TAPS; t++) begin
@@ -540,14 +581,14 @@ package prc_model_pkg;
     // register file
 
     function bit register_exists(int address);
-      return address >= REG_ID && address <= REG_TAP_Q;
+      return address >= REG_ID && address <= REG_MUTE;
     endfunction
 
     function logic [15:0] register_mask(int address);
       case (address)
         REG_ID:      return 16'hffff;
         REG_CTRL:    return 16'h0003;
-        REG_STATUS:  return 16'h7fff;
+        REG_STATUS:  return 16'hffff;
         REG_STEP:    return 16'h00ff;
         REG_LEVEL:   return 16'h1fff;
         REG_LOOP:    return 16'hffff;
@@ -556,6 +597,7 @@ package prc_model_pkg;
         REG_TAP_SEL: return 16'h003f;
         REG_TAP_I:   return 16'hffff;
         REG_TAP_Q:   return 16'hffff;
+        REG_MUTE:    return 16'h010f;
         default:     return 16'h0000;
       endcase
     endfunction
@@ -574,6 +616,7 @@ package prc_model_pkg;
       value[ST_INIT_DONE] = engine != ENGINE_RESET;
       value[ST_FETCH] = 0;
       value[ST_SWAP] = swap_armed;
+      value[ST_MUTE] = mute != applied;
       return value;
     endfunction
 
@@ -590,6 +633,7 @@ package prc_model_pkg;
         REG_TAP_SEL: return 16'(tap_select);
         REG_TAP_I:   return 16'(tap_i);
         REG_TAP_Q:   return 16'(tap_q);
+        REG_MUTE:    return {7'b0, mute_record, 4'b0, mute};
         default:     return 16'h0000;
       endcase
     endfunction
@@ -608,6 +652,7 @@ package prc_model_pkg;
         REG_STEP:  step_reg = data & 'h00ff;
         REG_LEVEL: level_reg = data & 'h1fff;
         REG_LOOP:  loop_reg = data;
+        REG_MUTE:  mute = data[3:0];
         REG_TAP_SEL: begin
           tap_select = data & 'h3f;
           fetch_tap();

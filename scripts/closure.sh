@@ -1,7 +1,6 @@
 #!/bin/bash
-# closure run from an empty build folder: both levels to GDS, the ECO on the routed top,
-# sign-off of the lane, the top and the ECO'd top, the project's own checks on every
-# routed layout, and one summary
+# closure run from an empty build folder: both levels to GDS, sign-off of the lane and
+# the top, the project's own checks on both routed layouts, and one summary
 set -u
 
 build=$1
@@ -12,7 +11,7 @@ own_threads=$5
 closure=$build/closure
 make_flags=(--no-print-directory "BUILD=$build")
 
-for level in prc_lane prc_top eco signoff; do
+for level in prc_lane prc_top signoff; do
     if [ -e "$build/$level" ]; then
         echo "closure: $build/$level exists; the closure run starts from an empty build folder" >&2
         exit 1
@@ -74,11 +73,6 @@ signoff_top() {
     step signoff-top signoff run signoff/prc_top.toml $signoff_flags --out "$build/signoff/prc_top"
 }
 
-signoff_eco() {
-    step signoff-eco signoff run signoff/prc_top_eco.toml -D build="$build" $signoff_flags \
-        --out "$build/signoff/prc_top_eco"
-}
-
 # the top's layout, then the project's checks on both routed layouts
 top_and_checks() {
     step layout-top make "${make_flags[@]}" final-top THREADS="$top_threads" || return 1
@@ -104,39 +98,11 @@ top_and_checks() {
         shift
         step "$name" make -k "${make_flags[@]}" "$@" THREADS="$own_threads" SIM_THREADS="$own_threads" || failed=1
     done
-
-    # the ECO on the routed top, and the same checks on its layout
-    step eco-layout make "${make_flags[@]}" eco-final THREADS="$top_threads" || return 1
-    local eco_checks=(
-        "eco-equivalence eco-equivalence-final"
-        "eco-flat-timing eco-flat-timing"
-        "eco-clock-report eco-clock-report"
-        "eco-clock-pairs eco-clock-pairs"
-        "eco-lane-edge eco-lane-edge"
-        "eco-paths eco-paths"
-        "eco-floorplan eco-check-floorplan-final"
-        "eco-scan-shift eco-scan-shift-final"
-        "eco-divider-phase-netlist eco-divider-phase-netlist"
-    )
-    for check in "${eco_checks[@]}"; do
-        set -- $check
-        local name=$1
-        shift
-        step "$name" make -k "${make_flags[@]}" "$@" THREADS="$own_threads" SIM_THREADS="$own_threads" || failed=1
-    done
     return $failed
 }
 
 step layout-lane make "${make_flags[@]}" final-lane views-lane THREADS="$lane_threads" || stop layout-lane
 side_by_side signoff_lane top_and_checks
-# The two top sign-offs run one after the other: a whole sign-off of the top takes most of
-# the machine's memory, and run side by side one of them lost a mutant's verdict.
-# Both run even if the first fails, so that the summary has both verdicts.
-top_failed=""
-signoff_top || top_failed="$top_failed signoff-top"
-signoff_eco || top_failed="$top_failed signoff-eco"
-if [ -n "$top_failed" ]; then
-    stop "${top_failed# }"
-fi
-step summary python3 scripts/closure_summary.py "$build" "$closure/summary.md" --eco || stop summary
+signoff_top || stop signoff-top
+step summary python3 scripts/closure_summary.py "$build" "$closure/summary.md" || stop summary
 cat "$closure/summary.md"

@@ -205,7 +205,7 @@ module prc_tb;
         detail = $sformatf("index %0d: out_valid %b out_frame %b, expected both low", expected.index, out_valid, out_frame);
         return 0;
       end
-      return 1;
+      return mute_idle_matches(expected, detail);
     end
     if (out_valid !== 1'b1 || out_frame !== expected.frame) begin
       detail = $sformatf("index %0d: out_valid %b out_frame %b, expected 1 %b", expected.index, out_valid, out_frame,
@@ -238,6 +238,7 @@ module prc_tb;
     string first_detail;
 
     due = sym_index - 1 - LATENCY_SYM;
+    mute_outputs(due);
     any_due = 0;
     survivors = 0;
     first_detail = "";
@@ -556,6 +557,7 @@ module prc_tb;
   `include "prc_tb_ring.svh"
   `include "prc_tb_engine.svh"
   `include "prc_tb_tests.svh"
+  `include "prc_tb_mute.svh"
 
   // end of run
 

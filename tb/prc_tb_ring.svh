@@ -203,6 +203,7 @@
   task automatic ring_send(ring_frame record, int gap, logic [7:0] gap_value = 8'h00);
     record.id = ring_next_id++;
     ring_frames[record.id] = record;
+    mute_track(record);
     for (int p = 0; p < 12; p++)
       ring_queue.push_back('{record.bytes[p], record.id, p});
     repeat (gap)

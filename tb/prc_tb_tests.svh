@@ -29,6 +29,7 @@
       fail($sformatf("%0d valid outputs in %0d samples", measure_valid, measure_ticks));
     request_frame(index);
     wait_samples(40);
+    test_mute_sweep();
   endtask
 
   // rst_n alone, in mid-update and across ring accesses
@@ -140,6 +141,7 @@
       wait_samples(12);
     end
     wait_samples(20);
+    test_mute_reset();
   endtask
 
   // rst_ring_n alone across ring transfers while the datapath runs
@@ -162,6 +164,7 @@
     phase_step = '{0, 45, -60, 30};
     start_up();
     write_register(REG_STEP, 16'h0014);
+    write_register(REG_MUTE, 16'h0006);
 
     for (int i = 0; i < 18; i++) begin
       int target;
@@ -216,7 +219,7 @@
       else if ((value & models[0].register_mask(target)) != (old_value & models[0].register_mask(target)))
         fail($sformatf("register %02h read %04h after a ring reset, neither old %04h nor new %04h", target, value,
                        old_value, new_value));
-      for (int address = REG_ID; address <= REG_TAP_Q; address++) begin
+      for (int address = REG_ID; address <= REG_MUTE; address++) begin
         if (address != REG_STATUS)
           check_register(address);
       end
@@ -430,7 +433,7 @@
   task automatic test_ring();
     logic [15:0] rdata;
     int made;
-    int addresses[8] = '{'h0B, 'h0F, 'h10, 'h3F, 'h7F, 'h80, 'hC5, 'hFF};
+    int addresses[8] = '{'h0C, 'h0F, 'h10, 'h3F, 'h7F, 'h80, 'hC5, 'hFF};
     ring_frame record;
 
     amplitude = '{600, 600, 600, 600};
@@ -519,6 +522,7 @@
       check_register(REG_LEVEL);
     end
     wait_samples(20);
+    test_mute_registers();
   endtask
 
   // rst_n released at offsets across a clk_dsp period
@@ -616,6 +620,7 @@
     $display("saturated outputs judged: %0d", saturated_outputs);
     if (saturated_outputs < 200)
       fail("too few saturated outputs to judge the limits");
+    test_mute_streams();
   endtask
 
   // arm in every clk_sym cycle around a frame strobe
@@ -765,6 +770,7 @@
     gap_percent = 0;
     gap_frames = 0;
     wait_samples(20);
+    test_mute_record();
   endtask
 
   task automatic run_test();

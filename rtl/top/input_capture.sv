@@ -12,7 +12,8 @@ module input_capture (
   input  logic [8:0]  rd_addr,
   output logic [31:0] rd_data,
   output logic        closed,
-  output logic        lock_lost
+  output logic        lock_lost,
+  output logic        writing
 );
 
   logic [23:0] sample_stage1;
@@ -23,6 +24,7 @@ module input_capture (
   logic        last_word;
 
   assign last_word = &write_addr;
+  assign writing = write_en;
 
   // delay the sample by two symbols to meet the correction register value that
   // lane s applies to it

@@ -29,7 +29,10 @@ module prc_control (
   output logic [3:0]   loop_kp,
   output logic [3:0]   loop_ki,
   output logic [7:0]   loop_thr,
-  input  logic [3:0]   loop_lock
+  input  logic [3:0]   loop_lock,
+  output logic [3:0]   mute,
+  input  logic [3:0]   mute_applied,
+  input  logic         mute_record
 );
 
   logic        ring_rst_n;
@@ -133,7 +136,10 @@ module prc_control (
     .drop_count      (drop_count),
     .update_count    (update_count),
     .tap_i           (tap_i),
-    .tap_q           (tap_q)
+    .tap_q           (tap_q),
+    .mute            (mute),
+    .mute_applied    (mute_applied),
+    .mute_record     (mute_record)
   );
 
   update_engine u_engine (
@@ -173,7 +179,8 @@ module prc_control (
     .in_cap_closed (in_cap_closed),
     .win_arm       (win_arm),
     .win_started   (win_started),
-    .win_lock_lost (win_lock_lost)
+    .win_lock_lost (win_lock_lost),
+    .mute_hold     (mute_record)
   );
 
 endmodule

@@ -67,6 +67,7 @@ module prc_top (
   logic [127:0] in_cap_rdata;
   logic [3:0]   in_cap_closed;
   logic [3:0]   win_lock_lost;
+  logic [3:0]   in_cap_writing;
 
   logic         tap_we;
   logic [3:0]   tap_addr;
@@ -83,6 +84,10 @@ module prc_top (
   logic [55:0]  lane_q;
   logic [3:0]   lane_valid;
   logic [3:0]   lane_frame;
+
+  logic [3:0]   mute;
+  logic [3:0]   mute_applied;
+  logic         mute_record;
 
   // the top's own chains and the ring chain are stitched after placement
   assign scan_out[29:24] = 6'b000000;
@@ -220,7 +225,8 @@ module prc_top (
     .rd_addr      (in_cap_addr[8:0]),
     .rd_data      (in_cap_rdata[31:0]),
     .closed       (in_cap_closed[0]),
-    .lock_lost    (win_lock_lost[0])
+    .lock_lost    (win_lock_lost[0]),
+    .writing      (in_cap_writing[0])
   );
 
   input_capture u_in_cap1 (
@@ -237,7 +243,8 @@ module prc_top (
     .rd_addr      (in_cap_addr[17:9]),
     .rd_data      (in_cap_rdata[63:32]),
     .closed       (in_cap_closed[1]),
-    .lock_lost    (win_lock_lost[1])
+    .lock_lost    (win_lock_lost[1]),
+    .writing      (in_cap_writing[1])
   );
 
   input_capture u_in_cap2 (
@@ -254,7 +261,8 @@ module prc_top (
     .rd_addr      (in_cap_addr[26:18]),
     .rd_data      (in_cap_rdata[95:64]),
     .closed       (in_cap_closed[2]),
-    .lock_lost    (win_lock_lost[2])
+    .lock_lost    (win_lock_lost[2]),
+    .writing      (in_cap_writing[2])
   );
 
   input_capture u_in_cap3 (
@@ -271,7 +279,8 @@ module prc_top (
     .rd_addr      (in_cap_addr[35:27]),
     .rd_data      (in_cap_rdata[127:96]),
     .closed       (in_cap_closed[3]),
-    .lock_lost    (win_lock_lost[3])
+    .lock_lost    (win_lock_lost[3]),
+    .writing      (in_cap_writing[3])
   );
 
   // lanes
@@ -401,17 +410,23 @@ module prc_top (
 
   // east outputs
   // the lanes leave reset together and carry identical flags, and lane 0 gives them
+  // the four input captures write together, and capture 0 marks the window for the mute record
   gather u_gather (
-    .clk_sym    (clk_sym),
-    .rst_n      (rst_domain_n),
-    .lane_i     (lane_i),
-    .lane_q     (lane_q),
-    .lane_valid (lane_valid[0]),
-    .lane_frame (lane_frame[0]),
-    .out_i      (out_i),
-    .out_q      (out_q),
-    .out_valid  (out_valid),
-    .out_frame  (out_frame)
+    .clk_sym      (clk_sym),
+    .rst_n        (rst_domain_n),
+    .lane_i       (lane_i),
+    .lane_q       (lane_q),
+    .lane_valid   (lane_valid[0]),
+    .lane_frame   (lane_frame[0]),
+    .mute         (mute),
+    .window_start (window_start),
+    .window_write (in_cap_writing[0]),
+    .out_i        (out_i),
+    .out_q        (out_q),
+    .out_valid    (out_valid),
+    .out_frame    (out_frame),
+    .mute_applied (mute_applied),
+    .mute_record  (mute_record)
   );
 
   // ring node, registers and update engine
@@ -446,7 +461,10 @@ module prc_top (
     .loop_kp       (loop_kp),
     .loop_ki       (loop_ki),
     .loop_thr      (loop_thr),
-    .loop_lock     (loop_lock)
+    .loop_lock     (loop_lock),
+    .mute          (mute),
+    .mute_applied  (mute_applied),
+    .mute_record   (mute_record)
   );
 
 endmodule

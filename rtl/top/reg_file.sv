@@ -25,7 +25,10 @@ module reg_file (
   input  logic [15:0] drop_count,
   input  logic [15:0] update_count,
   input  logic [15:0] tap_i,
-  input  logic [15:0] tap_q
+  input  logic [15:0] tap_q,
+  output logic [3:0]  mute,
+  input  logic [3:0]  mute_applied,
+  input  logic        mute_record
 );
 
   localparam logic [7:0] ADDR_ID      = 8'h00;
@@ -39,6 +42,7 @@ module reg_file (
   localparam logic [7:0] ADDR_TAP_SEL = 8'h08;
   localparam logic [7:0] ADDR_TAP_I   = 8'h09;
   localparam logic [7:0] ADDR_TAP_Q   = 8'h0A;
+  localparam logic [7:0] ADDR_MUTE    = 8'h0B;
 
   localparam logic [15:0] ID_VALUE = 16'h5052;
 
@@ -47,6 +51,7 @@ module reg_file (
   logic        write;
   logic [15:0] read_data;
   logic        bad_address;
+  logic        mute_pending;
 
   sync_2ff #(.WIDTH(1)) u_req_sync (
     .clk   (clk),
@@ -82,6 +87,7 @@ module reg_file (
       loop_thr <= 8'h40;
       tap_sel <= '0;
       fetch_pending <= 1'b0;
+      mute <= 4'h0;
     end else begin
       arm_pending <= (arm_pending && !arm_accept) || (write && access_addr == ADDR_CTRL && access_wdata[0]);
       fetch_pending <= (fetch_pending && !fetch_start) || (write && access_addr == ADDR_TAP_SEL);
@@ -99,11 +105,17 @@ module reg_file (
             loop_thr <= access_wdata[15:8];
           end
           ADDR_TAP_SEL: tap_sel <= access_wdata[5:0];
+          ADDR_MUTE: mute <= access_wdata[3:0];
           default: ;
         endcase
       end
     end
   end
+
+  // The mute is pending while MUTE differs from the setting that the east output
+  // register applies. mute_applied is a clk_sym register, read here as a timed
+  // synchronous path.
+  assign mute_pending = (mute != mute_applied);
 
   // read multiplexer
   always_comb begin
@@ -112,7 +124,7 @@ module reg_file (
     case (access_addr)
       ADDR_ID: read_data = ID_VALUE;
       ADDR_CTRL: read_data = {14'b0, update_en, arm_pending};
-      ADDR_STATUS: read_data = {1'b0, status};
+      ADDR_STATUS: read_data = {mute_pending, status};
       ADDR_STEP: read_data = {8'b0, step_smooth, step_mu};
       ADDR_LEVEL: read_data = {3'b0, level_limit};
       ADDR_LOOP: read_data = {loop_thr, loop_ki, loop_kp};
@@ -121,6 +133,7 @@ module reg_file (
       ADDR_TAP_SEL: read_data = {10'b0, tap_sel};
       ADDR_TAP_I: read_data = tap_i;
       ADDR_TAP_Q: read_data = tap_q;
+      ADDR_MUTE: read_data = {7'b0, mute_record, 4'b0, mute};
       default: bad_address = 1'b1;
     endcase
   end

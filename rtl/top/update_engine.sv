@@ -37,7 +37,8 @@ module update_engine
   input  logic [3:0]   in_cap_closed,
   output logic         win_arm,
   input  logic         win_started,
-  input  logic [3:0]   win_lock_lost
+  input  logic [3:0]   win_lock_lost,
+  input  logic         mute_hold
 );
 
   localparam logic [1:0] LAST_TAP = 2'(TAPS - 1);
@@ -186,7 +187,10 @@ module update_engine
   assign fetch_start = (state == ST_IDLE) && !take_report && fetch_pending;
   assign arm_accept = (window == WIN_NONE) && arm_pending;
   assign release_window = (state == ST_SWAP_WAIT) && !swap_pending;
-  assign row_update = upd_enable && !lock_lost[row];
+
+  // The mute record is read live from clk_sym. It is final once the window's last
+  // output has left, well before ST_UPDATE, and no window can start before release.
+  assign row_update = upd_enable && !mute_hold && !lock_lost[row];
 
   // window state
   always_ff @(posedge clk or negedge rst_n) begin
