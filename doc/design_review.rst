@@ -338,3 +338,111 @@ are those of the release 1.2 bench, which the ECO's patch makes from the release
      - The case is the first ring frame whose byte 3 is not answered with the reset
        status, with the frame before it leaving ``MUTE`` at 0.
      - ``+test=reset_dsp``, reset release swept around the first two frames
+
+
+Power respin (release 1.3)
+--------------------------
+
+The outline of the power respin was reviewed against the requirements, the specification,
+the RTL and the bench before the measures were chosen (P1 to P6). The chosen measures
+(Power measures of release 1.3) were then reviewed before their RTL, by a reviewer who had
+only the requirements, the specification and the measures and worked concrete cases
+through them (W1 to W4). The bench runs named below are those of the release 1.2 bench,
+which is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Memory enables are access-only already and the lane gates its banks, level and
+       result. About 1,570 of a lane's 2,592 flops load on every clk_dsp edge and carry
+       the twelve multiplier trees, and the top's own 15.6 mW cannot make up the 15.4 mW
+       asked at the top, so enables and gating alone cannot reach 10%.
+     - high
+     - The measures act on the lane's clk_dsp datapath: carry-save products into the
+       tap-sum trees, three multipliers a tap with the tap sums held in the banks, and a
+       per-stream history in place of the delay line. Each is estimated from the
+       breakdown of release 1.2 and measured after placement.
+     - the locked bench on RTL and netlists; the power record's breakdown before and
+       after (Power respin)
+   * - P2
+     - Recovery in the flow removing the lane's hold cells on the clk_upd and clk_sym to
+       clk_dsp pairs as overshoot brings the shadow-to-active transfer back to -0.005 ns
+       flat hold, which neither level's sign-off sees. At the top, removing the setup and
+       capacitance margins loses what covers sign-off's 12% more capacitance.
+     - high
+     - The flow runs no downsizing or buffer removal. Repair keeps its margins, and the
+       hold cells on the allowance pairs are left alone.
+     - flat timing of the rebuilt levels at maximum RC slow and minimum RC fast
+   * - P3
+     - The active-bank gate sits at the lane's clk_dsp root and takes its enable from the
+       clk_sym reset synchronizer, at 0.684 ns of crossing skew against 0.7 ns. A longer
+       clk_dsp insertion below the gate grows that skew one for one.
+     - high
+     - The clk_dsp gates take their reset term from a clk_dsp leaf register that is
+       cleared by the lane's reset and set on the first edge after release.
+     - the clock report at maximum RC, that crossing's figure before and after
+   * - P4
+     - Operand isolation on gap samples holds the previous sample in the multipliers, so
+       a later output or a capture that reads the gap word through taps 1 and 2 differs
+       from the model. In the workload every sample is valid, so nothing is saved.
+     - medium
+     - No operand isolation on gap samples and none at the rotator.
+     - ``+test=gaps`` and ``+test=capture``
+   * - P5
+     - The workload has about 12,288 samples of steady traffic with the engine idle, and
+       the bench drives random report data on every idle clk_upd cycle, so a measure that
+       gates idle engine registers is credited with switching a quiet neighbour would
+       not cause.
+     - medium
+     - The goals stand on sign-off's figure of the whole workload. The power record also
+       gives each level's power over the steady traffic alone, from the same activity.
+     - the power record's two columns
+   * - P6
+     - A mutant that holds a new clock-gate or memory enable at 1 leaves every port
+       unchanged, so a random draw can fall on such mutants.
+     - low
+     - Sign-off's mutant bars stand. Each power-only survivor is shown by the
+       internal-probe bench and listed.
+     - the mutant check at both levels; ``make mutant-probe``
+   * - W1
+     - An inverted carry-save row of w bits plus one is its negative modulo 2^w, not
+       modulo 2^33. With all-zero samples and T = 3 the real sum would be off by
+       3 (2^29 + 2^30) a stream, and an output that must be 0 saturates.
+     - high
+     - Subtracted rows are zero-extended to 33 bits before they are inverted, and the
+       constant row carries each multiplier's constant with the sign of its product.
+       The row widths are derived from each multiplier's shape.
+     - ``+test=gaps`` (zero samples under non-zero taps), ``+test=saturate`` (extreme
+       samples and taps), every bench run bit-exact
+   * - W2
+     - A reset term taken from a register of the gate's clock passes one edge after the
+       release. On clk_upd that edge would load ``tap_data`` into every shadow entry
+       whatever ``tap_we`` says, and a first write after reset would reach every entry.
+     - medium
+     - Only the clk_dsp gates take the new term, and their extra edge reloads what the
+       reset left (the shadow bank is zero until the first clk_upd edge after release,
+       the valid flags are low). The shadow gates keep the synchronizer's term.
+     - ``make mutant-probe``: history words and the active bank change only in their slot
+       or on a swap; ``+test=reset_dsp``
+   * - W3
+     - The estimate table left out the 24 bits of the current word that load on every
+       edge, the 432 bank flops and the growth of the remaining multipliers.
+     - low
+     - The table is corrected (about -6.9 mW a lane) and the saving is measured after
+       placement.
+     - the power record, estimate against measured saving
+   * - W4
+     - The interface chapter's latency row for the datapath goes stale, and a level
+       register that loaded on every edge would take the next sample's partial sum at
+       E+12 before the result register reads it at E+13.
+     - low
+     - The row reads E+4+s to E+7+s. The level register loads once per sample, at E+11,
+       and holds across E+12.
+     - ``make latency``; ``+test=workload``

@@ -89,3 +89,10 @@ reason = "lockup latches between scan chain segments of different clock domains"
 what = "unread_input"
 names = ["rot_phase[0]", "rot_phase[1]"]
 reason = "the rotator's sine table is indexed by the upper ten bits of the phase correction"
+
+# power
+
+# Workload power at the typical corner, a tenth under release 1.2's 34.6 mW.
+[[goal]]
+figure = "power_mw"
+max = 31.1

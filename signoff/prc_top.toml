@@ -70,6 +70,14 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between scan chain segments of different clock domains"
 
+# power
+
+# Workload power at the typical corner with the four lanes, a tenth under release 1.2's
+# 154.2 mW.
+[[goal]]
+figure = "power_mw"
+max = 138.8
+
 # The kit's extra DRC rules run at the lane's own level, where they pass; at the top
 # they would take over an hour on the 7.2 mm2 die, so the top runs the main rules.
 [decks]
