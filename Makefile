@@ -221,7 +221,7 @@ signoff-top:
 # Each level is built at the thread count that built its signed-off layout, since the
 # layout repeats exactly only at the same count. The lane's sign-off runs beside the
 # top's layout and the project's checks; the top's sign-off reads the lane's report, so
-# it runs last, and the ECO'd top's after it, never side by side. SIGNOFF_FLAGS=--release applies the release bars.
+# it runs last. SIGNOFF_FLAGS=--release applies the release bars.
 LANE_THREADS := 8
 TOP_THREADS := 6
 CHECK_THREADS := 2
@@ -248,6 +248,7 @@ doc-images: $(LANE_DIR)/final.png $(TOP_DIR)/final.png
 
 include flow/backend.mk
 include tests/tests.mk
+include tests/antenna.mk
 include tests/mutants.mk
 include tests/divider.mk
 include flow/backend_top.mk
