@@ -143,7 +143,7 @@ input register, west pins                  clk_sym           E
 serializer, stream s                       clk_dsp           E+1+s
 broadcast register                         clk_dsp           E+2+s
 lane input register                        clk_dsp           E+3+s
-tap select, multiply, tap sum, accumulate  clk_dsp           E+4+s to E+8+s
+tap select, multiply, tap sum, accumulate  clk_dsp           E+4+s to E+7+s
 result register, last stream               clk_dsp           E+13
 transfer, saturated, with sine and cosine  clk_sym           E+16
 rotator products                           clk_sym           E+20

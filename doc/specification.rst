@@ -27,8 +27,8 @@ Top         ``prc_top``   1                    clock and reset block, input regi
                                                phase-tracking loops, output gather with the transmit
                                                mute, ring node, register file, update engine with its
                                                tap and estimate memories
-Partition   ``prc_lane``  ``u_lane0`` to       broadcast input register, delay line, active and shadow
-                          ``u_lane3``          tap banks, 4T real multipliers, tap sum, accumulator,
+Partition   ``prc_lane``  ``u_lane0`` to       broadcast input register, per-stream history, active and
+                          ``u_lane3``          shadow tap banks, 3T real multipliers, tap sum, accumulator,
                                                result register, rotator, output capture
 ==========  ============  ===================  ==========================================================
 
@@ -48,8 +48,8 @@ Clocks and modes
 ==============  ===================================  ==========  ============  ===========================================
 Clock           Source                               Period      Setup unc.    Contents
 ==============  ===================================  ==========  ============  ===========================================
-``clk_dsp``     port, south edge                     5.882 ns    0.177 ns      serializer, stream phase, broadcast, delay
-                                                                               line, multipliers, accumulator
+``clk_dsp``     port, south edge                     5.882 ns    0.177 ns      serializer, stream phase, broadcast,
+                                                                               history, multipliers, accumulator
 ``clk_sym``     divide-by-4 of the root              23.528 ns   0.706 ns      west and east ports, input registers,
                                                                                phase loops, rotator, gather, capture
                                                                                writes, domain reset
@@ -129,8 +129,9 @@ A clk_dsp cycle of 5.882 ns loses 0.177 ns to uncertainty, about 0.9 ns to a sca
 clock-to-output and setup, and about 0.25 ns to the 5% on-chip variation of a full path,
 which leaves about 4.4 ns of logic at the slow corner. A transfer into clk_sym loses the
 capture clock's 0.706 ns and up to 0.7 ns of crossing skew instead, which leaves about
-3.2 ns. A 12 by 16 multiplier takes about 4 ns, so it is split into partial products with
-compression to two rows, and the final addition. The accumulator loop is the only path
+3.2 ns. A 12 by 16 multiplier takes about 4 ns, so its partial products are compressed to
+two rows in one cycle, and the rows of every product of a tap set are compressed in the
+tap sum in the next (Power measures of release 1.3). The accumulator loop is the only path
 that closes on itself at 170 MHz: its adder stands alone in its cycle, and the tap sum
 stays in carry-save form until it. The two-port SRAM read takes about 6.6 ns at the slow
 corner, so every read port is registered next to its macro on clk_upd (11.764 ns).
@@ -276,7 +277,7 @@ holds at most 500 flops and is ordered by clock domain, with a lockup latch
 (``sg13g2_dllrq_1``) at each change of domain. Each domain's run of a chain starts at its
 flop nearest the chain's ``scan_in`` pin, so that the chain begins and ends near its pins. The ring flops have a chain of their own,
 no chain ends on a synchronizer's first stage, and ``scan_en`` is distributed by a buffer
-tree. At T = 3 a lane has about 2,560 flops, more than the plan's 2,300, so it has six
+tree. At T = 3 a lane has about 2,720 flops, more than the plan's 2,300, so it has six
 chains. The top has five chains of its own and the ring chain, 30 in all at its ports.
 
 Verification

@@ -90,6 +90,7 @@ module mutant_probe_lane_tb;
   logic [1:0] phase = 2'd3;
   int         dsp_edges = 0;
   int         common_edge = -10;
+  int         swap_edge = -10;
   int         sample_count = 0;
   logic       sample_valid;
   logic       sample_frame;
@@ -98,6 +99,9 @@ module mutant_probe_lane_tb;
   always @(posedge clk_dsp) begin
     logic [1:0] stream;
     dsp_edges++;
+    // the lane takes a frame start on this edge, so a swap may load the active bank on the next
+    if (bc_first === 1'b1 && bc_frame === 1'b1 && bc_valid === 1'b1)
+      swap_edge = dsp_edges + 1;
     if (dividers_run) begin
       phase = phase + 2'd1;
       clk_sym <= (phase < 2'd2);
@@ -190,8 +194,8 @@ module mutant_probe_lane_tb;
   end
 
   // result register
-  // At T = 3 the result register loads on clk_dsp edge E+13, one edge after the
-  // common edge that loads the saturated sum, and holds across the next common edge.
+  // The result register loads on clk_dsp edge E+13, two edges after the saturated sum
+  // and one after the common edge, and holds across the next common edge.
   wire [32:0] result_word = {dut.u_accumulator.result_i, dut.u_accumulator.result_q,
                              dut.u_accumulator.result_valid, dut.u_accumulator.result_frame,
                              dut.u_accumulator.result_capture};
@@ -205,6 +209,51 @@ module mutant_probe_lane_tb;
       if (dsp_edges != common_edge + 1)
         fail("result", $sformatf("result register changed on clk_dsp edge %0d after the common edge",
                        dsp_edges - common_edge));
+    end
+  end
+
+  // history words and active bank
+  // Implementation checks. A stream's history words load only on the edge after the
+  // current word held that stream, edge s+1 after the common edge. The active bank loads
+  // only while a swap is requested, on the edge after the lane took the stream-0 word of
+  // a frame. The gates of both pass every edge in reset and the first clk_dsp edge after
+  // it, where they reload the values that the reset left.
+  realtime dsp_rise = -1.0;
+  int      release_edge = -10;
+  int      history_changes = 0;
+  int      active_changes = 0;
+
+  always @(posedge clk_dsp)
+    dsp_rise = $realtime;
+
+  always @(posedge dut.lane_rst_n)
+    release_edge = dsp_edges + 1;
+
+  for (genvar s = 0; s < 4; s++) begin : g_history
+    always @(dut.u_input.history[s]) begin
+      if (judged && dut.lane_rst_n === 1'b1 && dsp_edges != release_edge) begin
+        history_changes++;
+        if ($realtime != dsp_rise)
+          fail("history_time", $sformatf("history of stream %0d changed %0.3f ns after the last rising edge of clk_dsp",
+                               s, $realtime - dsp_rise));
+        else if (dsp_edges - common_edge != (s + 1) % 4)
+          fail("history", $sformatf("history of stream %0d changed on clk_dsp edge %0d after the common edge",
+                          s, dsp_edges - common_edge));
+      end
+    end
+  end
+
+  always @(dut.u_taps.active) begin
+    if (judged && dut.lane_rst_n === 1'b1 && dsp_edges != release_edge) begin
+      active_changes++;
+      if ($realtime != dsp_rise)
+        fail("active_time", $sformatf("active bank changed %0.3f ns after the last rising edge of clk_dsp",
+                            $realtime - dsp_rise));
+      else if (dsp_edges != swap_edge)
+        fail("active", $sformatf("active bank changed %0d clk_dsp edges after the last frame start was taken",
+                       dsp_edges - swap_edge + 1));
+      else if (tap_swap_done === tap_swap)
+        fail("active_request", "active bank changed with no swap requested");
     end
   end
 
@@ -408,8 +457,13 @@ module mutant_probe_lane_tb;
 
     $display("mutant_probe_lane: %0d shadow changes, %0d result changes, %0d reads compared, %0d read_pending samples, %0d clk_dsp samples in reset",
              shadow_changes, result_changes, reads_compared, pending_samples, reset_samples);
+    $display("mutant_probe_lane: %0d history changes, %0d active bank changes", history_changes, active_changes);
     if (shadow_changes == 0)
       fail("no_shadow", "the shadow bank never changed");
+    if (history_changes == 0)
+      fail("no_history", "no history word ever changed");
+    if (active_changes == 0)
+      fail("no_active", "the active bank never changed");
     if (result_changes == 0)
       fail("no_result", "the result register never changed");
     if (reads_compared == 0)

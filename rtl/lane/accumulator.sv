@@ -5,6 +5,7 @@ module accumulator
 ) (
   input  logic                       clk_dsp,
   input  logic                       rst_n,
+  input  logic                       running,
   input  logic                       scan_en,
   input  logic [ACC_WIDTH-1:0]       sum_i,
   input  logic [ACC_WIDTH-1:0]       carry_i,
@@ -36,6 +37,7 @@ module accumulator
   logic                 level_valid;
   logic                 level_frame;
   logic                 level_capture;
+  logic                 result_due;
   logic                 result_clk;
 
   function automatic logic [OUT_BITS-1:0] saturate(input logic signed [LEVEL_WIDTH-1:0] value);
@@ -74,11 +76,11 @@ module accumulator
     acc_capture <= tag.capture;
   end
 
-  // saturated sum, loaded once per sample on the common edge
+  // saturated sum, loaded once per sample
   // both gates stay open in reset, as the tap banks' do
   clock_gate u_level_gate (
     .clk        (clk_dsp),
-    .enable     (acc_last | ~rst_n),
+    .enable     (acc_last | ~running),
     .test_enable(scan_en),
     .gated_clk  (level_clk)
   );
@@ -103,17 +105,20 @@ module accumulator
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
       level_loaded <= 1'b0;
+      result_due <= 1'b0;
     end else begin
       level_loaded <= acc_last;
+      result_due <= level_loaded;
     end
   end
 
-  // The result register loads one edge after the common edge and holds across the
-  // next one, where clk_sym takes it. Loaded on the common edge itself, a zero-delay
-  // simulation would hand clk_sym the new value while the timed hardware takes the old.
+  // The result register loads two edges after the level, one edge after the common edge,
+  // and holds across the next one, where clk_sym takes it. Loaded on the common edge
+  // itself, a zero-delay simulation would hand clk_sym the new value while the timed
+  // hardware takes the old.
   clock_gate u_result_gate (
     .clk        (clk_dsp),
-    .enable     (level_loaded | ~rst_n),
+    .enable     (result_due | ~running),
     .test_enable(scan_en),
     .gated_clk  (result_clk)
   );

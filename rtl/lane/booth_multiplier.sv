@@ -1,47 +1,48 @@
 module booth_multiplier #(
-  parameter int SAMPLE_WIDTH = 12,
-  parameter int TAP_WIDTH = 16
+  parameter int OPERAND_WIDTH = 12,
+  parameter int MULTIPLICAND_WIDTH = 17,
+  localparam int ROW_WIDTH = row_width(OPERAND_WIDTH, MULTIPLICAND_WIDTH)
 ) (
-  input  logic                                 clk,
-  input  logic [SAMPLE_WIDTH-1:0]              sample,
-  input  logic [TAP_WIDTH-1:0]                 tap,
-  output logic [SAMPLE_WIDTH+TAP_WIDTH-1:0]    product
+  input  logic                          clk,
+  input  logic [OPERAND_WIDTH-1:0]      operand,
+  input  logic [MULTIPLICAND_WIDTH-1:0] multiplicand,
+  output logic [ROW_WIDTH-1:0]          sum,
+  output logic [ROW_WIDTH-1:0]          carry
 );
 
-  localparam int WIDTH = SAMPLE_WIDTH + TAP_WIDTH;
-  localparam int DIGITS = SAMPLE_WIDTH / 2;
-
-  // Each partial product keeps its sign bit inverted, and this constant
-  // takes back the 2^TAP_WIDTH that the inversion adds in every row.
-  function automatic logic [WIDTH-1:0] sign_correction();
-    logic [WIDTH-1:0] value;
-    value = '0;
-    for (int digit = 0; digit < DIGITS; digit++) begin
-      value = value - (WIDTH'(1) << (TAP_WIDTH + 2 * digit));
-    end
-    return value;
+  // bit count of the largest sum of the rows, so that sum and carry add up exactly
+  function automatic int row_width(input int operand_width, input int multiplicand_width);
+    int     digits;
+    longint largest;
+    digits = (operand_width + 1) / 2;
+    largest = ((longint'(1) << (multiplicand_width + 1)) * ((longint'(1) << (2 * digits)) - 1)) / 3;
+    return $clog2(largest + 1);
   endfunction
 
-  localparam logic [WIDTH-1:0] SIGN_CORRECTION = sign_correction();
+  localparam int DIGITS = (OPERAND_WIDTH + 1) / 2;
+  localparam int EXTENDED_WIDTH = 2 * DIGITS;
+  localparam int M = MULTIPLICAND_WIDTH;
 
-  logic [SAMPLE_WIDTH:0]          recoded;
-  logic [DIGITS:0][WIDTH-1:0]     rows;
-  logic [WIDTH-1:0]               negate_bits;
-  logic [WIDTH-1:0]               tree_sum;
-  logic [WIDTH-1:0]               tree_carry;
-  logic [WIDTH-1:0]               sum_q;
-  logic [WIDTH-1:0]               carry_q;
+  logic [EXTENDED_WIDTH-1:0]      extended;
+  logic [EXTENDED_WIDTH:0]        recoded;
+  logic [DIGITS:0][ROW_WIDTH-1:0] rows;
+  logic [ROW_WIDTH-1:0]           negate_bits;
+  logic [ROW_WIDTH-1:0]           tree_sum;
+  logic [ROW_WIDTH-1:0]           tree_carry;
 
-  assign recoded = {sample, 1'b0};
+  assign extended = EXTENDED_WIDTH'(signed'(operand));
+  assign recoded = {extended, 1'b0};
 
-  // radix-4 booth partial products
+  // radix-4 booth rows
+  // Each row keeps its sign bit inverted and so is never negative. The constant that
+  // takes back the 2^M of every row is added in the tap sum, not here.
   for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-    logic [2:0]           group;
-    logic                 one;
-    logic                 two;
-    logic                 negate;
-    logic [TAP_WIDTH:0]   magnitude;
-    logic [TAP_WIDTH:0]   selected;
+    logic [2:0] group;
+    logic       one;
+    logic       two;
+    logic       negate;
+    logic [M:0] magnitude;
+    logic [M:0] selected;
 
     assign group = recoded[2*digit +: 3];
     assign one = group[1] ^ group[0];
@@ -50,28 +51,25 @@ module booth_multiplier #(
 
     always_comb begin
       if (one) begin
-        magnitude = {tap[TAP_WIDTH-1], tap};
+        magnitude = {multiplicand[M-1], multiplicand};
       end else if (two) begin
-        magnitude = {tap, 1'b0};
+        magnitude = {multiplicand, 1'b0};
       end else begin
         magnitude = '0;
       end
     end
 
-    assign selected = magnitude ^ {(TAP_WIDTH+1){negate}};
-    assign rows[digit] = WIDTH'({~selected[TAP_WIDTH], selected[TAP_WIDTH-1:0]}) << (2 * digit);
+    assign selected = magnitude ^ {(M+1){negate}};
+    assign rows[digit] = ROW_WIDTH'({~selected[M], selected[M-1:0]}) << (2 * digit);
     assign negate_bits[2*digit] = negate;
     assign negate_bits[2*digit+1] = 1'b0;
   end
 
-  assign negate_bits[WIDTH-1:SAMPLE_WIDTH] = '0;
-
-  // The negate bits sit below TAP_WIDTH and the correction above it, so
-  // they share one row without an adder.
-  assign rows[DIGITS] = SIGN_CORRECTION | negate_bits;
+  assign negate_bits[ROW_WIDTH-1:EXTENDED_WIDTH] = '0;
+  assign rows[DIGITS] = negate_bits;
 
   csa_tree #(
-    .WIDTH(WIDTH),
+    .WIDTH(ROW_WIDTH),
     .ROWS (DIGITS + 1)
   ) u_tree (
     .rows (rows),
@@ -79,15 +77,9 @@ module booth_multiplier #(
     .carry(tree_carry)
   );
 
-  // stage 1, two rows
   always_ff @(posedge clk) begin
-    sum_q <= tree_sum;
-    carry_q <= tree_carry;
-  end
-
-  // stage 2, final addition
-  always_ff @(posedge clk) begin
-    product <= sum_q + carry_q;
+    sum <= tree_sum;
+    carry <= tree_carry;
   end
 
 endmodule

@@ -10,14 +10,15 @@ module lane_input
   input  logic                                     bc_frame,
   input  logic                                     bc_cap,
   input  logic                                     bc_first,
+  input  logic                                     running,
+  input  logic                                     scan_en,
   output logic [1:0]                               stream,
   output logic                                     frame_start,
-  output logic [TAP_COUNT-1:0][SAMPLE_BITS-1:0]    samples_i,
-  output logic [TAP_COUNT-1:0][SAMPLE_BITS-1:0]    samples_q,
+  output logic [TAP_COUNT-1:0][3*SAMPLE_BITS:0]    words,
   output word_tag_t                                tag
 );
 
-  localparam int LINE_DEPTH = STREAMS * (TAP_COUNT - 1) + 1;
+  localparam int WORD_BITS = 3 * SAMPLE_BITS + 1;
 
   logic [2*SAMPLE_BITS-1:0] word_q;
   logic                     valid_q;
@@ -26,12 +27,26 @@ module lane_input
   logic                     first_q;
   logic [1:0]               stream_q;
 
-  logic [LINE_DEPTH-1:0][2*SAMPLE_BITS-1:0] line;
+  logic [SAMPLE_BITS-1:0]   sample_i;
+  logic [SAMPLE_BITS-1:0]   sample_q;
+  logic [SAMPLE_BITS:0]     sample_total;
+  logic [WORD_BITS-1:0]     current;
+  logic [1:0]               current_stream;
+
+  logic [STREAMS-1:0][TAP_COUNT-2:0][WORD_BITS-1:0] history;
 
   // lane input register
   always_ff @(posedge clk_dsp) begin
     word_q <= bc_data;
-    if (bc_first) begin
+  end
+
+  // The count resets to 1, the stream that this register takes on a common edge. The
+  // lane reset ends on a common edge, so the count is right from the first edge after
+  // it, and no word is filed under another stream's history before the next marker.
+  always_ff @(posedge clk_dsp or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_q <= 2'd1;
+    end else if (bc_first) begin
       stream_q <= 2'd0;
     end else begin
       stream_q <= stream_q + 2'd1;
@@ -55,23 +70,55 @@ module lane_input
   assign stream = stream_q;
   assign frame_start = first_q & frame_q & valid_q;
 
-  // delay line
+  // current word
   // A gap word enters as a zero sample, so the filter history stays indexed
   // by clk_sym cycles whatever the top sends in a gap.
+  assign sample_i = word_q[2*SAMPLE_BITS-1:SAMPLE_BITS];
+  assign sample_q = word_q[SAMPLE_BITS-1:0];
+  assign sample_total = {sample_i[SAMPLE_BITS-1], sample_i} + {sample_q[SAMPLE_BITS-1], sample_q};
+
   always_ff @(posedge clk_dsp or negedge rst_n) begin
     if (!rst_n) begin
-      line <= '0;
+      current <= '0;
+      current_stream <= 2'd0;
     end else begin
-      line[0] <= valid_q ? word_q : '0;
-      for (int stage = 1; stage < LINE_DEPTH; stage++) begin
-        line[stage] <= line[stage-1];
-      end
+      current <= valid_q ? {sample_i, sample_q, sample_total} : '0;
+      current_stream <= stream_q;
     end
   end
 
-  for (genvar t = 0; t < TAP_COUNT; t++) begin : g_tap
-    assign samples_i[t] = line[STREAMS*t][2*SAMPLE_BITS-1:SAMPLE_BITS];
-    assign samples_q[t] = line[STREAMS*t][SAMPLE_BITS-1:0];
+  // history, one gated group of words per stream
+  // A stream's words load on the edge after the current word held that stream.
+  for (genvar s = 0; s < STREAMS; s++) begin : g_stream
+    logic                                  history_clk;
+    logic [TAP_COUNT-2:0][WORD_BITS-1:0]   delayed;
+
+    clock_gate u_gate (
+      .clk        (clk_dsp),
+      .enable     ((current_stream == 2'(s)) | ~running),
+      .test_enable(scan_en),
+      .gated_clk  (history_clk)
+    );
+
+    always_ff @(posedge history_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delayed <= '0;
+      end else begin
+        delayed[0] <= current;
+        for (int age = 1; age < TAP_COUNT - 1; age++) begin
+          delayed[age] <= delayed[age-1];
+        end
+      end
+    end
+
+    assign history[s] = delayed;
+  end
+
+  // tap words of the current stream
+  assign words[0] = current;
+
+  for (genvar t = 1; t < TAP_COUNT; t++) begin : g_tap
+    assign words[t] = history[current_stream][t-1];
   end
 
   always_ff @(posedge clk_dsp) begin

@@ -31,24 +31,38 @@ module prc_lane
   output logic                         out_frame
 );
 
+  // bit count of the largest sum of a booth multiplier's rows, as the multipliers size them
+  function automatic int row_width(input int operand_width, input int multiplicand_width);
+    int     digits;
+    longint largest;
+    digits = (operand_width + 1) / 2;
+    largest = ((longint'(1) << (multiplicand_width + 1)) * ((longint'(1) << (2 * digits)) - 1)) / 3;
+    return $clog2(largest + 1);
+  endfunction
+
   localparam int PRODUCT_WIDTH = SAMPLE_BITS + TAP_BITS;
   localparam int ACC_WIDTH = PRODUCT_WIDTH + 1 + $clog2(STREAMS * TAPS);
+  localparam int WORD_BITS = 3 * SAMPLE_BITS + 1;
+  localparam int ENTRY_BITS = 3 * TAP_BITS + 2;
+  localparam int K1_WIDTH = row_width(SAMPLE_BITS + 1, TAP_BITS);
+  localparam int K23_WIDTH = row_width(SAMPLE_BITS, TAP_BITS + 1);
 
   logic lane_rst_n;
+  logic running;
 
   logic [1:0]                            stream;
   logic                                  frame_start;
-  logic [TAPS-1:0][SAMPLE_BITS-1:0]      samples_i;
-  logic [TAPS-1:0][SAMPLE_BITS-1:0]      samples_q;
-  logic [TAPS-1:0][2*TAP_BITS-1:0]       taps;
+  logic [TAPS-1:0][WORD_BITS-1:0]        words;
+  logic [TAPS-1:0][ENTRY_BITS-1:0]       taps;
   word_tag_t                             tag_select;
   word_tag_t                             tag_partial;
-  word_tag_t                             tag_product;
 
-  logic [TAPS-1:0][PRODUCT_WIDTH-1:0]    real_real;
-  logic [TAPS-1:0][PRODUCT_WIDTH-1:0]    imag_imag;
-  logic [TAPS-1:0][PRODUCT_WIDTH-1:0]    real_imag;
-  logic [TAPS-1:0][PRODUCT_WIDTH-1:0]    imag_real;
+  logic [TAPS-1:0][K1_WIDTH-1:0]         k1_sum;
+  logic [TAPS-1:0][K1_WIDTH-1:0]         k1_carry;
+  logic [TAPS-1:0][K23_WIDTH-1:0]        k2_sum;
+  logic [TAPS-1:0][K23_WIDTH-1:0]        k2_carry;
+  logic [TAPS-1:0][K23_WIDTH-1:0]        k3_sum;
+  logic [TAPS-1:0][K23_WIDTH-1:0]        k3_carry;
 
   logic [ACC_WIDTH-1:0]                  sum_i;
   logic [ACC_WIDTH-1:0]                  carry_i;
@@ -74,6 +88,17 @@ module prc_lane
     .rst_n_out(lane_rst_n)
   );
 
+  // open term of the clk_dsp clock gates
+  // The gates pass every edge up to the first clk_dsp edge after the lane reset ends. The
+  // term is a leaf of the clk_dsp tree, so that no reset path crosses to the gates at its root.
+  always_ff @(posedge clk_dsp or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
   // input register and delay line
   lane_input u_input (
     .clk_dsp    (clk_dsp),
@@ -83,10 +108,11 @@ module prc_lane
     .bc_frame   (bc_frame),
     .bc_cap     (bc_cap),
     .bc_first   (bc_first),
+    .running    (running),
+    .scan_en    (scan_en),
     .stream     (stream),
     .frame_start(frame_start),
-    .samples_i  (samples_i),
-    .samples_q  (samples_q),
+    .words      (words),
     .tag        (tag_select)
   );
 
@@ -95,6 +121,7 @@ module prc_lane
     .clk_dsp      (clk_dsp),
     .clk_upd      (clk_upd),
     .rst_n        (lane_rst_n),
+    .running      (running),
     .scan_en      (scan_en),
     .tap_we       (tap_we),
     .tap_addr     (tap_addr),
@@ -106,64 +133,77 @@ module prc_lane
     .taps         (taps)
   );
 
-  // multipliers
+  // multipliers, three a tap
   for (genvar t = 0; t < TAPS; t++) begin : g_tap
-    logic [TAP_BITS-1:0] tap_i;
-    logic [TAP_BITS-1:0] tap_q;
+    logic [SAMPLE_BITS-1:0] sample_i;
+    logic [SAMPLE_BITS-1:0] sample_q;
+    logic [SAMPLE_BITS:0]   sample_total;
+    logic [TAP_BITS-1:0]    tap_i;
+    logic [TAP_BITS:0]      tap_difference;
+    logic [TAP_BITS:0]      tap_total;
 
-    assign tap_i = taps[t][2*TAP_BITS-1:TAP_BITS];
-    assign tap_q = taps[t][TAP_BITS-1:0];
+    assign {sample_i, sample_q, sample_total} = words[t];
+    assign {tap_i, tap_difference, tap_total} = taps[t];
 
-    booth_multiplier u_real_real (
-      .clk    (clk_dsp),
-      .sample (samples_i[t]),
-      .tap    (tap_i),
-      .product(real_real[t])
+    booth_multiplier #(
+      .OPERAND_WIDTH     (SAMPLE_BITS + 1),
+      .MULTIPLICAND_WIDTH(TAP_BITS)
+    ) u_k1 (
+      .clk         (clk_dsp),
+      .operand     (sample_total),
+      .multiplicand(tap_i),
+      .sum         (k1_sum[t]),
+      .carry       (k1_carry[t])
     );
 
-    booth_multiplier u_imag_imag (
-      .clk    (clk_dsp),
-      .sample (samples_q[t]),
-      .tap    (tap_q),
-      .product(imag_imag[t])
+    booth_multiplier #(
+      .OPERAND_WIDTH     (SAMPLE_BITS),
+      .MULTIPLICAND_WIDTH(TAP_BITS + 1)
+    ) u_k2 (
+      .clk         (clk_dsp),
+      .operand     (sample_i),
+      .multiplicand(tap_difference),
+      .sum         (k2_sum[t]),
+      .carry       (k2_carry[t])
     );
 
-    booth_multiplier u_real_imag (
-      .clk    (clk_dsp),
-      .sample (samples_i[t]),
-      .tap    (tap_q),
-      .product(real_imag[t])
-    );
-
-    booth_multiplier u_imag_real (
-      .clk    (clk_dsp),
-      .sample (samples_q[t]),
-      .tap    (tap_i),
-      .product(imag_real[t])
+    booth_multiplier #(
+      .OPERAND_WIDTH     (SAMPLE_BITS),
+      .MULTIPLICAND_WIDTH(TAP_BITS + 1)
+    ) u_k3 (
+      .clk         (clk_dsp),
+      .operand     (sample_q),
+      .multiplicand(tap_total),
+      .sum         (k3_sum[t]),
+      .carry       (k3_carry[t])
     );
   end
 
   always_ff @(posedge clk_dsp) begin
     tag_partial <= tag_select;
-    tag_product <= tag_partial;
-    tag_sum <= tag_product;
+    tag_sum <= tag_partial;
   end
 
   // tap sum, accumulator and result register
   tap_sum #(
-    .TAP_COUNT    (TAPS),
-    .PRODUCT_WIDTH(PRODUCT_WIDTH),
-    .ACC_WIDTH    (ACC_WIDTH)
+    .TAP_COUNT   (TAPS),
+    .SAMPLE_WIDTH(SAMPLE_BITS),
+    .TAP_WIDTH   (TAP_BITS),
+    .K1_WIDTH    (K1_WIDTH),
+    .K23_WIDTH   (K23_WIDTH),
+    .ACC_WIDTH   (ACC_WIDTH)
   ) u_tap_sum (
-    .clk      (clk_dsp),
-    .real_real(real_real),
-    .imag_imag(imag_imag),
-    .real_imag(real_imag),
-    .imag_real(imag_real),
-    .sum_i    (sum_i),
-    .carry_i  (carry_i),
-    .sum_q    (sum_q),
-    .carry_q  (carry_q)
+    .clk     (clk_dsp),
+    .k1_sum  (k1_sum),
+    .k1_carry(k1_carry),
+    .k2_sum  (k2_sum),
+    .k2_carry(k2_carry),
+    .k3_sum  (k3_sum),
+    .k3_carry(k3_carry),
+    .sum_i   (sum_i),
+    .carry_i (carry_i),
+    .sum_q   (sum_q),
+    .carry_q (carry_q)
   );
 
   accumulator #(
@@ -171,6 +211,7 @@ module prc_lane
   ) u_accumulator (
     .clk_dsp       (clk_dsp),
     .rst_n         (lane_rst_n),
+    .running       (running),
     .scan_en       (scan_en),
     .sum_i         (sum_i),
     .carry_i       (carry_i),

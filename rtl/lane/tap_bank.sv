@@ -6,6 +6,7 @@ module tap_bank
   input  logic                                 clk_dsp,
   input  logic                                 clk_upd,
   input  logic                                 rst_n,
+  input  logic                                 running,
   input  logic                                 scan_en,
   input  logic                                 tap_we,
   input  logic [3:0]                           tap_addr,
@@ -14,11 +15,19 @@ module tap_bank
   output logic                                 tap_swap_done,
   input  logic [1:0]                           stream,
   input  logic                                 frame_start,
-  output logic [TAP_COUNT-1:0][2*TAP_BITS-1:0] taps
+  output logic [TAP_COUNT-1:0][3*TAP_BITS+1:0] taps
 );
 
-  logic [STREAMS-1:0][TAP_COUNT-1:0][2*TAP_BITS-1:0] shadow;
-  logic [STREAMS-1:0][TAP_COUNT-1:0][2*TAP_BITS-1:0] active;
+  localparam int ENTRY_BITS = 3 * TAP_BITS + 2;
+
+  logic [STREAMS-1:0][TAP_COUNT-1:0][ENTRY_BITS-1:0] shadow;
+  logic [STREAMS-1:0][TAP_COUNT-1:0][ENTRY_BITS-1:0] active;
+
+  logic [TAP_BITS-1:0]   tap_i;
+  logic [TAP_BITS-1:0]   tap_q;
+  logic [TAP_BITS:0]     tap_difference;
+  logic [TAP_BITS:0]     tap_total;
+  logic [ENTRY_BITS-1:0] written;
 
   logic swap_request;
   logic swap_pending;
@@ -28,12 +37,19 @@ module tap_bank
   logic swap_now;
   logic active_clk;
 
+  // entry as the multipliers take it, {c, d - c, c + d}
+  assign tap_i = tap_data[2*TAP_BITS-1:TAP_BITS];
+  assign tap_q = tap_data[TAP_BITS-1:0];
+  assign tap_difference = {tap_q[TAP_BITS-1], tap_q} - {tap_i[TAP_BITS-1], tap_i};
+  assign tap_total = {tap_i[TAP_BITS-1], tap_i} + {tap_q[TAP_BITS-1], tap_q};
+  assign written = {tap_i, tap_difference, tap_total};
+
   // shadow bank, one gated entry per {s, t}
   for (genvar s = 0; s < STREAMS; s++) begin : g_stream
     for (genvar t = 0; t < TAP_COUNT; t++) begin : g_tap
       logic                  entry_write;
       logic                  entry_clk;
-      logic [2*TAP_BITS-1:0] entry;
+      logic [ENTRY_BITS-1:0] entry;
 
       assign entry_write = tap_we & (tap_addr == 4'(4 * s + t));
 
@@ -50,7 +66,7 @@ module tap_bank
         if (!rst_n) begin
           entry <= '0;
         end else begin
-          entry <= tap_data;
+          entry <= written;
         end
       end
 
@@ -92,9 +108,11 @@ module tap_bank
   end
 
   // active bank
+  // This gate opens on the clk_dsp term, which passes one more edge after the reset than
+  // the shadow entries' term. That edge copies the shadow bank while it is still zero.
   clock_gate u_active_gate (
     .clk        (clk_dsp),
-    .enable     (swap_now | ~rst_n),
+    .enable     (swap_now | ~running),
     .test_enable(scan_en),
     .gated_clk  (active_clk)
   );
