@@ -92,10 +92,13 @@ dict for {pin trunk} $trunk_buffers {
 }
 
 # the top's own trees
+# No skew on purpose: with the lanes' views of release 1.3 the builder spent 0.28 ns of
+# it on the top's clk_dsp tree, which put the serializer's toggle sample 0.11 ns past the
+# insertion window.
 estimate_parasitics -placement
 set tree_nets [lmap buffer [dict values $top_buffers] {[output_net $buffer] getName}]
 clock_tree_synthesis -clk_nets $tree_nets \
-    -sink_clustering_size $fanout_limit -max_skew $clock_max_skew
+    -sink_clustering_size $fanout_limit -max_skew $clock_max_skew -may_skew 0
 set ::clock_tree_built 1
 estimate_parasitics -placement
 puts [join [insertion_summary] \n]

@@ -145,12 +145,10 @@ set clock_max_skew 0.2
 set clock_common_delay 2.2
 set clock_insertion_target 4.8
 
-# A lane's active-bank clock gate sits at the lane's clk_dsp root, about 0.7 ns ahead of
-# the lane's clk_sym registers, and its enable comes from the clk_sym reset synchronizer.
-# The lanes' clk_dsp pins are delayed 0.1 ns past the target, which keeps that crossing
-# clear of the 0.7 ns skew limit after routing, where the trunks came out up to 0.13 ns
-# away from their global-route estimate.
-set lane_pin_offsets {clk_dsp 0.1 clk_sym 0.0 clk_upd 0.0}
+# Each lane's clock pins are delayed to the target less the lane's own insertion. An
+# offset was kept on clk_dsp while the lanes' active-bank gate took its enable from the
+# clk_sym reset synchronizer at the lane's clk_dsp root; that crossing is gone.
+set lane_pin_offsets {clk_dsp 0.0 clk_sym 0.0 clk_upd 0.0}
 set clock_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_balance_tolerance 0.04
 set clock_trunk_cell sg13g2_buf_16

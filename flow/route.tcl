@@ -27,6 +27,18 @@ repair_hold
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# antennas on the final routes
+# The hold repair reroutes nets after the antennas were repaired on the global routes,
+# and sign-off also counts a macro pin's own metal: a net into the lane's memory passed
+# the router's check at 192 and failed sign-off's at 226, against a limit of 200. The
+# global route's margin is kept here too.
+set antenna_repairs [repair_antennas $diode_cell -ratio_margin $antenna_margin]
+puts "route: [llength $antenna_repairs] antenna repairs on the final routes"
+if {[llength $antenna_repairs] > 0} {
+    detailed_placement
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+}
 check_antennas -report_file $reports/route_antennas.rpt
 
 # rule check of the finished route
