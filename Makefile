@@ -4,6 +4,7 @@ BUILD ?= build
 SIGNOFF_HOME ?= /opt/signoff
 
 include tools/tools.mk
+include tools/power.mk
 
 # content sums
 # A stage is redone when the sum of its inputs changes, not their dates. The sum file is
@@ -251,6 +252,7 @@ include tests/tests.mk
 include tests/antenna.mk
 include tests/mutants.mk
 include tests/divider.mk
+include tests/power.mk
 include flow/backend_top.mk
 include flow/clock_pairs.mk
 include doc/doc.mk
