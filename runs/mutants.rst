@@ -1,12 +1,227 @@
 Mutants
 =======
 
-The sign-off command's mutant check (``make mutants``) draws 30 mutants over all modules
-and 20 more in control logic from the RTL as Yosys reads it, and runs the twelve bench
-runs on each.
+The sign-off command's mutant check (``make mutants`` at the top, ``signoff run
+signoff/prc_lane.toml --only mutants`` for the lane) draws 30 mutants over all modules
+and 20 more in control logic from the RTL as Yosys reads it, and runs the bench on each.
+The sign-off bench may not reach inside ``dut``, so a mutant that changes no port
+survives it. Each survivor is shown instead by an internal-probe bench that watches
+registers of the RTL, ``tests/mutant_probe_tb.sv`` on ``prc_top`` and
+``tests/mutant_probe_lane_tb.sv`` on ``prc_lane``.
+
+Release 1.3
+-----------
+
+The RTL of release 1.3 changes the lane's datapath (carry-save products, three
+multipliers a tap, per-stream history, and the ``running`` register that holds the
+clk_dsp gates open in reset) and folds the transmit mute into the top's register file,
+gather and engine. The RTL as Yosys reads it is therefore different, the check draws a
+different set, and its numbers no longer match those of release 1.2 below.
+
+=====  ==============================================  ===============================
+Level  Caught                                          Survivors
+=====  ==============================================  ===============================
+top    93.3% of 30, 75% of 20 in control logic         18, 20, 93, 96, 99, 103, 109
+lane   not recorded here                               7, 30, 90, 109
+=====  ==============================================  ===============================
+
+Survivors
+~~~~~~~~~
+
+The change is given as the sign-off report gives it. Five survivors are the same
+mutants as in release 1.2 under the same number (20, 93, 96, 99 and the lane's 90), and
+two under a new one (18 was 17, the lane's 109 was 107). The reasons given for them
+under release 1.2 still hold, since the logic that they change is as it was.
+
+==========  ==============================================  ===============================
+Mutant      Change                                          Kind
+==========  ==============================================  ===============================
+18          ``sram_1p256x64.sv:16``, read enable of         power only
+            ``u_control.u_engine.u_est_mem`` stuck at 1
+20          ``serializer.sv:54``,                           reset only
+            ``u_serializer.serial_valid`` never reset
+93          ``serializer.sv:37``,                           realignment that no run needs
+            ``u_serializer.toggle_sample`` stuck at 0
+96          ``lane_input.sv:56``,                           reset only
+            ``u_lane1.u_input.frame_q`` never reset
+99          ``broadcast.sv:16``,                            reset only
+            ``u_broadcast.bc_valid`` never reset
+103         ``prc_lane.sv:94``,                             reset only
+            ``u_lane2.running`` never reset
+109         ``accumulator.sv:93``,                          reset only
+            ``u_lane0.u_accumulator.level_valid`` never
+            reset
+lane 7      ``lane_input.sv:85``, ``u_input.valid_q``       duplicates the top's zeroing
+            stuck at 1 as the condition that zeroes a gap   of gap samples
+            word in ``u_input.current``
+lane 30     ``accumulator.sv:65``, ``u_tap_sum.carry_q``    intermediate sums only
+            bit 32 inverted in ``base ^ sum ^ carry`` of
+            ``u_accumulator.acc_q``
+lane 90     ``sram_2p512x32.sv:56``,                        power only
+            ``u_capture.u_sram.read_pending`` stuck at 1
+lane 109    ``rotator.sv:61``,                              reset only
+            ``u_rotator.level_capture`` never reset
+==========  ==============================================  ===============================
+
+The new survivors pass the sign-off bench for these reasons:
+
+* 103 leaves lane 2's ``running`` at 1 from the first clk_dsp edge after power-up, so
+  in reset its clk_dsp gates (history, active bank, level and result) pass only the edges
+  that their own enables select, and the first edge after the release is not passed by
+  all of them. Every flag and bank behind these gates has an asynchronous reset. Only the
+  level and result words, which have none, keep their values from before the reset
+  instead of following the accumulator. They load on the same gated edges as their
+  valid flags, so a stale word is held only with its flag low.
+* 109 lets lane 0's ``level_valid`` keep its value when the reset comes. The level gate
+  is open in reset, so the flag takes the reset ``valid_q`` through the tag pipeline. A
+  trace of the planted copy showed it low from the fifth clk_dsp edge after each reset
+  was asserted, while the lane stays in reset for at least two clk_sym cycles.
+* Lane 7 would pass a gap word's data into the filter history. In the block the input
+  register already replaces every sample that it does not accept with zero, so
+  ``bc_data`` is zero whenever ``bc_valid`` is low, and the lane's own zeroing never
+  changes a word. The lane's port description does not state what a gap word that
+  carries data does. The lane probe, which sends random data in gaps, shows the mutant
+  at the lane's ports (below).
+* Lane 30 adds 2^32 modulo 2^33 in every accumulator step of the imaginary part. A
+  sample takes four steps, so the level, which is loaded after the fourth, is right.
+  Only the partial sums after the first and the third step are wrong.
+
+Accumulator range
+~~~~~~~~~~~~~~~~~
+
+Power measures of release 1.3 only needs the sum of a sample to fit in 33 bits. The lane
+probe relies on a tighter bound. With 12-bit samples and 16-bit taps, the real part of one
+complex product is at most 2^27 - 2^11 in magnitude and the imaginary part at most 2^27
+(a = b = -2048, c = d = -32768). A sample adds 4T = 12 products to the rounding half
+2^11, so every partial sum is at most 12 * 2^27 + 2^11 = 1,610,614,784 in magnitude,
+below 2^31. Each accumulator holds its partial sum exactly modulo 2^33, so bit 32 must
+equal bit 31 after every step. The bound holds for T up to 3. At T = 4 the imaginary sum
+can reach 2^31 + 2^11, and the check would have to be dropped.
+
+Probes
+~~~~~~
+
+The benches keep their checks of release 1.2 and gain four. All are implementation
+checks, since the specification states only that nothing is accepted in reset.
+
+==========================================================  ===========  ==========
+Check                                                       Bench        Mutant
+==========================================================  ===========  ==========
+estimate memory ``A_REN`` high only on the engine's         top          18
+read steps
+``serial_valid``, ``bc_valid`` and each lane's ``frame_q``  top          20, 99, 96
+0 in reset
+``div_sync_w`` back in phase within 8 clk_dsp cycles of a   top          93
+disturbed stream phase
+each lane's ``running`` 0 in reset, so that its clk_dsp     top          103
+gates pass every edge
+each lane's ``u_accumulator.level_valid`` 0 in reset        top          109
+``u_input.current`` is 0 on the edge after a gap word that  lane         lane 7
+carried data
+bit 32 of ``acc_i`` and ``acc_q`` equals bit 31 after       lane         lane 30
+every step from the first restart after a reset
+``read_pending`` equals ``cap_re`` at the last clk_upd      lane         lane 90
+edge
+``u_rotator.level_capture`` 0 in reset                      lane         lane 109
+==========================================================  ===========  ==========
+
+The top bench checks the flags at each falling clk_dsp edge while the lanes are in reset
+and 0.1 ns after each reset is asserted, at power-up and in mid-traffic at a frame strobe
+of lane 1 and at a capture start. The lane bench drives random ``bc_data`` on every
+clk_dsp edge, gaps included. Its taps are 12-bit values, so the accumulator check never
+sees a sum near the bound above. The accumulator check skips the steps before the first
+restart after a reset, because those may add products that were in flight when the reset
+came.
+
+Runs
+~~~~
+
+::
+
+    make mutant-probe
+    make mutant-probe-N          (N = 18, 20, 93, 96, 99, 103, 109)
+    make mutant-probe-lane-N     (N = 7, 30, 90, 109)
+
+Each planted target applies ``tests/cases/mutant_N_*.patch`` or
+``tests/cases/mutant_lane_N_*.patch`` to a copy of the RTL and must fail. A top
+survivor in lane RTL is planted through a parameter set on the named lane only. The RTL
+passes both benches::
+
+    mutant_probe: reset at 35689.535 ns with serial_valid=1 bc_valid=1 lane 1 frame_q=1 lane 0 level_valid=1 lane 2 running=1
+    mutant_probe: reset at 41353.901 ns with lane 1 rotated_capture=1
+    mutant_probe: 80 clk_dsp samples in reset, 7229 divider phase samples, 0 off
+    mutant_probe PASS
+    mutant_probe_lane: 12 shadow changes, 1258 result changes, 32 reads compared, 2788 read_pending samples, 86 clk_dsp samples in reset
+    mutant_probe_lane: 5566 history changes, 1 active bank changes
+    mutant_probe_lane: 621 gap words with data, 5554 accumulator steps judged
+    mutant_probe_lane PASS
+
+All eleven planted copies fail, each on its own check only:
+
+========  ======  ====================================================================================================
+Mutant    Errors  First failing lines
+========  ======  ====================================================================================================
+18        7867    ``17.646 ns: FAIL estimate memory A_REN is 1 with en=0 we=0``
+20        5       ``13.400 ns: FAIL u_serializer.serial_valid is x 0.1 ns after power-up reset``, and
+                  ``35689.635 ns: FAIL u_serializer.serial_valid is 1 0.1 ns after a reset at a frame strobe``
+93        51      ``4629.134 ns: FAIL div_sync_w is 1, expected 0, 11 clk_dsp cycles after the disturbance``
+96        3       ``13.400 ns: FAIL u_lane1.u_input.frame_q is x 0.1 ns after power-up reset``, and
+                  ``35689.635 ns: FAIL u_lane1.u_input.frame_q is 1 0.1 ns after a reset at a frame strobe``
+99        5       ``13.400 ns: FAIL u_broadcast.bc_valid is x 0.1 ns after power-up reset``, and
+                  ``35689.635 ns: FAIL u_broadcast.bc_valid is 1 0.1 ns after a reset at a frame strobe``
+103       107     ``13.400 ns: FAIL u_lane2.running is 1 0.1 ns after power-up reset``, and
+                  ``35689.635 ns: FAIL u_lane2.running is 1 0.1 ns after a reset at a frame strobe``
+109       17      ``13.400 ns: FAIL u_lane0.u_accumulator.level_valid is x 0.1 ns after power-up reset``, and
+                  ``35689.635 ns: FAIL u_lane0.u_accumulator.level_valid is 1 0.1 ns after a reset at a frame strobe``
+lane 7    621     ``188.224 ns: FAIL u_input.current is 0b207dc97e after gap word 5903ee, expected 0``
+lane 30   2778    ``223.516 ns: FAIL u_accumulator.acc_q is 100000800, bit 32 differs from bit 31``
+lane 90   2756    ``185.283 ns: FAIL u_capture.u_sram.read_pending is 1, cap_re was 0 at the last clk_upd edge``
+lane 109  43      ``13.400 ns: FAIL u_rotator.level_capture is x 0.1 ns after power-up reset``, and
+                  ``31966.329 ns: FAIL u_rotator.level_capture is 1 0.1 ns after a reset at a rotator capture flag``
+========  ======  ====================================================================================================
+
+The value of lane 30 is the rounding half (0x800) with bit 32 set, the first step of a
+sample while the taps are still zero. Its 2778 errors are about half of the 5554 steps that the RTL's run
+judged, one for every odd step.
+
+Against the RTL's port trace, the lane traces of 90 and 109 are identical. That of lane 7
+differs from 1785.187 ns on, in ``out_i`` and ``out_q`` with ``out_valid`` high, because
+the bench's gap words carry data. That of lane 30 differs in 12 lines, all with
+``out_valid`` low, in the first outputs after each mid-traffic reset. From the RTL, the
+level is loaded there from a sum that has not restarted since the reset, after an odd
+number of steps.
+
+Planted copies removed
+~~~~~~~~~~~~~~~~~~~~~~
+
+The planted copies of release 1.2 whose mutants are not survivors of release 1.3's draw
+were removed: the top's ``mutant_109_rotated_capture_no_reset.patch`` (lane 1
+``rotated_capture`` not reset, a different mutant from the new 109) and the lane's
+``mutant_lane_13_gate_clock_inverted.patch``, ``mutant_lane_28_capture_q_no_reset.patch``,
+``mutant_lane_94_level_loaded_inverted.patch`` and
+``mutant_lane_95_cap_clear_stuck.patch``. ``mutant_17_est_read_stuck.patch`` became
+``mutant_18_est_read_stuck.patch`` and ``mutant_lane_107_level_capture_no_reset.patch``
+became ``mutant_lane_109_level_capture_no_reset.patch``. The copies of 18 and 96 were
+rewritten for the new line numbers with the same change. The benches keep the checks that
+caught the removed mutants, since they still hold on the RTL.
+
+Not checked
+~~~~~~~~~~~
+
+The sign-off mutant check was not run again with the new benches, because the probes
+sit outside the sign-off bench and leave its count unchanged. The lane's caught counts of
+release 1.3 are not recorded here. Whether lane 30 or 103 changes ``out_i`` or ``out_q``
+of the top while ``out_valid`` is low was not measured.
+
+Release 1.2 and earlier
+-----------------------
+
+In release 1.2 the check ran the twelve bench runs on each mutant. The planted copies
+named below for 17, 109 and the lane's 13, 28, 94, 95 and 107 are those of that draw,
+and were removed or renumbered for release 1.3 as listed above.
 
 First attempt
--------------
+~~~~~~~~~~~~~
 
 With no mutant on, the workload run failed on the Yosys reading of the RTL, although it
 passed on the RTL itself::
@@ -22,7 +237,7 @@ kept only lane 0's slice. The write became an explicit decode per lane (commit 2
 which has the same behaviour in the RTL bench and reads alike in every tool.
 
 Second attempt
---------------
+~~~~~~~~~~~~~~
 
 ``PASS mutants 2 of 2 items passed, 230 s``, with eight survivors. Two of them had a
 test that could catch them, and the bench gained those tests:
@@ -35,7 +250,7 @@ test that could catch them, and the bench gained those tests:
   STATUS while the next window is open and expects the record of the window before.
 
 Third attempt
--------------
+~~~~~~~~~~~~~
 
 ``PASS mutants 2 of 2 items passed, 289 s``. Both are now caught. Six survivors remain,
 and no bench run can show them at the ports:
@@ -64,7 +279,7 @@ These stand as listed weaknesses of the bench. 93 could only be shown by disturb
 stream-phase counter, which no port allows.
 
 Internal probe
---------------
+~~~~~~~~~~~~~~
 
 The sign-off bench may not reach inside ``dut``, so the six survivors above stay in the
 sign-off command's count. ``make mutant-probe`` runs a separate bench,
@@ -133,7 +348,7 @@ so the sign-off bench was left as it is:
   bench does not test it.
 
 Lane survivors
---------------
+~~~~~~~~~~~~~~
 
 In the release run (the closure run of commit a10a8c2) the top's survivors were the six
 above, with 28 of 30 and 16 of 20 caught. The lane also caught 28 of 30 and 16 of 20,

@@ -257,6 +257,56 @@ module mutant_probe_lane_tb;
     end
   end
 
+  // current word of a gap
+  // An implementation check. A word taken with valid_q low loads the current word as
+  // zero, whatever bc_data held. The bus carries random data in every gap, so a word
+  // that kept its sample would show here.
+  bit          gap_taken = 0;
+  logic [23:0] gap_word;
+  int          gap_words = 0;
+
+  always @(negedge clk_dsp) begin
+    if (judged && gap_taken && dut.lane_rst_n === 1'b1) begin
+      gap_words++;
+      if (dut.u_input.current !== '0)
+        fail("gap", $sformatf("u_input.current is %h after gap word %h, expected 0",
+                    dut.u_input.current, gap_word));
+    end
+    gap_word = dut.u_input.word_q;
+    gap_taken = dut.lane_rst_n === 1'b1 && dut.u_input.valid_q === 1'b0 &&
+                !$isunknown(gap_word) && gap_word != '0;
+  end
+
+  // accumulator range
+  // An implementation check. With T = 3, 12-bit samples and 16-bit taps, every partial
+  // sum of a sample, rounding half included, is at most 12 * 2^27 + 2^11 in magnitude,
+  // so bit 32 of both accumulators equals bit 31 after every step. Steps before the
+  // first restart after a reset are not judged, since they may add products that were
+  // in flight when the reset came.
+  localparam int ACC_BITS = 33;
+  bit restart_due = 0;
+  bit restarted = 0;
+  int acc_steps = 0;
+
+  function automatic void check_acc(string name, logic [ACC_BITS-1:0] value);
+    if (value[ACC_BITS-1] !== value[ACC_BITS-2])
+      fail(name, $sformatf("u_accumulator.%s is %h, bit %0d differs from bit %0d",
+                 name, value, ACC_BITS - 1, ACC_BITS - 2));
+  endfunction
+
+  always @(negedge clk_dsp) begin
+    if (dut.lane_rst_n !== 1'b1)
+      restarted = 0;
+    else if (restart_due)
+      restarted = 1;
+    if (judged && restarted && !$isunknown({dut.u_accumulator.acc_i, dut.u_accumulator.acc_q})) begin
+      acc_steps++;
+      check_acc("acc_i", dut.u_accumulator.acc_i);
+      check_acc("acc_q", dut.u_accumulator.acc_q);
+    end
+    restart_due = dut.lane_rst_n === 1'b1 && dut.u_accumulator.tag.first === 1'b1;
+  end
+
   // read register of the output capture
   // An implementation check. read_pending must be high exactly in the clk_upd cycle
   // after a read, because it is the wrapper's load enable for the read register.
@@ -458,6 +508,7 @@ module mutant_probe_lane_tb;
     $display("mutant_probe_lane: %0d shadow changes, %0d result changes, %0d reads compared, %0d read_pending samples, %0d clk_dsp samples in reset",
              shadow_changes, result_changes, reads_compared, pending_samples, reset_samples);
     $display("mutant_probe_lane: %0d history changes, %0d active bank changes", history_changes, active_changes);
+    $display("mutant_probe_lane: %0d gap words with data, %0d accumulator steps judged", gap_words, acc_steps);
     if (shadow_changes == 0)
       fail("no_shadow", "the shadow bank never changed");
     if (history_changes == 0)
@@ -468,6 +519,10 @@ module mutant_probe_lane_tb;
       fail("no_result", "the result register never changed");
     if (reads_compared == 0)
       fail("no_reads", "no capture word was read");
+    if (gap_words == 0)
+      fail("no_gaps", "no gap word carried data");
+    if (acc_steps == 0)
+      fail("no_acc", "no accumulator step was judged");
     if (errors == 0) begin
       $display("mutant_probe_lane PASS");
       $finish;

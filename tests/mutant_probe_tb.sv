@@ -107,6 +107,16 @@ module mutant_probe_tb;
     flag_clear("u_lane1.u_rotator.rotated_capture", dut.u_lane1.u_rotator.rotated_capture, moment);
     flag_clear("u_lane2.u_rotator.rotated_capture", dut.u_lane2.u_rotator.rotated_capture, moment);
     flag_clear("u_lane3.u_rotator.rotated_capture", dut.u_lane3.u_rotator.rotated_capture, moment);
+    flag_clear("u_lane0.u_accumulator.level_valid", dut.u_lane0.u_accumulator.level_valid, moment);
+    flag_clear("u_lane1.u_accumulator.level_valid", dut.u_lane1.u_accumulator.level_valid, moment);
+    flag_clear("u_lane2.u_accumulator.level_valid", dut.u_lane2.u_accumulator.level_valid, moment);
+    flag_clear("u_lane3.u_accumulator.level_valid", dut.u_lane3.u_accumulator.level_valid, moment);
+
+    // gate term, low so that the clk_dsp gates pass every edge in reset
+    flag_clear("u_lane0.running", dut.u_lane0.running, moment);
+    flag_clear("u_lane1.running", dut.u_lane1.running, moment);
+    flag_clear("u_lane2.running", dut.u_lane2.running, moment);
+    flag_clear("u_lane3.running", dut.u_lane3.running, moment);
   endfunction
 
   bit judged = 0;
@@ -279,9 +289,9 @@ module mutant_probe_tb;
     // reset while lane 1 takes a frame strobe
     wait (dut.u_lane1.u_input.frame_q === 1'b1);
     #0.5;
-    $display("mutant_probe: reset at %0.3f ns with serial_valid=%b bc_valid=%b lane 1 frame_q=%b",
+    $display("mutant_probe: reset at %0.3f ns with serial_valid=%b bc_valid=%b lane 1 frame_q=%b lane 0 level_valid=%b lane 2 running=%b",
              $realtime, dut.u_serializer.serial_valid, dut.u_broadcast.bc_valid,
-             dut.u_lane1.u_input.frame_q);
+             dut.u_lane1.u_input.frame_q, dut.u_lane0.u_accumulator.level_valid, dut.u_lane2.running);
     reset_pulse("0.1 ns after a reset at a frame strobe");
     wait_ready("the frame strobe reset");
 
