@@ -1,6 +1,7 @@
 #!/bin/bash
 # closure run from an empty build folder: both levels to GDS, sign-off of the lane and
-# the top, the project's own checks on both routed layouts, and one summary
+# the top, the project's own checks on both routed layouts, the power tables, and one
+# summary
 set -u
 
 build=$1
@@ -73,6 +74,16 @@ signoff_top() {
     step signoff-top signoff run signoff/prc_top.toml $signoff_flags --out "$build/signoff/prc_top"
 }
 
+# The top's whole sign-off leaves the kit's extra DRC rules out at its size and reads the
+# lanes as black boxes, so both run on their own beside it.
+drc_extra_top() {
+    step drc-extra-top signoff run signoff/prc_top_extra_rules.toml --only drc --out "$build/signoff/prc_top.extra"
+}
+
+antenna_top() {
+    step antenna-top make "${make_flags[@]}" antenna-top
+}
+
 # the top's layout, then the project's checks on both routed layouts
 top_and_checks() {
     step layout-top make "${make_flags[@]}" final-top THREADS="$top_threads" || return 1
@@ -103,6 +114,7 @@ top_and_checks() {
 
 step layout-lane make "${make_flags[@]}" final-lane views-lane THREADS="$lane_threads" || stop layout-lane
 side_by_side signoff_lane top_and_checks
-signoff_top || stop signoff-top
+side_by_side signoff_top drc_extra_top antenna_top
+step power-tables make "${make_flags[@]}" power-tables SIM_THREADS="$own_threads" || stop power-tables
 step summary python3 scripts/closure_summary.py "$build" "$closure/summary.md" || stop summary
 cat "$closure/summary.md"

@@ -179,7 +179,8 @@ def main():
                  f"{figure(lane_figures, 'placed_cells', 'prc_lane'):,}",
                  f"{figure(top_figures, 'placed_cells', 'prc_top'):,} own; "
                  f"{figure(top_figures, 'all_levels_cells', 'prc_top'):,} over both levels"))
-    rows.append(("Power, workload", "", f"{figure(lane_figures, 'power_mw', 'prc_lane'):.1f} mW",
+    rows.append(("Power, workload, typical corner", "lane 31.1 mW, top 138.8 mW",
+                 f"{figure(lane_figures, 'power_mw', 'prc_lane'):.1f} mW",
                  f"{figure(top_figures, 'power_mw', 'prc_top'):.1f} mW"))
     rows.append(("Scan shift", "every chain", f"{lane_scan.group(1)} chains, {lane_scan.group(3)} failed",
                  f"{top_scan.group(1)} chains, {top_scan.group(3)} failed"))
