@@ -175,7 +175,16 @@ def is_buffer(cell):
     inputs = [pin for pin, direction in cell["pins"].items() if direction == "input"]
     if len(outputs) != 1 or len(inputs) != 1:
         return False
-    return cell["function"].get(outputs[0], "").lstrip("(").rstrip(")") in (inputs[0], "!" + inputs[0])
+    return re.sub(r"[()\s]", "", cell["function"].get(outputs[0], "")) == inputs[0]
+
+
+# a buffer or an inverter, either of which passes a clock's toggles unchanged
+def is_repeater(cell):
+    outputs = [pin for pin, direction in cell["pins"].items() if direction == "output"]
+    inputs = [pin for pin, direction in cell["pins"].items() if direction == "input"]
+    if len(outputs) != 1 or len(inputs) != 1:
+        return False
+    return re.sub(r"[()\s]", "", cell["function"].get(outputs[0], "")) in (inputs[0], "!" + inputs[0])
 
 
 class Design:
@@ -650,7 +659,7 @@ def clock_gate_of(design, net):
         driver = drivers[0]
         if design.kind[driver] == "gate":
             return driver
-        if driver not in design.clock_tree or not is_buffer(design.cells[design.instances[driver][0]]):
+        if driver not in design.clock_tree or not is_repeater(design.cells[design.instances[driver][0]]):
             return None
         inputs = design.inputs(driver)
         if len(inputs) != 1:
