@@ -8,15 +8,16 @@ south edge. The block contains four hardened copies of ``prc_lane`` in a row alo
 north side and ten SRAMs of the kit. The ports and their timing in cycles are specified
 in the Interface chapter.
 
-The layouts described here are those of release 1.1, the closure run of commit 009f44b
-(run record Closure run 2), and every figure taken from a layout comes from that run.
-Both levels passed sign-off in it with the release bars. The project's timing figures
-are read at sign-off's extraction corners, maximum RC at the slow corner and minimum RC
-at the fast one. Release 1.2, which ``make handoff`` hands off, is this layout with the
-transmit-mute ECO (Transmit mute, below, and run record ECO 1). The figures here hold
-for it too, except that its latest clk_upd sink is clocked at 4.941 ns, its top's own
-chains hold 405 to 415 flops (12,473 in all) and its top's IR
-drop is 0.129% on VDD.
+The layouts described here are those of release 1.3, the power respin of both levels
+from RTL (run record Power respin), and every figure taken from a layout comes from its
+build. The project's timing figures are read at sign-off's extraction corners, maximum
+RC at the slow corner and minimum RC at the fast one.
+
+Against release 1.2 a neighbour sees the same pins, outline, port budgets, supply straps
+and function, the transmit mute included, which is now part of the RTL. What differs is
+the power (130.3 mW for the workload, against 154.2 mW), the clock arrivals at the port
+registers (table below), the lanes' scan chains, which hold 452 or 453 flops where they
+held 432, and the top's own chains, which hold 408 or 409.
 
 Pin map
 -------
@@ -56,20 +57,20 @@ macro of clk_dsp, clk_sym and clk_upd, the lanes' registers included. The specif
 holds every such sink between 4.4 and 5.1 ns at the slow corner. Only the divider
 registers and their reset synchronizer are exempt. They follow the 2.2 ns common delay
 after the root mux and are clocked about 2.1 ns after the pin at the slow corner. The flat
-clock report of the top and the lanes together, on the layout of release 1.1, gives:
+clock report of the top and the lanes together, on the layout of release 1.3, gives:
 
 ==============================  ===============  ===============
 Sinks                           Slow (ns)        Fast (ns)
 ==============================  ===============  ===============
-clk_dsp, 8,156 sinks            4.775 to 4.954   2.018 to 2.140
-clk_sym, 1,366 sinks            4.628 to 4.885   1.950 to 2.081
-clk_upd, 2,914 sinks            4.721 to 4.918   1.984 to 2.056
-clk_ring, 68 sinks              4.706 to 4.716   2.006 to 2.011
-west port registers (clk_sym)   4.650 to 4.778   1.963 to 1.989
-east port registers (clk_sym)   4.704 to 4.724   1.976 to 1.986
-report port registers           4.779 to 4.917   2.011 to 2.050
-ring port registers             4.706 to 4.715   2.006 to 2.010
-``div_sync_`` registers         4.775 to 4.850   2.018 to 2.040
+clk_dsp, 7,780 sinks            4.847 to 5.045   2.047 to 2.153
+clk_sym, 1,375 sinks            4.742 to 4.884   1.962 to 2.063
+clk_upd, 3,782 sinks            4.691 to 4.857   1.974 to 2.071
+clk_ring, 68 sinks              4.716 to 4.730   1.999 to 2.005
+west port registers (clk_sym)   4.766 to 4.870   1.997 to 2.039
+east port registers (clk_sym)   4.803 to 4.857   2.004 to 2.040
+report port registers           4.778 to 4.830   1.995 to 2.021
+ring port registers             4.716 to 4.730   1.999 to 2.005
+``div_sync_`` registers         4.976 to 5.024   2.094 to 2.121
 ==============================  ===============  ===============
 
 clk_ring is asynchronous to the rest and has no window of its own, but its tree is
@@ -78,9 +79,9 @@ delayed toward the same target of 4.8 ns and reaches about 4.7 ns.
 The neighbours' interface flops are balanced to 5.1 ns, counted from the point of the
 chip's clock tree that feeds the block's ``clk_dsp`` pin. The chip must therefore reach
 that pin and the neighbours' tree roots at the same time. A neighbour flop clocked at
-5.1 ns then sees the block's synchronous port registers 0.18 to 0.45 ns earlier at the
+5.1 ns then sees the block's synchronous port registers 0.08 to 0.34 ns earlier at the
 slow corner, within the specification's skew limit of 0.7 ns. The port budgets below
-count from the block's mean register arrival of each clock, which is 4.75 to 4.89 ns, so a
+count from the block's mean register arrival of each clock, which is 4.78 to 4.93 ns, so a
 neighbour whose flops are clocked later than that must take the difference from its own
 share.
 
@@ -203,18 +204,18 @@ A shift is run as follows:
    registers at once, the chains included.
 #. Set ``scan_en`` high and run ``scan_clk`` at 20 MHz. ``clk_dsp`` and ``clk_ring`` are
    deselected and can be held low.
-#. Shift 432 cycles, the length of the longest chain, to load every chain. Each bit leaves
+#. Shift 453 cycles, the length of the longest chain, to load every chain. Each bit leaves
    ``scan_out`` after exactly the length of its chain.
 
 =============================  ===================  ==========  ==============
 ``scan_in``, ``scan_out``      Chain                Flops       Lockup latches
 =============================  ===================  ==========  ==============
-bit 6k+j (k 0 to 3, j 0 to 5)  lane k, chain j      432 each    2 in each lane
-bits 24 to 28                  the top's own flops  405 or 406  2
+bit 6k+j (k 0 to 3, j 0 to 5)  lane k, chain j      452 or 453  2 in each lane
+bits 24 to 28                  the top's own flops  408 or 409  2
 bit 29                         the ring node        64          none
 =============================  ===================  ==========  ==============
 
-The lengths are those of the stitching reports of release 1.1's layouts, 12,460
+The lengths are those of the stitching reports of release 1.3's layouts, 12,961
 flops in all. Each chain is ordered by clock domain (clk_dsp, clk_upd, clk_sym),
 with a lockup latch (``sg13g2_dllrq_1``) at each change of domain. The ring node's flops
 have a chain of their own on clk_ring. The divider registers and the reset synchronizers
@@ -223,7 +224,7 @@ tied inactive.
 
 Only the shift mode is timed. A capture cycle (``test_mode`` high, ``scan_en`` low) is
 not one of the specified modes, and its timing was not checked. In the flat timing of
-release 1.1 the shift mode kept +0.040 ns of hold slack at the fast corner, at the east
+release 1.3 the shift mode kept +0.032 ns of hold slack at the fast corner, at the east
 output pins, whose budget counts from the flat design's mean register arrival.
 
 Power
@@ -236,6 +237,12 @@ and Metal5 straps over the memories reach the macros' Metal4 supply pins. TopMet
 the kit's top metal, so the chip grid can join the straps only at their ends on the west
 and east edges, by TopMetal2 straps on the same tracks or by a ring that takes in the
 strap ends.
+
+Over the testbench's workload run at the typical corner a lane takes 28.6 mW and the
+block, its four lanes included, 130.3 mW, by the sign-off command (release 1.2: 34.6 and
+154.2 mW). About 13 mW of a lane's figure is its flops and 4.3 mW its clock tree. The run
+record Power respin breaks both down by unit and cell class, and gives the power of the
+steady traffic alone.
 
 The specification's limit of 3% static IR drop per rail is shared between the levels,
 since their drops add:
@@ -251,9 +258,9 @@ top      1.5%    0.128% (VDD), 0.107% (VSS)    closure-2      every TopMetal2 st
 The top's figure holds every TopMetal2 strap at the supply, so the drop along the straps
 from where the chip feeds them is in neither share. A hand estimate from the kit's
 TopMetal2 sheet resistance (0.0145 ohm per square, 9.6 ohm for a 5 um strap across the
-die) and the 153.9 mW of the workload at the typical corner spread over the 43 VDD straps
-gives about 0.3% of 1.2 V when every strap is fed at both ends, and about 1.2% when it is
-fed at one end only. No analysis of the chip grid was run.
+die) and the 130.3 mW of the workload at the typical corner spread over the 43 VDD straps
+gives about 0.25% of 1.2 V when every strap is fed at both ends, and about 1.0% when it
+is fed at one end only. No analysis of the chip grid was run.
 
 Keep-outs
 ---------
@@ -269,14 +276,13 @@ capture macro and its 20 um halo up to the lane's north core edge. The lane's ab
 obstructs Metal1 to TopMetal1 over the whole lane, which the top then crosses only with
 its TopMetal2 straps.
 
-Transmit mute (release 1.2)
----------------------------
+Transmit mute
+-------------
 
-Release 1.2 lets the modem silence single transmit streams at the DAC interface, for
-example during antenna calibration, while the others keep running. It is the top of
-release 1.1 with an ECO. The pins, the outline, the placement of every released cell,
-the clock trunks and the supply grid are those of release 1.1, and the lanes are
-unchanged.
+The transmit mute lets the modem silence single transmit streams at the DAC interface,
+for example during antenna calibration, while the others keep running. It came in
+release 1.2 as an ECO on the routed top of release 1.1, and from release 1.3 on it is part
+of the RTL, with the same behaviour.
 
 Software writes the streams to be muted into ``MUTE`` bits 3:0 (address 0x0B) over the
 ring. The setting takes effect only at the next output frame boundary, the sample that

@@ -106,7 +106,31 @@ entry whatever ``tap_we`` says.
 Timing of the datapath
 ~~~~~~~~~~~~~~~~~~~~~~
 
-=============================================  ==============================================  ==========
+=============================================  =========  ===============
+Stage                                          Clock      Edge (clk_dsp)
+=============================================  =========  ===============
+lane input register                            clk_dsp    E+3+s
+current word, history read, tap select         clk_dsp    E+4+s
+multipliers, carry-save rows                   clk_dsp    E+5+s
+tap sum                                        clk_dsp    E+6+s
+accumulator                                    clk_dsp    E+7+s
+saturated level, last stream                   clk_dsp    E+11
+result register, last stream                   clk_dsp    E+13
+=============================================  =========  ===============
+
+The level register still loads once per sample, on the edge after the last stream's
+accumulation, which is now E+11, and holds across E+12. The result register loads two
+edges after it, still on E+13, so the port-to-port latency of 7 clk_sym cycles and every
+edge from the result register on are unchanged.
+
+Estimates
+---------
+
+The estimates take 10.6 uW for a flop loading on every edge, a quarter of that for one
+loading on one edge in four, and the logic's share from the instance table, so they are
+rough. They are judged after placement with the workload's activity.
+
+=================================  ==============================================  ==========
 Measure                            Change                                          Estimate
 =================================  ==============================================  ==========
 carry-save products                -336 product flops, +24 carry-save bits,        -3.6 mW

@@ -5,10 +5,10 @@
 # the slow corner, nominal at typical and min at the fast corner, as sign-off does.
 HANDOFF := $(BUILD)/handoff
 
-# the layout that each level hands off: the lanes of the release and the top after the
-# ECO of release 1.2 (HANDOFF_SOURCE_prc_top=$(BUILD)/prc_top gives release 1.1's top)
+# the layout that each level hands off: the release's lane and top, or the top after an
+# ECO (HANDOFF_SOURCE_prc_top=$(BUILD)/eco)
 HANDOFF_SOURCE_prc_lane := $(BUILD)/prc_lane
-HANDOFF_SOURCE_prc_top ?= $(BUILD)/eco
+HANDOFF_SOURCE_prc_top ?= $(BUILD)/prc_top
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LEVELS := prc_lane prc_top
 HANDOFF_CORNERS := slow typ fast

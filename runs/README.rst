@@ -200,6 +200,57 @@ without the macros. The record of each run follows the table.
      - 0
      - 335,027
 
+   * - power-1, lane placed
+     - e80d121
+     - prc_lane, release 1.3 RTL
+     - placement
+     - +0.63
+     - 0
+     - not run
+     - not run
+     - not run
+     - 345,589
+   * - power-1, lane first route
+     - e80d121
+     - prc_lane, release 1.3 RTL
+     - GDS, whole sign-off: antenna check failed on one net (226 against 200)
+     - +0.548 (sign-off)
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - 370,627
+   * - power-1, top first build
+     - e80d121
+     - prc_top, release 1.3 RTL, lanes of power-1 first route
+     - GDS, flat timing and clock report: one clk_dsp sink at 5.213 ns
+     - flat +0.043
+     - 0
+     - flat +0.079, +0.049 in shift mode
+     - 0
+     - 0
+     - not read
+   * - power-1, lane
+     - a6b129d
+     - prc_lane, antenna repair on the final routes
+     - GDS, whole sign-off: record failed only, before runs/signoff.csv was updated
+     - +0.550 (sign-off)
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - 370,627
+   * - power-1, top
+     - a6b129d
+     - prc_top, its own trees without skew on purpose, lanes of power-1
+     - GDS, sign-off's figure checks, flat timing and clock report at the RC corners
+     - +0.052 (sign-off); flat +0.076
+     - 0
+     - +0.094 (sign-off); flat +0.082, +0.032 in shift mode
+     - 0
+     - 0
+     - 330,849
+
 Records
 -------
 
@@ -219,3 +270,4 @@ Records
 * `ECO 1: per-stream transmit mute, release 1.2 <eco-mute.rst>`_
 * `Clock pairs and timing exceptions <clock-pairs.rst>`_
 * `Divider phase after each reset <divider-phase.rst>`_
+* `Power respin, release 1.3 <power-respin.rst>`_
