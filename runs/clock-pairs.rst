@@ -39,6 +39,34 @@ It ends with a non-zero status on any FAIL.
 Results
 ~~~~~~~
 
+Release 1.3, from the working build of commit 2e5f8aa, whose layouts the release run of
+commit d468b1e rebuilt byte for byte (run record Power respin), in ns:
+
+=====================  ==========  =========  ==========  =========  ==========
+Launch to capture      Setup slow  Hold slow  Setup fast  Hold fast  Endpoints
+=====================  ==========  =========  ==========  =========  ==========
+clk_dsp to clk_dsp     +0.076      +0.290     +1.669      +0.082     13,009
+clk_dsp to clk_sym     +0.345      +0.315     +1.400      +0.108     125
+clk_dsp to clk_upd     +0.184      +0.499     +1.664      +0.140     16
+clk_dsp to clk_ring    untimed     untimed    untimed     untimed    0
+clk_sym to clk_dsp     +0.313      +0.726     +1.794      +0.197     3,909
+clk_sym to clk_sym     +5.372      +0.194     +9.713      +0.098     3,867
+clk_sym to clk_upd     +4.843      +0.664     +8.793      +0.216     2,985
+clk_sym to clk_ring    +3.568      untimed    +4.945      untimed    2
+clk_upd to clk_dsp     +0.132      +0.395     +1.800      +0.095     3,015
+clk_upd to clk_sym     +1.300      +0.840     +4.524      +0.344     320
+clk_upd to clk_upd     +0.955      +0.363     +4.265      +0.125     7,809
+clk_upd to clk_ring    +10.586     untimed    +11.308     untimed    18
+clk_ring to clk_dsp    untimed     untimed    untimed     untimed    0
+clk_ring to clk_sym    untimed     untimed    untimed     untimed    0
+clk_ring to clk_upd    +7.524      untimed    +10.177     untimed    68
+clk_ring to clk_ring   +16.752     +0.351     +18.068     +0.119     177
+scan_clk to scan_clk   +21.431     +0.194     +22.781     +0.032     26,549
+=====================  ==========  =========  ==========  =========  ==========
+
+Every pair passes. The exceptions below are unchanged. The figures of release 1.0
+follow.
+
 The figures come from the closure run of commit a10a8c2 (record runs/closure-1.rst),
 which ran ``make release`` on a clean clone of that commit and built both levels' layouts
 from it. The four sessions read those layouts with the constraints of the same commit, on
