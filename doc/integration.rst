@@ -250,8 +250,8 @@ since their drops add:
 =======  ======  ============================  =============  ==================================
 Level    Share   Drop at sign-off              Run            Supplied at
 =======  ======  ============================  =============  ==================================
-lane     1.5%    0.054% (VSS)                  closure-2      its TopMetal1 pins
-top      1.5%    0.128% (VDD), 0.107% (VSS)    closure-2      every TopMetal2 strap, over its
+lane     1.5%    0.048% (VSS)                  release 1.3    its TopMetal1 pins
+top      1.5%    0.100% (VDD), 0.086% (VSS)    release 1.3    every TopMetal2 strap, over its
                                                               whole length
 =======  ======  ============================  =============  ==================================
 
@@ -344,19 +344,19 @@ model cut short, and must fail.
 Not covered by sign-off
 -----------------------
 
-Both levels passed sign-off with the release bars in the closure run of release 1.1
-(run record Closure run 2). The runs leave out the following, as they report or as their
+Both levels of release 1.3 are signed off with the release bars in its closure run (run
+record Power respin). The runs leave out the following, as they report or as their
 set-up implies:
 
 - A release of over 10,000 cells leaves out the kit's extra DRC rules, at both levels.
-  The lane's GDS passed them in its earlier whole run, and the top's passed on their
-  own on the GDS of release 1.0, with the lanes as black boxes (run record Closure run 1).
-  Density is not checked at either level.
+  The closure run runs them on the top's GDS on their own, with the lanes as black boxes,
+  and the lane's GDS of release 1.3 passed them in a run of its DRC alone. Density is not
+  checked at either level.
 - The lanes and the kit's memories are black boxes in the top's DRC and LVS. Each lane
   passed its own.
 - Sign-off does not see antennas on nets across a lane's edge. A stricter copy of the
-  kit's antenna deck, run on the release GDS of the top with the lanes included, found no
-  marker.
+  kit's antenna deck runs on the top's GDS with the lanes included in the closure run
+  (``make antenna-top``).
 - The top is timed with the lanes' timing views, which are written from each routed
   lane's own extraction at the corner's RC and are the hand-off models. Across the lanes'
   functional ports they agree with flat timing within 2 ps. On the scan ports, whose
@@ -368,6 +368,6 @@ set-up implies:
   of both levels.
 - The top's IR drop assumes ideal supplies on its TopMetal2 straps, as set out under
   Power.
-- Five mutants survive the testbench at the lane's level and six at the top's, since the
-  bench may not reach inside the design. Internal-state probes show each of them (run
+- Four mutants survive the testbench at the lane's level and seven at the top's, since
+  the bench may not reach inside the design. Internal-state probes show each of them (run
   record Mutants).

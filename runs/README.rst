@@ -251,6 +251,27 @@ without the macros. The record of each run follows the table.
      - 0
      - 330,849
 
+   * - release 1.3, lane
+     - d468b1e
+     - prc_lane, from an empty build folder
+     - GDS, release sign-off
+     - +0.550
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - 370,627
+   * - release 1.3, top
+     - d468b1e
+     - prc_top, lanes of release 1.3
+     - GDS, release sign-off, extra DRC rules, antenna deck, flat timing and clock report at the RC corners
+     - +0.052 (sign-off); flat +0.076
+     - 0
+     - +0.094 (sign-off); flat +0.082, +0.032 in shift mode
+     - 0
+     - 0
+     - 330,849
+
 Records
 -------
 

@@ -112,8 +112,8 @@ and take 1.30 mW for 296 flops, where the delay line took 2.61 mW for 216.
 After: release 1.3
 ------------------
 
-The same tables for the working build of commit 2e5f8aa, whose GDS of both levels the
-clean-clone release run rebuilt byte for byte (Release run, below).
+The same tables from the clean-clone release run of commit d468b1e (Release run, below),
+whose layouts and power tables equal those of the working build at commit 2e5f8aa.
 
 Lane, by power group (mW):
 
@@ -202,3 +202,67 @@ What failed on the way
 - The routed lane reads 52.99% utilization, at the upper end of 52% within one point,
   since the measures did not shrink the cells as estimated (370,627 um2 of cells against
   364,255). The outline stays.
+
+Release run
+-----------
+
+``make release`` ran on a clean clone of commit d468b1e with an empty build folder, from
+21:14 to 23:47 (2 hours 33 minutes). Beside it ran the stricter antenna deck on the
+working build for its first 24 minutes, and ``make handoff`` on its own build near its
+end. Every step passed:
+
+=======================  ======  =============
+Step                     Result  Wall time (s)
+=======================  ======  =============
+layout-lane              pass    73
+layout-top               pass    220
+flat-timing              pass    36
+clock-report             pass    30
+clock-pairs              pass    43
+lane-edge                pass    35
+floorplan-lane           pass    2
+floorplan-top            pass    5
+scan-shift-lane          pass    1
+scan-shift-top           pass    5
+xcheck                   pass    1
+latency                  pass    0
+mutant-probe             pass    1
+divider-phase            pass    1
+divider-phase-netlist    pass    4
+signoff-lane             pass    598
+antenna-top              pass    1142
+signoff-top              pass    6185
+drc-extra-top            pass    7544
+power-tables             pass    951
+summary                  pass    1
+=======================  ======  =============
+
+The verdicts::
+
+    SIGNOFF PASS prc_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS prc_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    PASS  drc          3 of 3 items passed, 7540 s        (the top with the kit's extra rules)
+    PASS antenna: 31 rule categories, 0 markers                (the stricter deck, lanes included)
+
+The GDS of both levels are byte for byte the working build's (SHA-256 of the top
+9c0363be3082f3cd..., of the lane 634326132f3c89a9...). ``make handoff`` on the release
+run's build wrote the views of both levels and read every one back (10 PASS lines, top
+GDS in the manifest 9c0363be...). ``.ci/run`` on a clean clone of commit 2e5f8aa with an
+empty home folder passed in 18 minutes, beside the first release run's layout steps.
+
+A first release run, of commit 2e5f8aa, was stopped after 40 minutes: its antenna step
+ran the deck in 22 minutes and then could not write its report, because KLayout took the
+relative report path from the GDS's folder (commit d468b1e). Its lane sign-off had given
+SIGNOFF PASS, and its layouts were those of the run above.
+
+Not covered
+-----------
+
+Density is not checked at either level. The lanes and the kit's memories are black boxes
+in the top's DRC and LVS; the lanes pass their own. The maximum and minimum extraction
+corners are the kit's nominal rules scaled by 1.12 and 0.88. The power figures rest on
+zero-delay simulations, so glitch power is left out, as sign-off notes. The top's own
+cells were not changed for power, and no measure was tried on the top's register groups
+that load on invalid cycles, since the lanes reached the block's goal.

@@ -10,66 +10,69 @@ SRAMs.
 
 ![routed top level](doc/images/prc_top_final.png)
 
-The routed top level of release 1.2: four lanes along the north, the input captures along the south
+The routed top level of release 1.3: four lanes along the north, the input captures along the south
 edge, the engine's memories at the band centre, the report wires in the centre channel
 and the ring wires in the channel between lanes 2 and 3.
 
 ## Releases
 
-Release 1.1 is the layout that commit `009f44b` builds. `make release` on a clean clone
-of that commit rebuilt both levels from an empty build folder, signed off both under the
-release bars (`signoff run --release`) and passed every check of the project in
-2 hours 18 minutes ([Closure run 2](runs/closure-2.rst)). Against release 1.0 the lane's
-timing views are written from the routed lane's own extraction at each corner's RC, the
-top was rebuilt on them, the project's timing scripts read sign-off's RC corners, and
-the bench's capture run catches the lane's mutant 95. The lane's layout is unchanged.
+Release 1.3 is the layout that commit `d468b1e` builds, a respin of both levels from
+RTL for power ([Power respin](runs/power-respin.rst)). Over the testbench's workload at
+the typical corner a lane takes 28.6 mW and the block 130.3 mW, against 34.6 and
+154.2 mW in release 1.2, which meets the goals of 31.1 and 138.8 mW. The lane's clk_dsp
+datapath keeps its products in carry-save form into the tap sums, takes three products a
+tap with the tap sums held in the banks, and keeps a per-stream history in place of the
+delay line (Power measures of release 1.3). The transmit mute of release 1.2 is now part
+of the RTL, the clk_dsp clock gates no longer take their reset term from the clk_sym
+reset synchronizer, and both levels were laid out again. `make release` on a clean clone
+of commit `d468b1e` rebuilt both levels from an empty build folder, gave SIGNOFF PASS under
+the release bars for the lane (29 checks) and the top (30 checks, the power goal among
+them), passed the top's DRC with the kit's extra rules, the stricter antenna deck across
+the lanes' edges and every project check, and wrote the power tables, in 2 hours
+33 minutes ([Power respin](runs/power-respin.rst), Release run).
 
-Release 1.0 was the layout of commit `a10a8c2` ([Closure run 1](runs/closure-1.rst)).
+Each earlier release is rebuilt by `make release` on a clean clone of its commit:
+
+| Release | Commit | What it is | Record |
+|---|---|---|---|
+| 1.0 | `a10a8c2` | first signed-off layout of both levels | [Closure run 1](runs/closure-1.rst) |
+| 1.1 | `009f44b` | lane timing views from the routed lane's own extraction, top rebuilt on them | [Closure run 2](runs/closure-2.rst) |
+| 1.2 | `7bf79a8` | release 1.1 with the transmit mute as an ECO on the routed top; its closure run builds 1.1 and then the ECO | [ECO 1](runs/eco-mute.rst) |
+| 1.3 | `d468b1e` | power respin from RTL, the mute in the RTL | [Power respin](runs/power-respin.rst) |
+
 The build repeats bit for bit at the thread counts pinned in the Makefile.
-
-Release 1.2 adds the per-stream transmit mute (`MUTE`, Interface, Transmit mute) as an
-ECO on the routed top of release 1.1 ([ECO 1](runs/eco-mute.rst)): 279 cells added, 13
-removed, none moved, 505 nets rerouted on Metal1 to Metal4, with Via4 to TopMetal2 and
-every released cell's place frozen. `make release` on a clean clone of commit `7bf79a8`
-rebuilt release 1.1, applied the ECO, passed every project check on both tops and gave
-SIGNOFF PASS under the release bars for the lane (29 checks), for release 1.1's top (30
-checks) and for the ECO'd top (31 checks, frozen, equivalence, RTL, bench on RTL and
-netlist, mutants, DRC and LVS among them), in 4 hours 38 minutes. Its ECO'd GDS is byte
-for byte that of the earlier run of commit `85aab91`, whose release 1.1 top lost one
-mutant's verdict while the two top sign-offs ran side by side; the closure run now runs
-them one after the other ([ECO 1](runs/eco-mute.rst)).
 
 ## Targets and results
 
-Every figure of release 1.1 comes from closure run 2, and every figure of release 1.2
-from the clean-clone run of commit `7bf79a8` in its record (ECO 1), which gave release
-1.1's sign-off figures again unchanged. Flat figures read the top's and the
-lanes' final netlists and parasitics together (the project's own scripts, at sign-off's
-RC corners: maximum RC at the slow corner, minimum at the fast); sign-off figures come
-from the `signoff` command, which extracts the routed layout itself and times the top
-with the lanes' timing views.
+Every figure comes from the clean-clone release run of commit `d468b1e` (Power respin,
+Release run), whose layouts are byte for byte those of the working build at commit
+`2e5f8aa`. Flat figures read the top's and the lanes' final netlists and parasitics
+together (the project's own scripts, at sign-off's RC corners: maximum RC at the slow
+corner, minimum at the fast); sign-off figures come from the `signoff` command, which
+extracts the routed layout itself and times the top with the lanes' timing views. The
+last column gives release 1.2's figure where it differs.
 
-| Target (specification) | Limit | Lane | Top, release 1.1 | Top, release 1.2 (ECO) |
+| Target (specification) | Limit | Lane | Top | Release 1.2 |
 |---|---|---|---|---|
-| Throughput, clk_dsp cycles per output sample | at most 4.0 | | 4.000 (bench `test=workload`) | 4.000 (release 1.2 bench) |
-| Latency port to port, clk_sym cycles | at most 8, equal on all streams | | 7, 7, 7, 7 | 7, 7, 7, 7 |
-| Latency phase word to output, clk_sym cycles | at most 7 | | 7, 7, 7, 7 | 7, 7, 7, 7 |
-| Setup slack, slow corner, 5% OCV | not negative | +0.419 ns (sign-off) | +0.181 ns (sign-off); flat +0.074 ns | +0.182 ns (sign-off); flat +0.074 ns |
-| Hold slack, fast corner | not negative | +0.114 ns (sign-off) | +0.093 ns (sign-off); flat +0.088 ns, shift mode +0.040 ns | +0.093 ns (sign-off); flat +0.088 ns, shift mode +0.041 ns |
-| Clock insertion, slow corner | 4.4 to 5.1 ns | | 4.628 to 4.954 ns, every sink, flat | 4.628 to 4.954 ns |
-| Skew within a domain, slow corner | at most 0.7 ns | | 0.257 ns (clk_sym) | 0.257 ns (clk_sym) |
-| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.684 ns | 0.684 ns |
-| Utilization | lane 52% | 52.3% routed | 71.9% with the lanes as macros | 71.9% |
-| Aspect | lane 1.6:1, block 1.5:1 | 1.601 | 1.497 | 1.497 |
-| Channels | at most 25 um | | 19.68 to 20.16 um | 19.68 to 20.16 um |
-| Die area, outline at RTL freeze | lane 1,010,000 um2, top 7,300,000 um2 | 1,008,952 um2 | 7,293,044 um2 | 7,293,044 um2 |
-| Static IR drop per level | 1.5% | 0.054% | 0.128% | 0.129% |
-| Placed cells | estimates: 84,500 in all, lane 18,000 | 22,900 (18,752 logic) | 21,332 own; 87,056 over both levels | 21,617 own; 87,275 over both levels |
-| Power, workload, typical corner | | 34.6 mW | 154.1 mW with the lanes | 154.2 mW with the lanes |
-| Scan chains | at most 500 flops, every chain shifts | 6 of 432 | 5 of 405 to 406 and the ring's 64, 30 chains shift | 5 of 405 to 415 and the ring's 64, 30 chains shift |
-| Coverage of lines, branches | 90% | | 99.9%, 99.3% | 99.9%, 99.4% (release 1.2 bench) |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | 28 of 30, 16 of 20 | 28 of 30, 16 of 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) | SIGNOFF PASS, release (31 checks) |
+| Throughput, clk_dsp cycles per output sample | at most 4.0 | | 4.000 (bench `test=workload`) | |
+| Latency port to port, clk_sym cycles | at most 8, equal on all streams | | 7, 7, 7, 7 | |
+| Latency phase word to output, clk_sym cycles | at most 7 | | 7, 7, 7, 7 | |
+| Power, workload, typical corner (goal) | lane 31.1 mW, top 138.8 mW | 28.6 mW | 130.3 mW with the lanes | 34.6 mW, 154.2 mW |
+| Setup slack, slow corner, 5% OCV | not negative | +0.550 ns (sign-off) | +0.052 ns (sign-off); flat +0.076 ns | lane +0.419, top +0.182 (sign-off) |
+| Hold slack, fast corner | not negative | +0.093 ns (sign-off) | +0.094 ns (sign-off); flat +0.082 ns, shift mode +0.032 ns | shift mode +0.041 ns |
+| Clock insertion, slow corner | 4.4 to 5.1 ns | | 4.691 to 5.045 ns, every sink, flat | 4.628 to 4.954 ns |
+| Skew within a domain, slow corner | at most 0.7 ns | | 0.198 ns (clk_dsp) | 0.257 ns |
+| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.282 ns, both corners | 0.684 ns |
+| Utilization | lane 52% | 53.0% routed (52.99% by sign-off) | 71.9% with the lanes as macros | lane 52.3% |
+| Aspect | lane 1.6:1, block 1.5:1 | 1.601 | 1.497 | |
+| Channels | at most 25 um | | 19.68 to 20.16 um | |
+| Die area, outline at RTL freeze | lane 1,010,000 um2, top 7,300,000 um2 | 1,008,952 um2 | 7,293,044 um2 | |
+| Static IR drop per level | 1.5% | 0.048% | 0.100% | 0.054%, 0.129% |
+| Placed cells | estimates: 84,500 in all, lane 18,000 | 22,644 (18,694 logic) | 21,116 own; 87,002 over both levels | 87,275 |
+| Scan chains | at most 500 flops, every chain shifts | 6 of 452 to 453 | 5 of 408 to 409 and the ring's 64, 30 chains shift | lane chains of 432 |
+| Coverage of lines, branches | 90% | | 99.9%, 99.4% | |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 15 of 20 | top 16 of 20 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) | |
 
 ## Status
 
@@ -81,33 +84,33 @@ and runs sign-off and the project's checks; the hand-off views (`make handoff`);
 integration notes; the clock-pair report and the table of timing exceptions
 ([Clock pairs and timing exceptions](runs/clock-pairs.rst)); the divider-phase result
 after each reset on the RTL and on the final netlists
-([Divider phase after each reset](runs/divider-phase.rst)); the transmit mute of
-release 1.2 as an ECO on the routed top, with its own sign-off configuration, bench
-cases (design review M1 to M6) and the project's checks on its layout. Both levels and
-the ECO'd top give SIGNOFF PASS under the release bars in one `make release` from a
-clean clone (commit `7bf79a8`), and `signoff/pending` lists no
-open item.
+([Divider phase after each reset](runs/divider-phase.rst)); the power respin of release
+1.3 with its power goals, its breakdown before and after and the power of the steady
+traffic ([Power respin](runs/power-respin.rst)). Both levels give SIGNOFF PASS under the
+release bars in one `make release` from a clean clone (commit `d468b1e`), and
+`tb/pending` lists no open item.
 
-RTL freeze of the released design: commit `aab2536`. No change to `rtl/` since; the
-transmit mute is a patch to a copy (`eco/mute.patch`).
+The RTL was frozen for release 1.0 at commit `aab2536` and changed after freeze for
+release 1.3 (commits `04c7559`, the mute folded in, and `e80d121`, the power measures),
+for the reasons set out in the power record. The transmit mute's ECO scripts stay for a
+later ECO; the mute's patch and its sign-off configuration are at commit `7bf79a8`.
 
 Not covered, as the sign-off runs report: density at both levels; the lanes and the
 kit's memories are black boxes in the top's DRC and LVS, and the lanes passed their own;
 at a release of over 10,000 cells the kit's extra DRC rules are left out, so the top's
-were run on their own on the GDS of release 1.0 and passed with no marker
-([Closure run 1](runs/closure-1.rst)); they were not run again on releases 1.1 and 1.2. Sign-off
-does not see antennas on nets across a lane's edge; a stricter copy of the kit's antenna
-deck, run on the GDS of releases 1.0 and 1.2, found none. The maximum and minimum SPEF are the
-nominal extraction scaled by 1.12 and 0.88, as sign-off scales its own, since the kit's
-rules are nominal only. The lock check is N/A in a clone without the locked copy beside
-it; `make test` in the working tree compares the lock and passes.
+run on their own beside its sign-off (`signoff/prc_top_extra_rules.toml`). Sign-off does
+not see antennas on nets across a lane's edge, so a stricter copy of the kit's antenna
+deck runs on the top's GDS with the lanes in it (`make antenna-top`). The maximum and
+minimum SPEF are the nominal extraction scaled by 1.12 and 0.88, as sign-off scales its
+own, since the kit's rules are nominal only. The lock check is N/A in a clone without
+the locked copy beside it; `make test` in the working tree compares the lock and passes.
 
-Open: five mutants survive the sign-off bench at the lane's level and six at the top's,
-since that bench may not reach inside the design. Internal-state probes
-(`make mutant-probe`) show all of them ([Mutants](runs/mutants.rst)). The crossing from a
-lane's reset synchronizer to its active-bank clock gate reads 0.684 ns at maximum RC
-against the 0.7 ns limit. The placed cell count over both levels is 87,056, 3% over the
-specification's estimate of 84,500.
+Open: four mutants survive the sign-off bench at the lane's level and seven at the
+top's, since that bench may not reach inside the design. Internal-state probes
+(`make mutant-probe`) show all of them ([Mutants](runs/mutants.rst)). The
+routed lane's utilization is 52.99%, at the upper end of 52% within one point. The
+placed cell count over both levels is 87,002, 3% over the specification's estimate of
+84,500. The top's sign-off setup slack is +0.052 ns, against +0.182 ns in release 1.2.
 
 ## Use
 
@@ -126,16 +129,16 @@ check, equivalence of the placed lane with the RTL, and the early constraint che
 both levels; `.ci/run` calls it.
 
 `make signoff` (or `make release`, with the release bars) starts from an empty build
-folder: the lane to GDS and its views, the lane's sign-off beside the top's layout, the
-project's checks, the ECO of release 1.2 and the same checks on its layout, then the
-sign-off of the top and then of the ECO'd top, one after the other, since one whole
-sign-off of the top takes most of the machine's memory. It stops at the first failed
-step, names it, and writes `build/closure/summary.md`, from which the table above is
-taken. At commit `7bf79a8` it took 4 hours 38 minutes on this machine, over 2 hours of it
-in each top's sign-off; without the ECO it took 2 hours 18 minutes.
+folder: the lane to GDS and its views, the lane's sign-off beside the top's layout and
+the project's checks, then the top's sign-off with the top's DRC under the kit's extra
+rules and the stricter antenna deck beside it, and last the power tables (`make
+power-tables`). It stops at the first failed step, names it, and writes
+`build/closure/summary.md`, from which the table above is taken. At commit `d468b1e` it
+took 2 hours 33 minutes on this machine, over 2 hours of it in the top's sign-off and
+the extra DRC rules beside it.
 
-`make handoff` writes the views for chip integration of the lane and of the ECO'd top
-(`HANDOFF_SOURCE_prc_top=build/prc_top` gives release 1.1's top) to `build/handoff/`:
+`make handoff` writes the views for chip integration of the lane and the top to
+`build/handoff/`:
 GDS, LEF with supply pins, Liberty at the slow, typical and fast corners, netlists with
 and without supply pins, SPEF at three extraction corners, the SDC of both modes and a
 manifest of checksums, and reads every view back with KLayout and OpenSTA. The
@@ -144,7 +147,8 @@ manifest of checksums, and reads every view back with KLayout and OpenSTA. The
 Other targets: `make final-lane`, `make final-top`, `make flat-timing`,
 `make clock-report`, `make clock-pairs`, `make xcheck`, `make latency`,
 `make scan-shift-lane`, `make scan-shift-top`, `make divider-phase`, `make mutant-probe`,
-`make pin-map`, `make lane-edge`, and for the ECO `make eco-final` and `make eco-checks`.
+`make pin-map`, `make lane-edge`, `make antenna-top`, `make power-tables`, and for a
+later ECO `make eco-final` and `make eco-checks`.
 Build results go to `build/`.
 
 ## Documents
@@ -154,6 +158,8 @@ Build results go to `build/`.
   registers.
 - [Integration notes](doc/integration.rst): pins, clocks and insertion, port budgets,
   resets, scan, power and the hand-off views.
-- [Design review](doc/design_review.rst): findings R1 to R17, I1 to I10 and M1 to M6, and
-  their tests.
+- [Design review](doc/design_review.rst): findings R1 to R17, I1 to I10, M1 to M6, P1 to
+  P6 and W1 to W4, and their tests.
+- [Power measures of release 1.3](doc/power_measures.rst): the lane's datapath measures,
+  their timing and their estimates.
 - [Runs](runs/README.rst): the run table and records.
