@@ -1,7 +1,34 @@
 SHELL := /bin/bash
 THREADS ?= 4
-BUILD ?= build
 SIGNOFF_HOME ?= /opt/signoff
+
+# speed grades
+# One RTL, bench, set of constraints and flow build two grades. GRADE=170 (the default)
+# is release 1.3's design in build/, with the configurations signoff/prc_lane.toml and
+# prc_top.toml; GRADE=200 is the 200 MHz grade in build/g200/, with prc_lane_200.toml
+# and prc_top_200.toml. The grade's period reaches the constraints and the flow as
+# PRC_PERIOD, and the RTL and its synthesis as the define PRC_GRADE_200.
+GRADE ?= 170
+ifeq ($(GRADE),170)
+GRADE_PERIOD := 5.882
+GRADE_SUFFIX :=
+GRADE_BUILD := build
+else ifeq ($(GRADE),200)
+GRADE_PERIOD := 5.0
+GRADE_SUFFIX := _200
+GRADE_BUILD := build/g200
+else
+$(error GRADE is 170 or 200)
+endif
+BUILD ?= $(GRADE_BUILD)
+export PRC_GRADE := $(GRADE)
+export PRC_PERIOD := $(GRADE_PERIOD)
+GRADE_DEFINES := $(if $(filter 200,$(GRADE)),PRC_GRADE_200)
+SIM_GRADE_FLAGS := $(addprefix -D,$(GRADE_DEFINES))
+CONFIG_lane := signoff/prc_lane$(GRADE_SUFFIX).toml
+CONFIG_top := signoff/prc_top$(GRADE_SUFFIX).toml
+NAME_lane := prc_lane$(GRADE_SUFFIX)
+NAME_top := prc_top$(GRADE_SUFFIX)
 
 include tools/tools.mk
 include tools/power.mk
@@ -11,7 +38,7 @@ include tools/power.mk
 # rewritten only when its text changes, so make sees an old date otherwise.
 define content_sum
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+	@{ echo "grade $(GRADE) period $(GRADE_PERIOD)"; sha256sum $(1); } > $@.$$$$.new && if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 FORCE:
@@ -20,12 +47,12 @@ FORCE:
 LANE_DIR := $(BUILD)/prc_lane
 SDC_prc_lane ?= constraints/prc_lane_func.sdc
 RTL_prc_lane := rtl/prc_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/common/*.svh)) $(sort $(wildcard rtl/lane/*.sv))
-LANE_SETTINGS := flow/common.tcl flow/ihp-sg13g2.tcl flow/prc_lane.cfg.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+LANE_SETTINGS := flow/common.tcl flow/grade.tcl flow/ihp-sg13g2.tcl flow/prc_lane.cfg.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
 
 $(LANE_DIR)/%: LEVEL_DIR := $(LANE_DIR)
 
 $(LANE_DIR)/synth.sum: FORCE
-	$(call content_sum,$(RTL_prc_lane) $(SDC_prc_lane) tools/synth.tcl flow/ihp-sg13g2.tcl)
+	$(call content_sum,$(RTL_prc_lane) $(SDC_prc_lane) tools/synth.tcl flow/grade.tcl flow/ihp-sg13g2.tcl flow/prc_lane.cfg.tcl)
 
 $(LANE_DIR)/synth.v: $(LANE_DIR)/synth.sum
 	$(call synthesize,prc_lane)
@@ -125,13 +152,13 @@ TOP_DIR := $(BUILD)/prc_top
 SDC_prc_top ?= constraints/prc_top_func.sdc
 RTL_prc_top := rtl/prc_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/common/*.svh)) rtl/lane/prc_lane.sv \
 	$(sort $(wildcard rtl/top/*.sv))
-TOP_SETTINGS := flow/common.tcl flow/ihp-sg13g2.tcl flow/prc_top.cfg.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+TOP_SETTINGS := flow/common.tcl flow/grade.tcl flow/ihp-sg13g2.tcl flow/prc_top.cfg.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
 TOP_BLOCK_VIEWS := $(LANE_VIEWS)/prc_lane.lef $(LANE_VIEWS)/prc_lane_slow.lib
 
 $(TOP_DIR)/%: LEVEL_DIR := $(TOP_DIR)
 
 $(TOP_DIR)/synth.sum: $(LANE_VIEWS)/prc_lane_slow.lib FORCE
-	$(call content_sum,$(RTL_prc_top) $(SDC_prc_top) $< tools/synth.tcl flow/ihp-sg13g2.tcl flow/prc_top.cfg.tcl)
+	$(call content_sum,$(RTL_prc_top) $(SDC_prc_top) $< tools/synth.tcl flow/grade.tcl flow/ihp-sg13g2.tcl flow/prc_top.cfg.tcl)
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
 	$(call synthesize,prc_top)
@@ -195,28 +222,28 @@ SIGNOFF_OUT := $(BUILD)/signoff
 test: test-lane test-top
 
 test-lane:
-	$(SIGNOFF) run signoff/prc_lane.toml --only lock,design,bench --out $(SIGNOFF_OUT)/prc_lane.test
+	$(SIGNOFF) run $(CONFIG_lane) --only lock,design,bench --out $(SIGNOFF_OUT)/$(NAME_lane).test
 
 test-top:
-	$(SIGNOFF) run signoff/prc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/prc_top.test
+	$(SIGNOFF) run $(CONFIG_top) --only lock,design,bench --out $(SIGNOFF_OUT)/$(NAME_top).test
 
 mutants:
-	$(SIGNOFF) run signoff/prc_top.toml --only mutants --out $(SIGNOFF_OUT)/prc_top.mutants
+	$(SIGNOFF) run $(CONFIG_top) --only mutants --out $(SIGNOFF_OUT)/$(NAME_top).mutants
 
 coverage:
-	$(SIGNOFF) run signoff/prc_top.toml --only coverage --out $(SIGNOFF_OUT)/prc_top.coverage
+	$(SIGNOFF) run $(CONFIG_top) --only coverage --out $(SIGNOFF_OUT)/$(NAME_top).coverage
 
 early-lane: $(LANE_DIR)/place.odb
-	$(SIGNOFF) run signoff/prc_lane.toml --early $(LANE_DIR)/place.def --out $(SIGNOFF_OUT)/prc_lane.early
+	$(SIGNOFF) run $(CONFIG_lane) --early $(LANE_DIR)/place.def --out $(SIGNOFF_OUT)/$(NAME_lane).early
 
 early-top: $(TOP_DIR)/synth.v views-lane
-	$(SIGNOFF) run signoff/prc_top.toml --early $(TOP_DIR)/synth.v --out $(SIGNOFF_OUT)/prc_top.early
+	$(SIGNOFF) run $(CONFIG_top) --early $(TOP_DIR)/synth.v --out $(SIGNOFF_OUT)/$(NAME_top).early
 
 signoff-lane: final-lane
-	$(SIGNOFF) run signoff/prc_lane.toml --out $(SIGNOFF_OUT)/prc_lane
+	$(SIGNOFF) run $(CONFIG_lane) --out $(SIGNOFF_OUT)/$(NAME_lane)
 
 signoff-top:
-	$(SIGNOFF) run signoff/prc_top.toml --out $(SIGNOFF_OUT)/prc_top
+	$(SIGNOFF) run $(CONFIG_top) --out $(SIGNOFF_OUT)/$(NAME_top)
 
 # closure from an empty build folder
 # Each level is built at the thread count that built its signed-off layout, since the

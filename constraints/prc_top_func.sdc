@@ -1,4 +1,5 @@
-set period 5.882
+# The speed grade gives the period: 5.882 ns at 170 MHz, 5.0 ns at 200 MHz.
+set period [expr {[info exists ::env(PRC_PERIOD)] ? $::env(PRC_PERIOD) : 5.882}]
 set sym_period [expr {4 * $period}]
 set upd_period [expr {2 * $period}]
 set ring_period 40.0

@@ -1,4 +1,7 @@
 set scan_period 50.0
+# The speed grade gives the functional period (5.882 ns at 170 MHz, 5.0 ns at 200 MHz),
+# from which the reset bound comes.
+set period [expr {[info exists ::env(PRC_PERIOD)] ? $::env(PRC_PERIOD) : 5.882}]
 set port_budget 20.0
 
 # shift mode
@@ -41,16 +44,17 @@ set_output_delay {*}$scan_clock -min 0.0 [all_outputs]
 # reset pins straight through the bypass muxes, the root group's included, which is
 # clocked 2.2 ns ahead of the rest. They are bounded as in the functional mode, to the
 # longest bound the specification allows (one clk_upd period), with no hold check.
-set reset_bound [expr {2 * 5.882}]
+set reset_bound [expr {2 * $period}]
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 # Inside each lane, rst_n reaches every register through the lane's own bypass mux, up
 # to 4.22 ns after the lane's pin at the slow corner, plus 0.29 ns of recovery time (the
 # project's flat timing of the routed lanes). The lanes' timing views are written in the
 # functional mode, where rst_n reaches only the lane's synchronizer, so they leave that
-# delay out. The top's share up to the lane pins is the bound less 4.6 ns. In flat timing
-# the lane pins are hierarchical and this line selects nothing; the whole bound above
-# then applies to the lanes' registers themselves.
-set lane_reset_share 4.6
+# delay out. The lane's share is 78.2% of a clk_dsp period, rounded to 0.1 ns (4.6 ns at
+# 170 MHz, 3.9 ns at 200 MHz), and the top's share up to the lane pins is the bound less
+# that. In flat timing the lane pins are hierarchical and this line selects nothing; the
+# whole bound above then applies to the lanes' registers themselves.
+set lane_reset_share [expr {round(7.82 * $period) / 10.0}]
 set_max_delay [expr {$reset_bound - $lane_reset_share}] -ignore_clock_latency \
     -from [get_ports rst_n] -to [get_pins -quiet {u_lane*/rst_n}]

@@ -1,3 +1,4 @@
+source [file join [file dirname [file normalize [info script]]] grade.tcl]
 set design prc_top
 set rtl_files [concat \
     rtl/prc_pkg.sv \

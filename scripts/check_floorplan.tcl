@@ -26,7 +26,7 @@ if {![info exists blocks]} {
     set blocks {}
 }
 
-set limits [read [open $root/signoff/$level.limits.toml]]
+set limits [read [open $root/signoff/$level$grade_suffix.limits.toml]]
 regexp {top_layer\s*=\s*"([^"]+)"} $limits -> signal_top_layer
 regexp {top_supply_layer\s*=\s*"([^"]+)"} $limits -> supply_top_layer
 

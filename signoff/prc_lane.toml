@@ -10,10 +10,12 @@ gds = "build/prc_lane/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/prc_lane_func.sdc"]
+vars = { PRC_GRADE = "170", PRC_PERIOD = "5.882" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/prc_lane_shift.sdc"]
+vars = { PRC_GRADE = "170", PRC_PERIOD = "5.882" }
 
 # The bench is the top's, whose engine memories need their model here too.
 [[macro]]

@@ -12,6 +12,7 @@ gds = "build/prc_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/prc_top_func.sdc"]
+vars = { PRC_GRADE = "170", PRC_PERIOD = "5.882" }
 
 [[macro]]
 name = "prc_lane"

@@ -18,14 +18,14 @@ POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_
 	$(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib $(POWER_LANE_VIEW)
 POWER_TABLES = python3 scripts/power_breakdown.py $(addprefix --liberty ,$(POWER_LIBERTY))
 POWER_TOPS := prc_tb power_window_tb
-POWER_RUN := +test=workload
+POWER_RUN := +test=workload +period_ns=$(GRADE_PERIOD)
 POWER_PS = awk '{ printf "%d", $$1 * 1000 + 0.5 }'
 
 # file list $(1) from source tree $(2) with the design files $(3)
 # The list is rewritten only when its text changes, so that the runs behind it are not redone.
 define power_list
 	mkdir -p $(dir $(1))
-	printf '%s\n' -DFUNCTIONAL -I$(2)/rtl/common -I$(2)/tb $(2)/rtl/prc_pkg.sv \
+	printf '%s\n' -DFUNCTIONAL $(SIM_GRADE_FLAGS) -I$(2)/rtl/common -I$(2)/tb $(2)/rtl/prc_pkg.sv \
 	  $(sort $(wildcard $(2)/rtl/common/*.sv)) $(3) $(SIM_TWO_PORT) $(SIM_ONE_PORT) $(SIM_CELLS) \
 	  $(2)/model/prc_model_pkg.sv $(2)/tb/prc_tb.sv tests/power_window_tb.sv > $(1).new
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi

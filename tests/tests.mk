@@ -12,7 +12,7 @@ SIM_RTL := rtl/prc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard 
 # file list $(1) of the whole design from RTL folder $(2), with bench $(3)
 define rtl_list
 	mkdir -p $(dir $(1))
-	printf '%s\n' -DFUNCTIONAL -I$(2)/common $(patsubst rtl/%,$(2)/%,$(SIM_RTL)) \
+	printf '%s\n' -DFUNCTIONAL $(SIM_GRADE_FLAGS) -I$(2)/common $(patsubst rtl/%,$(2)/%,$(SIM_RTL)) \
 	  $(SIM_TWO_PORT) $(SIM_ONE_PORT) $(SIM_CELLS) $(3) > $(1)
 endef
 

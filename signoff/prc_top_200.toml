@@ -1,0 +1,90 @@
+# The 200 MHz grade of the top: the RTL with PRC_GRADE_200 set, built in build/g200,
+# with the 200 MHz grade of the lanes.
+include = "signoff/prc_top_200.limits.toml"
+design = "designs/prc_top_200.json"
+
+[files]
+synth = "build/g200/prc_top/synth.v"
+def = "build/g200/prc_top/final.def"
+gds = "build/g200/prc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/prc_top_func.sdc"]
+vars = { PRC_GRADE = "200", PRC_PERIOD = "5.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/prc_top_shift.sdc"]
+vars = { PRC_GRADE = "200", PRC_PERIOD = "5.0" }
+
+[[macro]]
+name = "prc_lane"
+lef = "build/g200/prc_lane/views/prc_lane.lef"
+gds = "build/g200/prc_lane/final.gds"
+lib = { slow = "build/g200/prc_lane/views/prc_lane_slow.lib", typical = "build/g200/prc_lane/views/prc_lane_typ.lib", fast = "build/g200/prc_lane/views/prc_lane_fast.lib" }
+report = "build/g200/signoff/prc_lane_200/report.json"
+
+# resets
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_ring_n"]
+modes = ["func"]
+reason = "datapath and ring resets, each released by a two-stage synchronizer in every domain it reaches"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_domain_sync.stage2"]
+modes = ["func"]
+reason = "the domain reset clears the ring side of the handshake through its own synchronizer on the ring clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in shift mode the bypass muxes take both resets straight from their pins, and the tester holds them high while it shifts"
+
+# ring handshake
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_ring.req", "u_control.u_regs.ack"]
+reason = "four-phase handshake between the ring node and the register file"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_ring.access_write", "u_control.u_ring.access_addr", "u_control.u_ring.access_wdata"]
+reason = "held by the ring node while its request is up, read by the register file only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regs.answer_rdata", "u_control.u_regs.answer_bad"]
+reason = "written with the acknowledge and read by the ring node only once the synchronized acknowledge is high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops and stitches the chains after placement"
+
+# structure
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan chain segments of different clock domains"
+
+# power
+
+# Workload power at the typical corner with the four lanes and the bench at 200 MHz: 5%
+# more energy per output sample than release 1.3's 130.3 mW at 170 MHz,
+# 130.3 x 1.05 x 200 / 170.
+[[goal]]
+figure = "power_mw"
+max = 160.9
+
+# The kit's extra DRC rules run at the lane's own level, where they pass; at the top
+# they would take over an hour on the 7.2 mm2 die, so the top runs the main rules.
+[decks]
+extra_rules = false
