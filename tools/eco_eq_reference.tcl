@@ -15,6 +15,6 @@ set box_options {}
 foreach block $blocks {
     lappend box_options -blackbox $block
 }
-read_rtl -top $design -include rtl -include rtl/common {*}$box_options {*}$rtl_files
+read_rtl -top $design -include rtl -include rtl/common {*}$rtl_defines {*}$box_options {*}$rtl_files
 remove_ports scan_out
 write_reference -findings $::env(EQ_DIR)/in/findings.txt $::env(EQ_DIR)/in/ref.v

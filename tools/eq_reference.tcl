@@ -7,6 +7,6 @@ foreach lib $slow_libs {
 foreach macro $macros {
     read_liberty [dict get [sram_views $macro] slow]
 }
-read_rtl -top $design -include rtl -include rtl/common {*}$rtl_files
+read_rtl -top $design -include rtl -include rtl/common {*}$rtl_defines {*}$rtl_files
 remove_ports scan_out
 write_reference -findings $::env(EQ_DIR)/in/findings.txt $::env(EQ_DIR)/in/ref.v

@@ -38,7 +38,7 @@ set box_options {}
 foreach block $blocks {
     lappend box_options -blackbox $block
 }
-read_rtl -top $design -include rtl -include rtl/common {*}$box_options {*}$rtl_files
+read_rtl -top $design -include rtl -include rtl/common {*}$rtl_defines {*}$box_options {*}$rtl_files
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(FLOW_SDC)
 
 synthesize -stages $::env(SYNTH_STAGES)
