@@ -249,23 +249,41 @@ signoff-top:
 # Each level is built at the thread count that built its signed-off layout, since the
 # layout repeats exactly only at the same count. The lane's sign-off runs beside the
 # top's layout and the project's checks; the top's sign-off reads the lane's report, so
-# it runs last. SIGNOFF_FLAGS=--release applies the release bars.
+# it runs last. SIGNOFF_FLAGS=--release applies the release bars. Both grades are built,
+# grade 200 in BUILD/g200; CLOSURE_GRADES=170 builds one, and TOPS_TOGETHER=1 runs the
+# two grades' top sign-offs side by side.
 LANE_THREADS := 8
 TOP_THREADS := 6
 CHECK_THREADS := 2
 SIGNOFF_FLAGS ?=
+CLOSURE_GRADES ?= 170 200
+TOPS_TOGETHER ?= 0
 
-.PHONY: signoff release
+.PHONY: signoff release closure-grade
 
-signoff:
-	scripts/closure.sh $(BUILD) "$(SIGNOFF_FLAGS)" $(LANE_THREADS) $(TOP_THREADS) $(CHECK_THREADS)
+closure-grade:
+	@test "$(GRADE)" = 170 || { echo "make signoff and make release build every grade: leave GRADE unset"; exit 1; }
 
-release:
-	scripts/closure.sh $(BUILD) --release $(LANE_THREADS) $(TOP_THREADS) $(CHECK_THREADS)
+signoff: closure-grade
+	scripts/closure.sh $(BUILD) "$(SIGNOFF_FLAGS)" $(LANE_THREADS) $(TOP_THREADS) $(CHECK_THREADS) \
+	  "$(CLOSURE_GRADES)" $(TOPS_TOGETHER)
+
+release: closure-grade
+	scripts/closure.sh $(BUILD) --release $(LANE_THREADS) $(TOP_THREADS) $(CHECK_THREADS) \
+	  "$(CLOSURE_GRADES)" $(TOPS_TOGETHER)
 
 # continuous integration
+# make ci covers the 170 MHz grade; make ci-grade GRADE=200 the 200 MHz grade's RTL
+# setting (design and bench checks), its lane through placement with the floorplan and
+# scan check and equivalence, and its early constraint checks of both levels. The mutant
+# and coverage runs are not repeated for the grade.
 ci: STRICT := 1
 ci: test mutants coverage place-lane check-floorplan-lane equivalence-lane early-lane early-top
+
+ci-grade: STRICT := 1
+ci-grade: test place-lane check-floorplan-lane equivalence-lane early-lane early-top
+
+.PHONY: ci-grade
 
 # pictures in the documents, scaled down from the routed layouts' pictures
 doc-images: $(LANE_DIR)/final.png $(TOP_DIR)/final.png

@@ -83,6 +83,18 @@ proc repair_hold {} {
     }
 }
 
+# setup repair after the long wires are buffered
+# Buffering for wire length and slew does not look at timing. In the 200 MHz grade it
+# left chains of sg13g2_inv_1 between its buffers on the top's two-millimetre scan nets,
+# and the worst path lost 0.9 ns after the setup repair before it, so a grade that sets
+# setup_repair_after_wires repairs setup again. Release 1.3's grade does not set it.
+proc setup_repair_after_wires {} {
+    global setup_margin
+    if {[info exists ::setup_repair_after_wires] && $::setup_repair_after_wires} {
+        repair_timing -setup -setup_margin $setup_margin
+    }
+}
+
 proc routing_layers {} {
     global signal_layers clock_layers global_route_adjustments
     set_routing_layers -signal $signal_layers -clock $clock_layers

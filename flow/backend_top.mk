@@ -106,3 +106,18 @@ $(LANE_EDGE): lane-edge-%: $(FLAT_INPUTS) $(TOP_DIR)/final.odb $(TOP_CORNER_VIEW
 	$(call level_script,prc_top,scripts/lane_edge.tcl,FLOW_SDC=$(if $(filter shift-%,$*),$(SDC_SHIFT_prc_top),$(SDC_prc_top)) \
 	  TIMING_MODE=$(firstword $(subst -, ,$*)) TIMING_CORNER=$(lastword $(subst -, ,$*)) EDGE_DESIGN=flat \
 	  EDGE_LIST=$(EDGE_REPORTS)/$*.list,$(EDGE_REPORTS)/$*_flat.rpt)
+
+# worst setup slack of each clock pair at an earlier stage of either level, for the
+# record of a closure round: make stage-pairs-LEVEL-STAGE, LEVEL lane or top, STAGE place,
+# cts or route_global
+STAGE_PAIRS := $(foreach level,lane top,$(foreach stage,place cts route_global,stage-pairs-$(level)-$(stage)))
+
+.PHONY: $(STAGE_PAIRS)
+
+$(filter stage-pairs-lane-%,$(STAGE_PAIRS)): LEVEL_DIR := $(LANE_DIR)
+$(filter stage-pairs-lane-%,$(STAGE_PAIRS)): stage-pairs-lane-%: $(LANE_DIR)/%.odb
+	$(call level_script,prc_lane,scripts/stage_pairs.tcl,STAGE=$* FLOW_SDC=$(SDC_prc_lane),$(LANE_DIR)/reports/pairs_$*.rpt)
+
+$(filter stage-pairs-top-%,$(STAGE_PAIRS)): LEVEL_DIR := $(TOP_DIR)
+$(filter stage-pairs-top-%,$(STAGE_PAIRS)): stage-pairs-top-%: $(TOP_DIR)/%.odb
+	$(call level_script,prc_top,scripts/stage_pairs.tcl,STAGE=$* FLOW_SDC=$(SDC_prc_top),$(TOP_DIR)/reports/pairs_$*.rpt)

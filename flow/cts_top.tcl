@@ -322,6 +322,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin $setup_margin
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+setup_repair_after_wires
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

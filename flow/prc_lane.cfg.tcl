@@ -12,6 +12,12 @@ set clock_ports {clk_dsp clk_sym clk_upd}
 # routing repairs, and the macro at 52% utilization and 1.6:1.
 set core_width 784.0
 set core_height 1254.0
+# The 200 MHz grade's core holds its own routed cells of the first run at 5.0 ns (371,491
+# um2, on release 1.3's outline) and the macro at 52% and 1.6:1.
+if {$grade == 200} {
+    set core_width 791.0
+    set core_height 1266.3
+}
 set core_margin 5.0
 set macro_halo 20.0
 set macro_orientation R0
@@ -56,6 +62,11 @@ set clock_layers Metal3-Metal5
 set place_density 0.62
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_margin 0.0
+# At 200 MHz the lane's scan ports keep 1.0 ns of the cycle, and the first routed
+# layout met them by 0.015 ns in the flow, so repair aims 0.1 ns above zero there.
+if {$grade == 200} {
+    set setup_margin 0.1
+}
 set report_paths 5
 
 # timing modes from the clock tree on

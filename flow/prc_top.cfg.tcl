@@ -158,3 +158,8 @@ set hold_margin 0.1
 
 # routing
 set antenna_margin 30
+
+# 200 MHz grade
+if {$grade == 200} {
+    set setup_repair_after_wires 1
+}

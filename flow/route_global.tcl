@@ -33,6 +33,7 @@ repair_timing -setup -setup_margin $setup_margin
 if {[info exists slew_margin]} {
     repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 }
+setup_repair_after_wires
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

@@ -7,6 +7,7 @@ not parse stops the summary with an error, so no figure is left blank in silence
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 
@@ -38,6 +39,19 @@ def signoff_report(build, level):
         for name, figure in check["figures"].items():
             figures[name] = figure["value"]
     return report, passed, failed, figures
+
+
+def goal(level, name):
+    """The max of the goal on figure name in the sign-off configuration of level or its include."""
+    config = Path("signoff") / f"{level}.toml"
+    sources = [tomllib.loads(read(config))]
+    if "include" in sources[0]:
+        sources.append(tomllib.loads(read(Path(sources[0]["include"]))))
+    for source in sources:
+        for entry in source.get("goal", []):
+            if entry["figure"] == name:
+                return entry["max"]
+    raise Missing(f"no goal on {name} in {config} or its include")
 
 
 def figure(figures, name, level):
@@ -80,17 +94,19 @@ def main():
     build = Path(sys.argv[1])
     output = Path(sys.argv[2])
     with_eco = "--eco" in sys.argv[3:]
+    suffix = "_200" if "--grade=200" in sys.argv[3:] else ""
+    lane_name, top_name = f"prc_lane{suffix}", f"prc_top{suffix}"
     closure = build / "closure"
     rows = []
     problems = []
 
     # sign-off
     levels = {}
-    for level in ("prc_lane", "prc_top"):
-        report, passed, failed, figures = signoff_report(build, level)
+    for level, name in (("prc_lane", lane_name), ("prc_top", top_name)):
+        report, passed, failed, figures = signoff_report(build, name)
         levels[level] = (report, passed, failed, figures)
         if report["verdict"] != "PASS":
-            problems.append(f"{level}: sign-off verdict {report['verdict']}, failed: {', '.join(failed)}")
+            problems.append(f"{name}: sign-off verdict {report['verdict']}, failed: {', '.join(failed)}")
     lane_figures = levels["prc_lane"][3]
     top_figures = levels["prc_top"][3]
 
@@ -173,13 +189,15 @@ def main():
                  f"{float(top_util):.1f}% with the lanes as macros"))
     rows.append(("Aspect", "lane 1.6:1, block 1.5:1", lane_aspect, f"{1 / top_aspect:.3f}"))
     rows.append(("Channels", "at most 25 um", "", f"{min(channels):.2f} to {max(channels):.2f} um"))
-    rows.append(("Die area, outline at RTL freeze", "lane 1,010,000 um2, top 7,300,000 um2", area[0], area[1]))
+    rows.append(("Die area, the grade's outline", f"lane {goal(lane_name, 'die_area_um2'):,} um2, "
+                 f"top {goal(top_name, 'die_area_um2'):,} um2", area[0], area[1]))
     rows.append(("Static IR drop per level", "1.5%", ir[0], ir[1]))
     rows.append(("Placed cells", "estimates: 84,500 in all, lane 18,000",
                  f"{figure(lane_figures, 'placed_cells', 'prc_lane'):,}",
                  f"{figure(top_figures, 'placed_cells', 'prc_top'):,} own; "
                  f"{figure(top_figures, 'all_levels_cells', 'prc_top'):,} over both levels"))
-    rows.append(("Power, workload, typical corner", "lane 31.1 mW, top 138.8 mW",
+    rows.append(("Power, workload, typical corner", f"lane {goal(lane_name, 'power_mw')} mW, "
+                 f"top {goal(top_name, 'power_mw')} mW",
                  f"{figure(lane_figures, 'power_mw', 'prc_lane'):.1f} mW",
                  f"{figure(top_figures, 'power_mw', 'prc_top'):.1f} mW"))
     rows.append(("Scan shift", "every chain", f"{lane_scan.group(1)} chains, {lane_scan.group(3)} failed",

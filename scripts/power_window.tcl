@@ -177,7 +177,7 @@ proc clock_source {name period objects} {
     }
     create_clock -name $name -period $period $objects
 }
-set period 5.882
+set period [expr {[info exists ::env(PRC_PERIOD)] ? $::env(PRC_PERIOD) : 5.882}]
 clock_source clk_dsp $period [get_ports clk_dsp]
 if {$level eq "prc_lane"} {
     clock_source clk_sym [expr {4 * $period}] [get_ports clk_sym]

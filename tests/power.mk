@@ -6,7 +6,7 @@
 POWER_DIR ?= $(BUILD)/power
 POWER_SRC ?= .
 POWER_TOP_SRC ?= $(POWER_SRC)
-POWER_TOP_NAME ?= prc_top
+POWER_TOP_NAME ?= $(NAME_top)
 POWER_LANE_NETLIST ?= $(LANE_DIR)/final.v
 POWER_LANE_SPEF ?= $(LANE_DIR)/final.spef
 POWER_TOP_NETLIST ?= $(TOP_DIR)/final.v
@@ -107,10 +107,10 @@ power-top: $(POWER_TOP)/whole/power/instances.tsv $(POWER_TOP)/steady/power/inst
 
 # tables against the sign-off figures
 power-tables: power-lane power-top
-	$(POWER_TABLES) --column 'sign-off' $(POWER_SIGNOFF)/prc_lane \
+	$(POWER_TABLES) --column 'sign-off' $(POWER_SIGNOFF)/$(NAME_lane) \
 	  --column 'whole run' $(POWER_LANE)/whole --column 'steady traffic' $(POWER_LANE)/steady \
 	  > $(POWER_DIR)/prc_lane.rst
-	$(POWER_TABLES) --column 'sign-off' $(POWER_SIGNOFF)/$(POWER_TOP_NAME) $(POWER_SIGNOFF)/prc_lane \
+	$(POWER_TABLES) --column 'sign-off' $(POWER_SIGNOFF)/$(POWER_TOP_NAME) $(POWER_SIGNOFF)/$(NAME_lane) \
 	  --column 'whole run' $(POWER_TOP)/whole $(POWER_LANE)/whole \
 	  --column 'steady traffic' $(POWER_TOP)/steady $(POWER_LANE)/steady \
 	  > $(POWER_DIR)/$(POWER_TOP_NAME).rst
