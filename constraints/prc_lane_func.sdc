@@ -75,12 +75,12 @@ set_output_delay {*}$sym_clock -min 0.0 $lane_outputs
 # from a lane, whose own port budget is half the cycle. At 170 MHz the top's wire and port
 # take 70% of the cycle, as for the broadcast, and the lane's register and buffers the
 # rest. The top's wire does not speed up with the clock, so at 200 MHz the lane keeps
-# 1.0 ns, what its chains' last flops need from the mean clock arrival (0.13 ns of tree
-# after the mean, 0.38 ns to the output, 0.3 ns of buffers and 0.15 ns of uncertainty),
-# and the top the rest, 4.0 ns; at 70% the top's scan outputs missed by 0.01 ns in the
+# 1.1 ns, what its chains' last flops need from the mean clock arrival (0.15 ns of tree
+# after the mean, 0.38 ns to the output, 0.35 ns of buffers and 0.15 ns of uncertainty),
+# and the top the rest, 3.9 ns; at 70% the top's scan outputs missed by 0.01 ns in the
 # flow and the lane's first routed layout had 0.22 ns to spare.
 if {[info exists ::env(PRC_GRADE)] && $::env(PRC_GRADE) == 200} {
-    set scan_top_share [expr {$period - 1.0}]
+    set scan_top_share [expr {$period - 1.1}]
 } else {
     set scan_top_share [expr {0.7 * $period}]
 }

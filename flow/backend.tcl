@@ -87,7 +87,10 @@ proc repair_hold {} {
 # Buffering for wire length and slew does not look at timing. In the 200 MHz grade it
 # left chains of sg13g2_inv_1 between its buffers on the top's two-millimetre scan nets,
 # and the worst path lost 0.9 ns after the setup repair before it, so a grade that sets
-# setup_repair_after_wires repairs setup again. Release 1.3's grade does not set it.
+# setup_repair_after_wires repairs setup again, after the tree, on the global routes and
+# on the extracted wires, where its electrical repair also keeps the smallest buffers
+# out: there a slew buffer sg13g2_buf_1 came to drive 0.23 pF of the serializer at a
+# slew of 1.43 ns. Release 1.3's grade does not set it.
 proc setup_repair_after_wires {} {
     global setup_margin
     if {[info exists ::setup_repair_after_wires] && $::setup_repair_after_wires} {

@@ -21,8 +21,12 @@ extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_worst_slack -min
 global_route -start_incremental
 if {[info exists cap_margin]} {
+    if {[info exists setup_repair_after_wires] && $setup_repair_after_wires} {
+        set_dont_use $repeater_dont_use
+    }
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
+setup_repair_after_wires
 repair_hold
 detailed_placement
 global_route -end_incremental

@@ -139,6 +139,10 @@ top_and_checks() {
         "divider-phase divider-phase"
         "divider-phase-netlist divider-phase-netlist"
     )
+    # The 170 MHz grade's netlists and layouts must be release 1.3's.
+    if [ "$grade" = 170 ]; then
+        checks+=("release13-identity release13-identity")
+    fi
     for check in "${checks[@]}"; do
         set -- $check
         local name=$1

@@ -15,6 +15,10 @@ proc report_line {text} {
     flush $::report_file
 }
 
+# From the clock tree on, the constraints measure the port budgets from the built trees.
+if {$stage ne "place"} {
+    set ::clock_tree_built 1
+}
 if {[catch {open_stage $stage} message]} {
     report_line "FAIL $stage not read: $message"
     exit 1

@@ -100,3 +100,9 @@ reason = "the rotator's sine table is indexed by the upper ten bits of the phase
 [[goal]]
 figure = "power_mw"
 max = 35.3
+
+# The grade's outline: its own routed cells of the first run at 5.0 ns (371,491 um2) and the
+# macro at 52% and 1.6:1, a core of 791.04 by 1266.30 um and a die of 801.60 by 1281.42 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1028000

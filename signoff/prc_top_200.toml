@@ -84,7 +84,13 @@ reason = "lockup latches between scan chain segments of different clock domains"
 figure = "power_mw"
 max = 160.9
 
+# The grade's outline: four lanes of the grade's outline in a row with 20 um channels over
+# the band, 1.5:1, a die of 3326.88 by 2230.20 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7420000
+
 # The kit's extra DRC rules run at the lane's own level, where they pass; at the top
-# they would take over an hour on the 7.2 mm2 die, so the top runs the main rules.
+# they would take over an hour on the 7.4 mm2 die, so the top runs the main rules.
 [decks]
 extra_rules = false

@@ -85,3 +85,16 @@ scan-shift-top-fault: $(TOP_DIR)/$(SCAN_TOP_STAGE).odb $(LANE_DIR)/$(SCAN_LANE_S
 	printf '%s\n' -DFUNCTIONAL -Itests $(OWN_DIR)/prc_top_broken.v $(SCAN_LANE_NETLIST) $(SIM_TWO_PORT) \
 	  $(SIM_ONE_PORT) $(SIM_CELLS) tests/scan_shift_top_tb.sv > $(OWN_DIR)/scan_top_fault.f
 	$(call simulate,scan_shift_top_tb,$(OWN_DIR)/scan_top_fault.f,$(OWN_DIR)/scan_top_fault.log,+chain_file=$(OWN_DIR)/top_chains.txt)
+
+# release 1.3's netlists and layouts
+# The 170 MHz grade synthesizes and lays out as release 1.3 did: its synthesized netlists
+# and GDS equal release 1.3's byte for byte. The fault run must fail: it holds the 200 MHz
+# grade's build, whose period differs, to the same sums.
+.PHONY: release13-identity release13-identity-fault
+
+release13-identity: $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v $(LANE_DIR)/final.gds $(TOP_DIR)/final.gds
+	@test "$(GRADE)" = 170 || { echo "release13-identity holds the 170 MHz grade"; exit 1; }
+	cd $(BUILD) && sha256sum -c $(CURDIR)/tests/release13/identity.sha256
+
+release13-identity-fault:
+	cd $(BUILD)/g200 && sha256sum -c $(CURDIR)/tests/release13/identity.sha256
