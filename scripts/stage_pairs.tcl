@@ -1,7 +1,7 @@
 # worst setup slack of every clock pair of one level at one layout stage
 # For the record of each round of the 200 MHz grade's closure: the stage's database with
-# the slow corner's libraries, wires estimated from placement, ideal clocks at placement
-# and propagated clocks from the clock tree on. Flat timing and sign-off judge the routed
+# the slow corner's libraries, ideal clocks and wires estimated from placement at
+# placement, and from the clock tree on propagated clocks and wires from global routes. Flat timing and sign-off judge the routed
 # layouts; this report only reads the earlier stages. STAGE is place, cts or
 # route_global; TIMING_REPORT names the report. Each line gives the pair, its worst slack
 # and endpoint count, and the worst path's start and end.
@@ -23,10 +23,17 @@ if {[catch {open_stage $stage} message]} {
     report_line "FAIL $stage not read: $message"
     exit 1
 }
+# From the clock tree on, wires are estimated from global routes, as the flow's own stage
+# reports do; at placement from the placement.
 if {$stage ne "place"} {
     set_propagated_clock [all_clocks]
+    source [file join [file dirname [info script]] .. flow backend.tcl]
+    routing_layers
+    global_route
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
 }
-estimate_parasitics -placement
 report_line "clock pairs of $level at stage $stage, slow corner, [llength [get_cells *]] cells, period $grade_period ns"
 
 set clocks {}
