@@ -446,3 +446,74 @@ which is unchanged.
      - The row reads E+4+s to E+7+s. The level register loads once per sample, at E+11,
        and holds across E+12.
      - ``make latency``; ``+test=workload``
+
+200 MHz speed grade (release 1.4)
+---------------------------------
+
+The outline of the 200 MHz grade was reviewed against the requirements, the specification,
+the clock-pair record, the constraints and the locked limits before any work (G1 to G5).
+The grade then closed with constraints and flow settings alone (200 MHz speed grade, the
+run record): no RTL change was needed, so no microarchitecture change went to a second
+review, and the RTL, the bench and the model are release 1.3's for both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The samples' input delay is the modulator's clock-to-output and wire, fixed at
+       10.6 ns. Scaled to 45.1% of a 20 ns clk_sym it becomes 9.02 ns, and the block is
+       given 1.58 ns that the neighbour does not give up (phase words 1.40, DAC samples
+       1.76, reports 0.88 ns).
+     - high
+     - The grade keeps 10.6, 9.4 and 11.8 ns on clk_sym and 5.9 ns on clk_upd, as at
+       170 MHz; only the percentage budgets move. The top's constraints write these four
+       in ns, so one file serves both grades.
+     - sign-off's sdc and port checks of ``prc_top_200``; the report ports' slack in the
+       grade's clock-pair report
+   * - G2
+     - The shift-mode bound on ``rst_n`` and ``rst_ring_n`` falls from 11.764 to 10.0 ns
+       over about 5,450 reset pins, whose flat shift setup slack was +1.08 to +1.45 ns at
+       170 MHz, an arrival of 10.3 to 10.7 ns.
+     - high
+     - The bound is two clk_dsp periods and the lane's share 78.2% of one, rounded to
+       0.1 ns (4.6 ns at 170 MHz, 3.9 at 200), both from the period. The grade's routed
+       layouts met the 10.0 ns bound with the trees as built (flat shift setup in the
+       grade's record), so no reset tree was buffered further.
+     - ``make flat-timing GRADE=200`` in shift mode at both corners; sign-off of
+       ``prc_top_200`` in shift mode
+   * - G3
+     - clk_upd to clk_sym is one clk_upd period: its window falls from 11.764 to 10.0 ns
+       and its uncertainty from 0.706 to 0.600 ns, so +1.300 ns becomes about -0.36 ns
+       over 320 endpoints.
+     - medium
+     - Seven pairs, the lane alone and the shift reset are judged at placement and after
+       routing. Placement and repair at 5.0 ns closed the datapath pairs without RTL
+       change; the pairs that missed after routing were the scan ports' (the grade's
+       record), mended in the flow and in the lane's port split.
+     - ``make clock-pairs GRADE=200`` at both corners and in both modes;
+       ``make stage-pairs-lane-place`` and ``stage-pairs-top-place`` with GRADE=200
+   * - G4
+     - At 200 MHz release 1.3's lane takes about 33.7 mW against a goal of 35.3 mW,
+       about 124 flops' worth; one more carry-save stage adds about 6.9 mW, and the lane's
+       six chains have room for about 280 more flops.
+     - high
+     - No stage was added and no flop: the grade is release 1.3's RTL. Upsizing and
+       buffers are the only added power.
+     - the grade's power goals at both levels; ``make scan-shift-lane`` and
+       ``scan-shift-top`` with GRADE=200, and the floorplan check's chain lengths
+   * - G5
+     - The 170 MHz lane routes at 52.995% of its core against the 53.0% its floorplan
+       check allows; any shared RTL change re-synthesizes and re-closes that lane.
+     - medium
+     - The grade's changes are constraints and flow settings that the grade selects;
+       RTL changes would sit behind the define ``PRC_GRADE_200``, which the grade's
+       design file and synthesis set, but none was needed. The 170 MHz grade's
+       synthesized netlists and GDS equal release 1.3's byte for byte.
+     - ``make release13-identity`` (and ``release13-identity-fault``, which must fail);
+       the 170 MHz sign-off in the release run

@@ -341,6 +341,38 @@ checks that every driver with a load has parasitics, and times the design. A war
 fails the step. ``make handoff-fault`` reads back a copy of the lane's views with its slow
 model cut short, and must fail.
 
+200 MHz speed grade
+-------------------
+
+The 200 MHz grade of release 1.4 has the same pins, pin order, function, latency, scan
+chains and supply straps as the 170 MHz design; its outline is larger, since its lanes
+hold their own cells at 52% (Specification, 200 MHz speed grade), and its hand-off views
+are its own (``make handoff GRADE=200``, in ``build/g200/handoff``).
+
+- **Clocks.** The chip drives ``clk_dsp`` at 200 MHz (5.0 ns) from the same south-edge
+  pin; clk_sym (20 ns) and clk_upd (10 ns) are made on the block as before. ``clk_ring``
+  stays at 25 MHz and ``scan_clk`` at 20 MHz in shift mode.
+- **Insertion.** On the grade's working build (commit ``acc18cd``), flat, every sink of
+  clk_dsp, clk_sym and clk_upd is clocked 4.713 to 4.994 ns after the ``clk_dsp`` pin at
+  the slow corner and 1.976 to 2.131 ns at the fast corner; the west port registers 4.835
+  to 4.991 ns, the east 4.850 to 4.906 ns, the report registers 4.751 to 4.832 ns and the
+  ``div_sync_`` registers 4.864 to 4.924 ns (slow). ``clk_ring`` reaches 3.97 ns.
+- **Port budgets.** The neighbours' budgets stay in ns: 10.6 ns in for the samples and
+  9.4 ns for the phase words on clk_sym, 11.8 ns out for the DAC samples on clk_sym, 5.9 ns
+  in and out for the reports on clk_upd and 16 ns on clk_ring, so a neighbour keeps its
+  170 MHz timing. The block's share shrinks to 8.8, 10.0, 7.6 and 3.8 ns. The
+  ``div_sync_`` outputs and the scan ports in the functional mode have half the clk_dsp
+  period outside, 2.5 ns. ``rst_n`` and ``rst_ring_n`` are bounded to 5.0 ns in the
+  functional mode and to 10.0 ns in shift mode, of which the top takes 6.1 ns up to the
+  lanes' pins.
+- **Latency.** 7 clk_sym cycles port to port on every stream and 7 from a phase word to
+  the first output it rotates, as at 170 MHz: 140 ns at 200 MHz. Throughput is one
+  sample a stream every four clk_dsp cycles, 200 MS/s in all.
+- **Power.** Over the bench's workload at 200 MHz at the typical corner a lane takes
+  32.5 mW by sign-off (goal 35.3 mW, 5% more energy per sample than release 1.3); the
+  top's figure comes from the release run. The static drop of the grade's lane is 0.061%
+  of 1.2 V.
+
 Not covered by sign-off
 -----------------------
 

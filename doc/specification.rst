@@ -280,6 +280,57 @@ no chain ends on a synchronizer's first stage, and ``scan_en`` is distributed by
 tree. At T = 3 a lane has about 2,720 flops, more than the plan's 2,300, so it has six
 chains. The top has five chains of its own and the ring chain, 30 in all at its ports.
 
+200 MHz speed grade
+-------------------
+
+Release 1.4 adds a faster grade of the same design for 50 MBd a stream: clk_dsp at
+200 MHz, one sample a stream every four clk_dsp cycles, 200 MS/s in all. It is built from
+the same RTL, bench, model, constraints and flow as the 170 MHz design, with the grade as a
+variable of the build (``make GRADE=200``, in ``build/g200``), and signed off by
+``signoff/prc_lane_200.toml`` and ``signoff/prc_top_200.toml``. The RTL's changes for the
+grade would sit behind the define ``PRC_GRADE_200``, which the grade's design files and
+synthesis set; the grade closed without any, so both grades synthesize the same RTL.
+
+==============  ==========  ============  =============================================
+Clock           Period      Setup unc.    Change from the 170 MHz grade
+==============  ==========  ============  =============================================
+``clk_dsp``     5.000 ns    0.150 ns      from the same south-edge root
+``clk_sym``     20.000 ns   0.600 ns      the on-block divide-by-4
+``clk_upd``     10.000 ns   0.300 ns      the on-block divide-by-2
+``clk_ring``    40.0 ns     1.2 ns        unchanged, asynchronous
+``scan_clk``    50.0 ns     1.5 ns        unchanged, dividers bypassed
+==============  ==========  ============  =============================================
+
+Hold uncertainty stays 0.05 ns and on-chip variation 5%, with the same corners. Every
+value of the constraints that follows the period follows the grade's: the percentage port
+budgets, the reset bounds (one clk_dsp period in the functional mode, two in the shift
+mode, and the lane's share of the latter 78.2% of one, rounded to 0.1 ns: 3.9 ns) and the
+lane's port splits. The neighbours' paths do not speed up, so the top's port budgets stay
+in ns: samples 10.6 ns and phase words 9.4 ns in on clk_sym, DAC samples 11.8 ns out on
+clk_sym, reports 5.9 ns in and out on clk_upd, ring 16 ns on clk_ring. The block's share
+falls to 8.8, 10.0, 7.6 and 3.8 ns, on paths that start or end at registers beside their
+pins. Insertion (4.4 to 5.1 ns), skew (0.7 ns), latency (7 clk_sym cycles port to port
+and phase word to output), throughput, IR drop, layers, aspect, channels and test are as
+for the 170 MHz grade.
+
+Lane port budgets change only for the scan ports: the top's wire from a chain end to the
+south-centre scan pins is about 2 mm and does not speed up with the clock, so at 200 MHz
+the lane keeps 1.1 ns, what a chain's end flop needs from the lane's mean clock arrival
+(up to 0.15 ns of tree after the mean, 0.38 ns to the output, 0.35 ns of buffers and
+0.15 ns of uncertainty), and the top the rest, 3.9 ns. The other lane budgets keep their
+fractions of the period (0.7 P for the broadcast, P for the engine ports and 2 P for
+``rot_phase`` and ``out_*``, with P = 5.0 ns).
+
+The grade's outline follows its own cells. Its lane's first routed layout at 5.0 ns held
+371,491 um2 of cells; with the 150,650 um2 macro at 52% and 1.6:1 that is a core of
+791.04 by 1266.30 um and, with the grid margin, a lane of 801.60 by 1281.42 um
+(1,027,185 um2, the grade's die-area goal 1,028,000 um2). Four such lanes in a row with
+20 um channels and margins give a top core of 3306.72 by 2207.52 um at 1.5:1, and a die
+of 3326.88 by 2230.20 um (7,419,609 um2, goal 7,420,000 um2). The grade's power goals
+allow 5% more energy per output sample than release 1.3: 28.6 x 1.05 x 200/170 =
+35.3 mW for the lane and 130.3 x 1.05 x 200/170 = 160.9 mW for the top with its lanes,
+over the bench's workload at 200 MHz at the typical corner.
+
 Verification
 ------------
 

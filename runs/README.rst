@@ -271,6 +271,47 @@ without the macros. The record of each run follows the table.
      - 0
      - 0
      - 330,849
+   * - grade-200-0, lane
+     - d465bca
+     - prc_lane_200, release 1.3's RTL, flow and outline with the grade's constraints
+     - GDS, flow's extraction
+     - +0.216
+     - 0
+     - +0.116 (fast)
+     - not read
+     - 0
+     - 371,491
+   * - grade-200-0, top
+     - d465bca
+     - prc_top_200, lanes of grade-200-0
+     - GDS, flow's extraction
+     - -1.023
+     - -9.709
+     - +0.096 (fast)
+     - not read
+     - 0
+     - 334,374
+   * - grade-200-6, lane
+     - acc18cd
+     - prc_lane_200, the grade's outline and scan split
+     - GDS, sign-off
+     - +0.074
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 371,134
+   * - grade-200-6, top
+     - acc18cd
+     - prc_top_200, lanes of grade-200-6
+     - GDS, sign-off's timing, placement and routing checks; flat timing and clock report
+       at the RC corners
+     - +0.161 (sign-off); flat +0.158
+     - 0
+     - +0.094 (sign-off); flat +0.071, +0.046 in shift mode
+     - 0
+     - 0
+     - 341,040
 
 Records
 -------
@@ -292,3 +333,4 @@ Records
 * `Clock pairs and timing exceptions <clock-pairs.rst>`_
 * `Divider phase after each reset <divider-phase.rst>`_
 * `Power respin, release 1.3 <power-respin.rst>`_
+* `200 MHz speed grade, release 1.4 <speed-grade-200.rst>`_

@@ -316,6 +316,61 @@ matches no path::
     FAIL 5, line 86, set_false_path covers nothing
     exception paths: 1 of 5 exceptions cover nothing
 
+200 MHz grade
+-------------
+
+The grade's constraints are the same files, read with the grade's period (Specification,
+200 MHz speed grade), so they hold the same exceptions at the grade's values: the reset
+bounds of one clk_dsp period in the functional mode (5.0 ns) and two in the shift mode
+(10.0 ns, of which the top takes 6.1 ns up to the lane pins), and the ring crossings'
+bound of one clk_upd period (10.0 ns). ``make clock-pairs GRADE=200`` on the grade's
+layouts of commit acc18cd (working build; round 6 of the grade's record), in ns,
+functional mode:
+
+=====================  ==========  =========  ==========  =========  ==========
+Launch to capture      Setup slow  Hold slow  Setup fast  Hold fast  Endpoints
+=====================  ==========  =========  ==========  =========  ==========
+clk_dsp to clk_dsp     +0.203      +0.288     +1.558      +0.095     13,009
+clk_dsp to clk_sym     +0.267      +0.184     +1.202      +0.071     125
+clk_dsp to clk_upd     +0.265      +0.264     +1.436      +0.096     16
+clk_dsp to clk_ring    untimed     untimed    untimed     untimed    0
+clk_sym to clk_dsp     +0.191      +0.625     +1.459      +0.156     3,909
+clk_sym to clk_sym     +3.754      +0.230     +6.978      +0.110     3,867
+clk_sym to clk_upd     +4.018      +0.699     +7.558      +0.219     2,985
+clk_sym to clk_ring    +3.264      untimed    +4.289      untimed    2
+clk_upd to clk_dsp     +0.158      +0.545     +1.473      +0.153     3,015
+clk_upd to clk_sym     +0.912      +0.928     +3.409      +0.283     320
+clk_upd to clk_upd     +0.710      +0.349     +2.641      +0.119     7,809
+clk_upd to clk_ring    +8.912      untimed    +9.565      untimed    18
+clk_ring to clk_dsp    untimed     untimed    untimed     untimed    0
+clk_ring to clk_sym    untimed     untimed    untimed     untimed    0
+clk_ring to clk_upd    +5.867      untimed    +8.355      untimed    68
+clk_ring to clk_ring   +16.775     +0.345     +18.062     +0.117     177
+=====================  ==========  =========  ==========  =========  ==========
+
+Shift mode:
+
+=====================  ==========  =========  ==========  =========  ==========
+Launch to capture      Setup slow  Hold slow  Setup fast  Hold fast  Endpoints
+=====================  ==========  =========  ==========  =========  ==========
+scan_clk to scan_clk   +20.906     +0.130     +22.509     +0.046     26,549
+=====================  ==========  =========  ==========  =========  ==========
+
+Every pair that must be timed is timed and none fails. The seven pairs that the review of
+the grade's outline named (G3) all kept at least +0.158 ns at the slow corner; the worst
+setup of clk_dsp and of the crossings into it ends on the scan ports and the lanes' scan
+data pins, whose budgets the grade splits in ns (Specification, 200 MHz speed grade).
+clk_upd to clk_sym, which the review expected at about -0.36 ns, kept +0.912 ns.
+
+``make exception-paths GRADE=200`` on the same layouts passed all six sessions: every
+exception covers a path or a load. The values that follow the period, at the slow
+corner: the functional reset bound of 5.0 ns from ``rst_n`` and ``rst_ring_n`` covers 12
+endpoints with +3.318 ns (flat); the ring crossings' 10.0 ns bound covers 68 endpoints
+from clk_ring with +5.867 ns; the shift-mode reset bound of 10.0 ns covers 7,748
+endpoints on the flat design with +1.778 ns at the worst, a lane register's reset pin
+(review G2 had expected -0.3 to -0.7 ns); the top's 6.1 ns share up to the four lane
+pins keeps +2.470 ns on the top with the lanes as blocks.
+
 Not run or not checked
 ----------------------
 

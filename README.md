@@ -31,6 +31,19 @@ them), passed the top's DRC with the kit's extra rules, the stricter antenna dec
 the lanes' edges and every project check, and wrote the power tables, in 2 hours
 33 minutes ([Power respin](runs/power-respin.rst), Release run).
 
+### 200 MHz speed grade (release 1.4, in progress)
+
+A faster grade of the same design, clk_dsp at 200 MHz (clk_sym 20 ns, clk_upd 10 ns), is
+built beside the 170 MHz design from the same RTL, bench, model, constraints and flow:
+`make GRADE=200 TARGET` builds it in `build/g200`, and `signoff/prc_lane_200.toml` and
+`signoff/prc_top_200.toml` sign it off against the locked limits of the grade. It closed
+with constraints and flow settings alone, so the RTL is release 1.3's; the 170 MHz grade's
+netlists and GDS equal release 1.3's byte for byte (`make release13-identity`). The
+record is [200 MHz speed grade](runs/speed-grade-200.rst). On the working build of commit
+`acc18cd` the grade's lane gave SIGNOFF PASS apart from the record check, whose row was
+not yet written, and the top's timing checks passed (setup +0.161 ns, hold +0.094 ns);
+its whole sign-off and the release run of both grades are open.
+
 Each earlier release is rebuilt by `make release` on a clean clone of its commit:
 
 | Release | Commit | What it is | Record |
