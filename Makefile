@@ -287,8 +287,8 @@ ci-grade: test place-lane check-floorplan-lane equivalence-lane early-lane early
 
 # pictures in the documents, scaled down from the routed layouts' pictures
 doc-images: $(LANE_DIR)/final.png $(TOP_DIR)/final.png
-	magick $(LANE_DIR)/final.png -resize 300x -colors 64 PNG8:doc/images/prc_lane_final.png
-	magick $(TOP_DIR)/final.png -resize 760x -colors 64 PNG8:doc/images/prc_top_final.png
+	magick $(LANE_DIR)/final.png -resize 300x -colors 64 PNG8:doc/images/prc_lane$(GRADE_SUFFIX)_final.png
+	magick $(TOP_DIR)/final.png -resize 760x -colors 64 PNG8:doc/images/prc_top$(GRADE_SUFFIX)_final.png
 
 .PHONY: doc-images
 

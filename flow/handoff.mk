@@ -114,9 +114,16 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(addprefix $(HANDOFF)/prc_top/prc_top_,slow.lib typ.lib fast.lib func.sdc shift.sdc): \
   $(addprefix $(HANDOFF)/prc_lane/prc_lane_,slow.lib typ.lib fast.lib)
 
-.PHONY: handoff handoff-fault
+.PHONY: handoff handoff-grade handoff-fault
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
+# make handoff writes the views of both grades, the 200 MHz grade's from BUILD/g200;
+# make handoff GRADE=200 (or handoff-grade) those of one grade.
+handoff-grade: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
+
+handoff: handoff-grade
+ifeq ($(GRADE),170)
+	$(MAKE) --no-print-directory GRADE=200 BUILD=$(BUILD)/g200 handoff-grade
+endif
 
 # read-back of a damaged view
 # The lane's views are copied with the slow model cut to half its length. The target
