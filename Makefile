@@ -250,8 +250,10 @@ signoff-top:
 # layout repeats exactly only at the same count. The lane's sign-off runs beside the
 # top's layout and the project's checks; the top's sign-off reads the lane's report, so
 # it runs last. SIGNOFF_FLAGS=--release applies the release bars. Both grades are built,
-# grade 200 in BUILD/g200; CLOSURE_GRADES=170 builds one, and TOPS_TOGETHER=1 runs the
-# two grades' top sign-offs side by side.
+# grade 200 in BUILD/g200; CLOSURE_GRADES=170 builds one. The two grades' top sign-offs
+# run one after the other, beside both grades' extra DRC rules and antenna checks.
+# TOPS_TOGETHER=1 runs them side by side: in the first release run of release 1.4 that
+# took 41.5 GB of the machine's 47 GB at its peak, and one mutant's runs timed out.
 LANE_THREADS := 8
 TOP_THREADS := 6
 CHECK_THREADS := 2

@@ -12,8 +12,9 @@ lane_threads=$3
 top_threads=$4
 own_threads=$5
 grades=${6:-170 200}
-# With tops_together=1 both grades' top sign-offs run side by side, else one after the
-# other, each beside its extra DRC rules and antenna check.
+# With tops_together=1 both grades' top sign-offs run side by side, each beside its extra
+# DRC rules and antenna check; else the top sign-offs run one after the other, beside the
+# extra DRC rules and antenna checks of both grades.
 tops_together=${7:-0}
 
 grade_build() {
@@ -165,6 +166,15 @@ top_signoff() {
     side_by_side "signoff_top $grade" "drc_extra_top $grade" "antenna_top $grade"
 }
 
+# every grade's top sign-off in turn; each runs even if an earlier one failed
+tops_in_turn() {
+    local failed=0 grade
+    for grade in $grades; do
+        signoff_top "$grade" || failed=1
+    done
+    return $failed
+}
+
 power_tables() {
     step "$1" power-tables make $(make_flags "$1") power-tables SIM_THREADS="$own_threads"
 }
@@ -192,9 +202,11 @@ if [ "$tops_together" = 1 ]; then
     done
     side_by_side "${jobs[@]}"
 else
+    jobs=("tops_in_turn")
     for grade in $grades; do
-        top_signoff "$grade"
+        jobs+=("drc_extra_top $grade" "antenna_top $grade")
     done
+    side_by_side "${jobs[@]}"
 fi
 for grade in $grades; do
     power_tables "$grade" || stop "power-tables of grade $grade"

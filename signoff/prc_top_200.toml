@@ -3,6 +3,12 @@
 include = "signoff/prc_top_200.limits.toml"
 design = "designs/prc_top_200.json"
 
+# The release run signs off the tops beside the extra DRC rules of both grades. In the
+# first release run of release 1.4, with both grades' tops side by side, one mutant's
+# runs of the bench (mutant 96, a survivor that runs every test) had no verdict after
+# 12.2 minutes, so every tool's time-out is doubled. What is judged is unchanged.
+patience = 2
+
 [files]
 synth = "build/g200/prc_top/synth.v"
 def = "build/g200/prc_top/final.def"
