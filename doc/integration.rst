@@ -352,7 +352,8 @@ are its own (``make handoff GRADE=200``, in ``build/g200/handoff``).
 - **Clocks.** The chip drives ``clk_dsp`` at 200 MHz (5.0 ns) from the same south-edge
   pin; clk_sym (20 ns) and clk_upd (10 ns) are made on the block as before. ``clk_ring``
   stays at 25 MHz and ``scan_clk`` at 20 MHz in shift mode.
-- **Insertion.** On the grade's working build (commit ``acc18cd``), flat, every sink of
+- **Insertion.** In the release run of commit ``90fc646`` (layouts equal to the working
+  build of commit ``acc18cd``), flat, every sink of
   clk_dsp, clk_sym and clk_upd is clocked 4.713 to 4.994 ns after the ``clk_dsp`` pin at
   the slow corner and 1.976 to 2.131 ns at the fast corner; the west port registers 4.835
   to 4.991 ns, the east 4.850 to 4.906 ns, the report registers 4.751 to 4.832 ns and the
@@ -369,9 +370,12 @@ are its own (``make handoff GRADE=200``, in ``build/g200/handoff``).
   the first output it rotates, as at 170 MHz: 140 ns at 200 MHz. Throughput is one
   sample a stream every four clk_dsp cycles, 200 MS/s in all.
 - **Power.** Over the bench's workload at 200 MHz at the typical corner a lane takes
-  32.5 mW by sign-off (goal 35.3 mW, 5% more energy per sample than release 1.3); the
-  top's figure comes from the release run. The static drop of the grade's lane is 0.061%
-  of 1.2 V.
+  32.5 mW and the block with its four lanes 148.9 mW by sign-off (goals 35.3 and
+  160.9 mW, 5% more energy per sample than release 1.3): 0.162 and 0.745 nJ per
+  clk_dsp cycle, against release 1.3's 0.168 and 0.766 nJ. The static drop at sign-off is
+  0.061% of 1.2 V in the lane and 0.159% in the top, each with its straps held at the
+  supply as for the 170 MHz design (Power, above). Figures from the release run of commit
+  ``90fc646``.
 
 Not covered by sign-off
 -----------------------

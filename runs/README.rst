@@ -312,6 +312,38 @@ without the macros. The record of each run follows the table.
      - 0
      - 0
      - 341,040
+   * - release 1.4 run, 200 MHz lane
+     - 90fc646
+     - prc_lane_200, from an empty build folder
+     - GDS, release sign-off
+     - +0.074
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 371,134
+   * - release 1.4 run, 200 MHz top
+     - 90fc646
+     - prc_top_200, lanes of the same run
+     - GDS, release sign-off, extra DRC rules, antenna deck, flat timing and clock report
+       at the RC corners
+     - +0.161 (sign-off); flat +0.158
+     - 0
+     - +0.094 (sign-off); flat +0.071, +0.046 in shift mode
+     - 0
+     - 0
+     - 341,040
+   * - release 1.4 run, 170 MHz top
+     - 90fc646
+     - prc_top, layouts equal to release 1.3's
+     - GDS, release sign-off (failed on a mutant's time-out; run again alone on the same
+       build), extra DRC rules, antenna deck
+     - not read (sign-off running again)
+     - 0
+     - not read
+     - 0
+     - 0
+     - 330,849
 
 Records
 -------

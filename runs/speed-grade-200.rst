@@ -41,9 +41,10 @@ Rounds
 ------
 
 Each round rebuilt the lane (8 threads) and then the top (6 threads) from the stage that
-changed. The baseline's clock-pair tables below were measured again at 4 threads on the same
-commit, since the pair report came later; its placement therefore differs slightly from the
-round's own run (lane placement +0.052 ns against +0.42 ns at 8 threads).
+changed. The baseline's clock-pair tables below come from a second build of the same commit
+at 4 threads, since the pair report came later, so its placement is not that of the
+round's own 8-thread run: the lane's worst at placement is +0.052 ns in the pair report of
+the 4-thread build and +0.42 ns in the flow's report of the 8-thread run.
 
 .. list-table::
    :header-rows: 1
@@ -115,15 +116,16 @@ Clock pairs at placement and after the tree
 -------------------------------------------
 
 ``make stage-pairs-LEVEL-STAGE GRADE=200`` reads a stage's database with the slow corner's
-libraries and wires estimated from placement (ideal clocks at placement, the built trees
-after). The review of the grade's outline expected, from release 1.3's flat figures less
+libraries: at placement with ideal clocks and wires estimated from the placement, after the
+tree with the built trees and wires estimated from global routes, as the flow's own stage
+reports do. The review of the grade's outline expected, from release 1.3's flat figures less
 what the shorter period takes: clk_dsp to clk_dsp -0.78 ns, clk_upd to clk_dsp -0.72,
 clk_dsp to clk_upd -0.67, clk_sym to clk_dsp -0.54, clk_dsp to clk_sym -0.51, clk_upd to
 clk_upd -0.76, clk_upd to clk_sym -0.36, the lane alone -0.31 and the shift reset -0.3 to
--0.7 ns. Placed and repaired at 5.0 ns, release 1.3's RTL met every datapath pair: the
-expectation took release 1.3's slacks, which that layout's repair had stopped at since it
-met 5.882 ns, and repair at 5.0 ns went further. What missed after the tree were the scan
-ports.
+-0.7 ns. Placed and repaired at 5.0 ns, release 1.3's RTL met every datapath pair, and
+what missed after the tree were the scan ports. The likely reason, which no run isolated:
+the expectation started from release 1.3's slacks, where that layout's repair had stopped
+once 5.882 ns was met, and repair aimed at 5.0 ns went further on the same logic.
 
 Baseline (round 0), lane:
 
@@ -368,3 +370,85 @@ What failed on the way
 - The first stage-pair report after the tree read the port budgets without the built
   trees (-5.7 ns at the top); the report now marks the tree as built from the clock tree
   stage on, as the flow does.
+
+Release run
+-----------
+
+``make release TOPS_TOGETHER=1`` on a clean clone of commit ``90fc646``, with an empty build
+folder, from 02:12 to 04:54 (2 hours 42 minutes). It built both grades: each lane at 8
+threads, then both lanes' sign-offs beside both tops' layouts (6 threads) and the
+project's checks, then both tops' sign-offs side by side, each beside its extra DRC rules
+and antenna check. It stopped before the power tables, at the 170 MHz top's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Step
+     - 170 MHz grade
+     - 200 MHz grade
+   * - layout of the lane, of the top (s)
+     - pass 78, pass 443
+     - pass 92, pass 563
+   * - flat timing, clock report, clock pairs, lane edge (s)
+     - pass 56, 45, 78, 88
+     - pass 71, 54, 74, 43
+   * - floorplan checks, scan shift of both levels, four-state check, latency, probes,
+       divider phase on RTL and netlists
+     - all pass
+     - all pass
+   * - release 1.3's netlists and GDS
+     - pass: both synthesized netlists and both GDS equal release 1.3's
+     - (not a step of this grade)
+   * - lane's sign-off, release bars (s)
+     - SIGNOFF PASS, 29 checks (849)
+     - SIGNOFF PASS, 29 checks (818)
+   * - top's sign-off, release bars (s)
+     - SIGNOFF FAIL (7071): 29 checks passed, ``mutants`` failed
+     - SIGNOFF PASS, 30 checks (7012)
+   * - antenna deck across the lanes' edges (s)
+     - pass, 0 markers (1354)
+     - pass, 0 markers (1474)
+   * - the top's DRC with the kit's extra rules (s)
+     - pass (8651)
+     - pass (8708)
+   * - power tables
+     - not run by the release run (run after it, below)
+     - not run by the release run (run after it, below)
+
+The 170 MHz top's ``mutants`` check failed because one mutant had no verdict: "mutant 96
+was stopped from outside: no verdict after 12.2 minutes". Its log shows the bench's runs
+passing one after another (the mutant survives, as in release 1.3), each at its normal
+speed, but not all within the time-out while both tops' sign-offs and both extra DRC runs
+shared the machine. Memory in use peaked at 41,527 MiB of the machine's 48,330 MiB in that phase (sampled every 20 s by free). The
+same mutant survived within the time-out in the 200 MHz top's sign-off beside it. The fix
+is in the closure (commit ``dfa5002``): the tops' sign-offs now run one after the other,
+beside both grades' extra DRC rules and antenna checks, and both top configurations set
+``patience = 2``, which doubles every tool's time-out and judges nothing differently.
+
+After the run, on the same build and at the same commit: the 170 MHz top's sign-off was
+run again alone (``signoff run signoff/prc_top.toml --release``), and the power tables
+of both grades were written (``make power-tables``). The 170 MHz top's second sign-off had not ended when this record was written; its verdict is added when it ends.
+
+The 200 MHz grade's layouts are byte for byte those of the working build of commit
+``acc18cd`` (lane GDS ``80986a16aa9f84f7...``, top ``094be11b3c6a269e...``), so every
+figure above from that build holds for the release run, and the release run's own
+figures equal them: lane setup +0.074 ns, hold +0.112 ns, power 32.5 mW; top setup
++0.161 ns, hold +0.094 ns, power 148.9 mW, IR drop 0.159% (lane 0.061%), coverage 99.9% of
+lines and 99.7% of branches, mutants 28 of 30 and 15 of 20 (survivors 18, 20, 93, 96, 99,
+103 and 109, the same as at 170 MHz), 87,397 cells over both levels, die 7,419,608 um2.
+
+Power of the 200 MHz grade (typical corner, ``make power-tables GRADE=200`` after the
+release run, from the sign-off reports and the project's own runs of the workload and of
+its steady traffic):
+
+=============  ===============  ===============  ===============  ===============
+Level          Sign-off (mW)    Whole run        Steady traffic   Goal
+=============  ===============  ===============  ===============  ===============
+lane           32.457           33.110           34.185           35.3
+top            148.920          151.713          156.499          160.9
+=============  ===============  ===============  ===============  ===============
+
+Of the top's 148.9 mW, 130.1 mW is the lanes and memories (``macro``). Against release
+1.3 at 170 MHz (28.6 and 130.3 mW) that is 3.6% (lane) and 2.9% (top) less energy per
+clk_dsp cycle, where the goals allow 5% more.
