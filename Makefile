@@ -253,7 +253,7 @@ signoff-top:
 # grade 200 in BUILD/g200; CLOSURE_GRADES=170 builds one. The two grades' top sign-offs
 # run one after the other, beside both grades' extra DRC rules and antenna checks.
 # TOPS_TOGETHER=1 runs them side by side: in the first release run of release 1.4 that
-# took 41.5 GB of the machine's 47 GB at its peak, and one mutant's runs timed out.
+# took 41,527 MiB of the machine's 48,330 MiB at its peak, and one mutant's runs timed out.
 LANE_THREADS := 8
 TOP_THREADS := 6
 CHECK_THREADS := 2

@@ -338,9 +338,9 @@ without the macros. The record of each run follows the table.
      - prc_top, layouts equal to release 1.3's
      - GDS, release sign-off (failed on a mutant's time-out; run again alone on the same
        build), extra DRC rules, antenna deck
-     - not read (sign-off running again)
+     - +0.052 (sign-off, run again alone)
      - 0
-     - not read
+     - +0.094 (fast)
      - 0
      - 0
      - 330,849

@@ -428,7 +428,7 @@ beside both grades' extra DRC rules and antenna checks, and both top configurati
 
 After the run, on the same build and at the same commit: the 170 MHz top's sign-off was
 run again alone (``signoff run signoff/prc_top.toml --release``), and the power tables
-of both grades were written (``make power-tables``). The 170 MHz top's second sign-off had not ended when this record was written; its verdict is added when it ends.
+of both grades were written (``make power-tables``). The second sign-off, alone from 04:31 to 06:19 (6480 s), gave SIGNOFF PASS under the release bars (30 checks), mutant 96 among the survivors as in release 1.3, with release 1.3's figures: setup +0.052 ns, hold +0.094 ns, power 130.3 mW, IR drop 0.100%, mutants 28 of 30 and 15 of 20. The power tables of the 200 MHz grade were written; the 170 MHz grade's were not rewritten, since its layouts are release 1.3's, whose tables stand. So all four configurations have given SIGNOFF PASS under the release bars on this build, but not in one release run; that run is to be repeated with the mended schedule.
 
 The 200 MHz grade's layouts are byte for byte those of the working build of commit
 ``acc18cd`` (lane GDS ``80986a16aa9f84f7...``, top ``094be11b3c6a269e...``), so every
