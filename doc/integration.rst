@@ -352,7 +352,7 @@ are its own (``make handoff GRADE=200``, in ``build/g200/handoff``).
 - **Clocks.** The chip drives ``clk_dsp`` at 200 MHz (5.0 ns) from the same south-edge
   pin; clk_sym (20 ns) and clk_upd (10 ns) are made on the block as before. ``clk_ring``
   stays at 25 MHz and ``scan_clk`` at 20 MHz in shift mode.
-- **Insertion.** In the release run of commit ``90fc646`` (layouts equal to the working
+- **Insertion.** In the release run of commit ``3736f41`` (layouts equal to the working
   build of commit ``acc18cd``), flat, every sink of
   clk_dsp, clk_sym and clk_upd is clocked 4.713 to 4.994 ns after the ``clk_dsp`` pin at
   the slow corner and 1.976 to 2.131 ns at the fast corner; the west port registers 4.835
@@ -375,7 +375,7 @@ are its own (``make handoff GRADE=200``, in ``build/g200/handoff``).
   clk_dsp cycle, against release 1.3's 0.168 and 0.766 nJ. The static drop at sign-off is
   0.061% of 1.2 V in the lane and 0.159% in the top, each with its straps held at the
   supply as for the 170 MHz design (Power, above). Figures from the release run of commit
-  ``90fc646``.
+  ``3736f41``.
 
 Not covered by sign-off
 -----------------------

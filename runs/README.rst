@@ -344,6 +344,48 @@ without the macros. The record of each run follows the table.
      - 0
      - 0
      - 330,849
+   * - release 1.4 run 2, 170 MHz lane
+     - 3736f41
+     - prc_lane, from an empty build folder, layout equal to release 1.3's
+     - GDS, release sign-off
+     - +0.550
+     - 0
+     - +0.093 (fast)
+     - 0
+     - 0
+     - 370,627
+   * - release 1.4 run 2, 170 MHz top
+     - 3736f41
+     - prc_top, lanes of the same run, layout equal to release 1.3's
+     - GDS, release sign-off, extra DRC rules, antenna deck, flat timing and clock report
+       at the RC corners
+     - +0.052 (sign-off); flat +0.076
+     - 0
+     - +0.094 (sign-off); flat +0.082, +0.032 in shift mode
+     - 0
+     - 0
+     - 330,849
+   * - release 1.4 run 2, 200 MHz lane
+     - 3736f41
+     - prc_lane_200, from an empty build folder, layout equal to run 1's
+     - GDS, release sign-off
+     - +0.074
+     - 0
+     - +0.112 (fast)
+     - 0
+     - 0
+     - 371,134
+   * - release 1.4 run 2, 200 MHz top
+     - 3736f41
+     - prc_top_200, lanes of the same run, layout equal to run 1's
+     - GDS, release sign-off, extra DRC rules, antenna deck, flat timing and clock report
+       at the RC corners
+     - +0.161 (sign-off); flat +0.158
+     - 0
+     - +0.094 (sign-off); flat +0.071, +0.046 in shift mode
+     - 0
+     - 0
+     - 341,040
 
 Records
 -------

@@ -374,6 +374,77 @@ What failed on the way
 Release run
 -----------
 
+``make release TOPS_TOGETHER=1`` on a clean clone of commit ``3736f41``, with an empty
+build folder and sign-off version 1.6d, from 14:16 to 17:21 (3 hours 4 minutes), passed
+every step of both grades. Its layouts equal those of the first release run below byte
+for byte (170 MHz lane GDS ``634326132f3c89a9...``, top ``9c0363be3082f3cd...``, both
+release 1.3's; 200 MHz lane ``80986a16aa9f84f7...``, top ``094be11b3c6a269e...``), and
+every figure it gave equals that run's and the working build's. It built each lane at 8
+threads, then both lanes' sign-offs beside both tops' layouts (6 threads) and the
+project's checks, then both tops' sign-offs side by side, each beside its extra DRC rules
+and antenna check, and last the power tables of both grades. Memory in use peaked at
+39,936 MiB of 48,330 MiB (sampled every 30 s by free), while both tops' sign-offs ran.
+The tops ran side by side under ``patience = 2`` (commit ``dfa5002``): no check timed out,
+and mutant 96, whose time-out failed the first run, survived at both grades as in release
+1.3. The default schedule, with the tops' sign-offs in turn, has not run whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Step
+     - 170 MHz grade
+     - 200 MHz grade
+   * - layout of the lane, of the top (s)
+     - pass 57, pass 457
+     - pass 82, pass 589
+   * - flat timing, clock report, clock pairs, lane edge (s)
+     - pass 77, 42, 75, 77
+     - pass 62, 44, 95, 52
+   * - floorplan checks, scan shift of both levels, four-state check, latency, probes,
+       divider phase on RTL and netlists
+     - all pass
+     - all pass
+   * - release 1.3's netlists and GDS
+     - pass: both synthesized netlists and both GDS equal release 1.3's
+     - (not a step of this grade)
+   * - lane's sign-off, release bars (s)
+     - SIGNOFF PASS: 29 checks pass, 5 not applicable (882)
+     - SIGNOFF PASS: 29 checks pass, 5 not applicable (890)
+   * - top's sign-off, release bars (s)
+     - SIGNOFF PASS: 30 checks pass, 4 not applicable (6514, of which the mutant
+       check 6055)
+     - SIGNOFF PASS: 30 checks pass, 4 not applicable (6416, of which the mutant
+       check 5885)
+   * - antenna deck across the lanes' edges (s)
+     - pass, 0 markers (1293)
+     - pass, 0 markers (1292)
+   * - the top's DRC with the kit's extra rules (s)
+     - pass (7978)
+     - pass (8100)
+   * - power tables (s)
+     - pass (873)
+     - pass (1054)
+
+The checks that sign-off marks not applicable are the same at both grades: ``lock``
+(the clone has no locked copy beside it), ``frozen`` (no configuration freezes a view),
+``rebuilt`` (none lists a rebuilt view), ``faults`` (no fault run is listed) and, at the
+lanes only, ``levels`` (a lane holds no hardened block). Sign-off figures, both grades:
+170 MHz lane setup +0.550 ns, hold +0.093 ns, 28.6 mW, IR drop 0.048%; 170 MHz top setup
++0.052 ns, hold +0.094 ns, 130.3 mW, IR drop 0.100%; 200 MHz lane +0.074 ns, +0.112 ns,
+32.5 mW, 0.061%; 200 MHz top +0.161 ns, +0.094 ns, 148.9 mW, 0.159%. Mutant survivors are
+those of release 1.3 at both grades: 7, 30, 90 and 109 in the lanes; 18, 20, 93, 96, 99,
+103 and 109 in the tops. The 170 MHz grade's power tables equal release 1.3's (lane 28.619,
+28.907 and 29.809 mW signed off, over the whole run and over steady traffic; run record
+Power respin), and the 200 MHz grade's equal those below.
+
+After the run, ``make handoff`` on the same build wrote the views of both levels of both
+grades and read each back: 20 read-backs passed (layout and abstract, and the timing
+views in both modes at the three corners, per level and grade), in under 4 minutes.
+
+First release run (commit 90fc646)
+----------------------------------
+
 ``make release TOPS_TOGETHER=1`` on a clean clone of commit ``90fc646``, with an empty build
 folder, from 02:12 to 04:54 (2 hours 42 minutes). It built both grades: each lane at 8
 threads, then both lanes' sign-offs beside both tops' layouts (6 threads) and the
@@ -428,7 +499,7 @@ beside both grades' extra DRC rules and antenna checks, and both top configurati
 
 After the run, on the same build and at the same commit: the 170 MHz top's sign-off was
 run again alone (``signoff run signoff/prc_top.toml --release``), and the power tables
-of both grades were written (``make power-tables``). The second sign-off, alone from 04:31 to 06:19 (6480 s), gave SIGNOFF PASS under the release bars (30 checks), mutant 96 among the survivors as in release 1.3, with release 1.3's figures: setup +0.052 ns, hold +0.094 ns, power 130.3 mW, IR drop 0.100%, mutants 28 of 30 and 15 of 20. The power tables of the 200 MHz grade were written; the 170 MHz grade's were not rewritten, since its layouts are release 1.3's, whose tables stand. So all four configurations have given SIGNOFF PASS under the release bars on this build, but not in one release run; that run is to be repeated with the mended schedule.
+of both grades were written (``make power-tables``). The second sign-off, alone from 04:31 to 06:19 (6480 s), gave SIGNOFF PASS under the release bars (30 checks), mutant 96 among the survivors as in release 1.3, with release 1.3's figures: setup +0.052 ns, hold +0.094 ns, power 130.3 mW, IR drop 0.100%, mutants 28 of 30 and 15 of 20. The power tables of the 200 MHz grade were written; the 170 MHz grade's were not rewritten, since its layouts are release 1.3's, whose tables stand. So all four configurations have given SIGNOFF PASS under the release bars on this build, but not in one release run; that run was repeated whole at commit ``3736f41`` (Release run, above), with every step passing.
 
 The 200 MHz grade's layouts are byte for byte those of the working build of commit
 ``acc18cd`` (lane GDS ``80986a16aa9f84f7...``, top ``094be11b3c6a269e...``), so every
@@ -439,7 +510,7 @@ lines and 99.7% of branches, mutants 28 of 30 and 15 of 20 (survivors 18, 20, 93
 103 and 109, the same as at 170 MHz), 87,397 cells over both levels, die 7,419,608 um2.
 
 Power of the 200 MHz grade (typical corner, ``make power-tables GRADE=200`` after the
-release run, from the sign-off reports and the project's own runs of the workload and of
+first release run, and again in the release run of ``3736f41`` with the same figures; from the sign-off reports and the project's own runs of the workload and of
 its steady traffic):
 
 =============  ===============  ===============  ===============  ===============

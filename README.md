@@ -18,7 +18,8 @@ grade's top ([picture](doc/images/prc_top_200_final.png)) has the same plan on a
 
 ## Releases
 
-Release 1.4 is the layouts that commit `90fc646` builds (later commits change no layout):
+Release 1.4 is the layouts that commit `3736f41` builds, byte for byte those of commit
+`90fc646` (the commits between change no layout):
 the 170 MHz design of release 1.3,
 unchanged, and beside it a 200 MHz speed grade of both levels
 ([200 MHz speed grade](runs/speed-grade-200.rst)). Both grades come from one RTL, one
@@ -29,19 +30,16 @@ the neighbours' port budgets in ns, and has its own outline, which holds its own
 top's setup repair runs again after each electrical repair, the lane's scan ports keep
 1.1 ns of the cycle and give the top's 2 mm wire the rest, and the lane's repair aims
 0.1 ns above zero. The 170 MHz grade's synthesized netlists and GDS equal release 1.3's
-byte for byte (`make release13-identity`). `make release` on a clean clone of commit `90fc646` built both grades from an empty
-build folder in 2 hours 42 minutes and passed every step but one: SIGNOFF PASS under the
-release bars for `prc_lane`, `prc_lane_200` and `prc_top_200` with their goals met, the
-project's checks on both grades, the 170 MHz grade's identity with release 1.3, and the
-extra DRC rules and the stricter antenna deck on both tops. The 170 MHz top's sign-off
-failed its mutant check on a time-out: one mutant's bench runs, each passing, were not
-all done in 12.2 minutes while both tops' sign-offs shared the machine. Run again alone on
-the same build and commit, it gave SIGNOFF PASS under the release bars (30 checks),
-and the power tables of both grades were written after the run. Release 1.4 is therefore
-signed off by that run and the one repeated sign-off, not yet by one release run: the
-schedule is mended (the tops' sign-offs in turn, `patience = 2`, commit `dfa5002`, which
-changes no layout) and the whole run is to be repeated
-([200 MHz speed grade](runs/speed-grade-200.rst), Release run).
+byte for byte (`make release13-identity`). `make release TOPS_TOGETHER=1` on a clean
+clone of commit `3736f41` built both grades from an empty build folder in 3 hours
+4 minutes and passed every step: SIGNOFF PASS under the release bars for `prc_lane`,
+`prc_top`, `prc_lane_200` and `prc_top_200` with their goals met, the project's checks on
+both grades, the 170 MHz grade's identity with release 1.3, the extra DRC rules and the
+stricter antenna deck on both tops, and the power tables of both grades; `make handoff`
+then wrote and read back the views of both grades. A first release run, of commit
+`90fc646`, had passed every step but the 170 MHz top's mutant check, which timed out on
+one mutant while both tops' sign-offs shared the machine; both top configurations now set
+`patience = 2` ([200 MHz speed grade](runs/speed-grade-200.rst), Release run).
 
 Each earlier release is rebuilt by `make release` on a clean clone of its commit:
 
@@ -51,15 +49,14 @@ Each earlier release is rebuilt by `make release` on a clean clone of its commit
 | 1.1 | `009f44b` | lane timing views from the routed lane's own extraction, top rebuilt on them | [Closure run 2](runs/closure-2.rst) |
 | 1.2 | `7bf79a8` | release 1.1 with the transmit mute as an ECO on the routed top; its closure run builds 1.1 and then the ECO | [ECO 1](runs/eco-mute.rst) |
 | 1.3 | `d468b1e` | power respin from RTL, the mute in the RTL | [Power respin](runs/power-respin.rst) |
-| 1.4 | `90fc646` | release 1.3 at 170 MHz and a 200 MHz speed grade of both levels (one top's sign-off repeated, see above) | [200 MHz speed grade](runs/speed-grade-200.rst) |
+| 1.4 | `3736f41` | release 1.3 at 170 MHz and a 200 MHz speed grade of both levels | [200 MHz speed grade](runs/speed-grade-200.rst) |
 
 The build repeats bit for bit at the thread counts pinned in the Makefile.
 
 ## Targets and results
 
-Every figure comes from the clean-clone release run of commit `90fc646` (200 MHz speed
-grade, Release run); the 170 MHz top's sign-off figures come from its sign-off run again
-alone on that run's build, and equal release 1.3's. Flat figures read the top's and the lanes' final netlists and
+Every figure comes from the clean-clone release run of commit `3736f41` (200 MHz speed
+grade, Release run); the 170 MHz grade's figures equal release 1.3's. Flat figures read the top's and the lanes' final netlists and
 parasitics together (the project's own scripts, at sign-off's RC corners: maximum RC at
 the slow corner, minimum at the fast); sign-off figures come from the `signoff` command,
 which extracts the routed layout itself and times the top with the lanes' timing views.
@@ -85,7 +82,7 @@ Where the two grades' limits differ, the limit column gives both.
 | Scan chains | at most 500 flops, every chain shifts | 6 of 452 to 453 | 5 of 408 to 409 and the ring's 64, 30 chains shift | the same | 6 of 452 to 453 | 5 of 408 to 409 and the ring's 64, 30 chains shift |
 | Coverage of lines, branches | 90% | | 99.9%, 99.4% | 90% | | 99.9%, 99.7% |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 15 of 20 | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 15 of 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks), run again alone after the release run's mutant time-out | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) |
 
 ## Status
 
@@ -101,11 +98,9 @@ result after each reset on the RTL and on the final netlists
 ([Divider phase after each reset](runs/divider-phase.rst)); the power respin of release
 1.3 ([Power respin](runs/power-respin.rst)); the 200 MHz grade, its rounds, the worst
 paths of every clock pair at placement and after the tree, before and after, and its
-review rows G1 to G5 ([200 MHz speed grade](runs/speed-grade-200.rst)). The release run of release 1.4 (commit `90fc646`)
-passed every step except the 170 MHz top's sign-off, which failed on a mutant's time-out
-under load and passed when run again alone on the same build; all four configurations
-have given SIGNOFF PASS under the release bars on that build, and `tb/pending` lists no
-open item. One whole release run with every step passing is still to be made.
+review rows G1 to G5 ([200 MHz speed grade](runs/speed-grade-200.rst)). The release run of release 1.4 (commit `3736f41`)
+passed every step at both grades: all four configurations gave SIGNOFF PASS under the
+release bars with their goals met, and `tb/pending` lists no open item.
 
 The RTL was frozen for release 1.0 at commit `aab2536` and changed after freeze for
 release 1.3 (commits `04c7559`, the mute folded in, and `e80d121`, the power measures),
@@ -166,9 +161,9 @@ side by side with `TOPS_TOGETHER=1` (one after the other by default), each with 
 under the kit's extra rules and the stricter antenna deck beside it, and last the power
 tables (`make power-tables`). `CLOSURE_GRADES=170` builds one grade. It stops at the
 first failed step, names it, and writes each grade's `closure/summary.md` (`build/` and
-`build/g200/`), from which the table above is taken. At commit `90fc646`, with the tops side by side
-(`TOPS_TOGETHER=1`), it took 2 hours 42 minutes to the end of the tops' sign-offs; the
-schedule with the tops in turn has not yet run whole.
+`build/g200/`), from which the table above is taken. At commit `3736f41`, with the tops side by side
+(`TOPS_TOGETHER=1`), it took 3 hours 4 minutes with the power tables, in at most 40 GB of
+memory; the schedule with the tops in turn, the default, has not yet run whole.
 
 `make handoff` writes the views for chip integration of the lane and the top of both
 grades to `build/handoff/` and `build/g200/handoff/`:
