@@ -148,7 +148,7 @@ its floorplan and scan check, equivalence of the placed lane with the RTL, and t
 constraint checks of both levels; `make ci-grade GRADE=200` runs the 200 MHz grade's
 design and bench checks, its lane through placement with the floorplan, scan and
 equivalence checks, and its early checks of both levels. `.ci/run` runs both side by
-side (16.5 minutes on a clean clone of commit `acc18cd` with an empty home folder).
+side (17.6 minutes on a clean clone of commit `e9d5ad7` with an empty home folder).
 
 Every target builds the 170 MHz grade in `build/`; `make GRADE=200 TARGET` builds the
 200 MHz grade in `build/g200/` with the same scripts (for example `make GRADE=200
