@@ -13,7 +13,7 @@ foreach macro $macros {
     read_liberty [dict get [sram_views $macro] slow]
 }
 foreach block $blocks {
-    read_liberty [dict get [block_views $block] slow]
+    read_liberty [block_budget $block]
 }
 read_lef $tech_lef
 read_lef $cell_lef
