@@ -70,7 +70,7 @@ $(LANE_DIR)/pdn.odb: $(LANE_DIR)/pdn.sum
 	$(call layout,prc_lane,pdn)
 
 $(LANE_DIR)/place_global.sum: $(LANE_DIR)/pdn.odb FORCE
-	$(call content_sum,$< $(SDC_prc_lane) $(LANE_SETTINGS) flow/place_global.tcl flow/scan_stitch.tcl)
+	$(call content_sum,$< $(SDC_prc_lane) $(LANE_SETTINGS) flow/place_global.tcl flow/spares.tcl flow/scan_stitch.tcl)
 
 $(LANE_DIR)/place_global.odb: $(LANE_DIR)/place_global.sum
 	$(call layout,prc_lane,place_global)
@@ -157,8 +157,9 @@ TOP_BLOCK_VIEWS := $(LANE_VIEWS)/prc_lane.lef $(LANE_VIEWS)/prc_lane_slow.lib
 
 $(TOP_DIR)/%: LEVEL_DIR := $(TOP_DIR)
 
-$(TOP_DIR)/synth.sum: $(LANE_VIEWS)/prc_lane_slow.lib FORCE
-	$(call content_sum,$(RTL_prc_top) $(SDC_prc_top) $< tools/synth.tcl flow/grade.tcl flow/ihp-sg13g2.tcl flow/prc_top.cfg.tcl)
+$(TOP_DIR)/synth.sum: FORCE | $(LANE_VIEWS)/prc_lane.lef
+	$(call content_sum,$(RTL_prc_top) $(SDC_prc_top) budgets/prc_lane$(GRADE_SUFFIX)_slow.lib tools/synth.tcl \
+	  flow/grade.tcl flow/ihp-sg13g2.tcl flow/prc_top.cfg.tcl)
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.sum
 	$(call synthesize,prc_top)
@@ -177,7 +178,7 @@ $(TOP_DIR)/pdn.odb: $(TOP_DIR)/pdn.sum
 	$(call layout,prc_top,pdn_top)
 
 $(TOP_DIR)/place_global.sum: $(TOP_DIR)/pdn.odb FORCE
-	$(call content_sum,$< $(SDC_prc_top) $(TOP_SETTINGS) flow/place_global.tcl flow/scan_stitch.tcl)
+	$(call content_sum,$< $(SDC_prc_top) $(TOP_SETTINGS) flow/place_global.tcl flow/spares.tcl flow/scan_stitch.tcl)
 
 $(TOP_DIR)/place_global.odb: $(TOP_DIR)/place_global.sum
 	$(call layout,prc_top,place_global)
@@ -251,15 +252,16 @@ signoff-top:
 # top's layout and the project's checks; the top's sign-off reads the lane's report, so
 # it runs last. SIGNOFF_FLAGS=--release applies the release bars. Both grades are built,
 # grade 200 in BUILD/g200; CLOSURE_GRADES=170 builds one. The two grades' top sign-offs
-# run one after the other, beside both grades' extra DRC rules and antenna checks.
-# TOPS_TOGETHER=1 runs them side by side: in the first release run of release 1.4 that
-# took 41,527 MiB of the machine's 48,330 MiB at its peak, and one mutant's runs timed out.
+# run side by side, each beside its extra DRC rules and antenna check: with patience = 2
+# in the top configurations, release 1.4's run passed so in 3 hours 4 minutes at a peak
+# of 39,936 MiB of the machine's 48,330 MiB. TOPS_TOGETHER=0 runs them one after the
+# other, about an hour and a half longer.
 LANE_THREADS := 8
 TOP_THREADS := 6
 CHECK_THREADS := 2
 SIGNOFF_FLAGS ?=
 CLOSURE_GRADES ?= 170 200
-TOPS_TOGETHER ?= 0
+TOPS_TOGETHER ?= 1
 
 .PHONY: signoff release closure-grade
 
@@ -296,6 +298,7 @@ doc-images: $(LANE_DIR)/final.png $(TOP_DIR)/final.png
 
 include flow/backend.mk
 include tests/tests.mk
+include tests/spares.mk
 include tests/antenna.mk
 include tests/mutants.mk
 include tests/divider.mk

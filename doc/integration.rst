@@ -204,19 +204,19 @@ A shift is run as follows:
    registers at once, the chains included.
 #. Set ``scan_en`` high and run ``scan_clk`` at 20 MHz. ``clk_dsp`` and ``clk_ring`` are
    deselected and can be held low.
-#. Shift 453 cycles, the length of the longest chain, to load every chain. Each bit leaves
+#. Shift 455 cycles, the length of the longest chain, to load every chain. Each bit leaves
    ``scan_out`` after exactly the length of its chain.
 
 =============================  ===================  ==========  ==============
 ``scan_in``, ``scan_out``      Chain                Flops       Lockup latches
 =============================  ===================  ==========  ==============
-bit 6k+j (k 0 to 3, j 0 to 5)  lane k, chain j      452 or 453  2 in each lane
-bits 24 to 28                  the top's own flops  408 or 409  2
+bit 6k+j (k 0 to 3, j 0 to 5)  lane k, chain j      455         2 in each lane
+bits 24 to 28                  the top's own flops  411 or 412  2
 bit 29                         the ring node        64          none
 =============================  ===================  ==========  ==============
 
-The lengths are those of the stitching reports of release 1.3's layouts, 12,961
-flops in all. Each chain is ordered by clock domain (clk_dsp, clk_upd, clk_sym),
+The lengths are those of the stitching reports of release 1.5's layouts, 13,040
+flops in all, the spare flops included (16 in each lane, 15 at the top). Each chain is ordered by clock domain (clk_dsp, clk_upd, clk_sym),
 with a lockup latch (``sg13g2_dllrq_1``) at each change of domain. The ring node's flops
 have a chain of their own on clk_ring. The divider registers and the reset synchronizers
 are on no chain. The ten SRAMs are not tested by the chains, and their BIST inputs are
@@ -300,6 +300,77 @@ every row of the master taps. Software reads the record as ``MUTE`` bit 8. After
 unmuting, the first window whose outputs all left unmuted adapts again. ``rst_n`` clears
 ``MUTE``, the applied setting and the record; ``rst_ring_n`` leaves them.
 
+Spare cells
+-----------
+
+Both levels carry a pool of spare cells in the base layers, so that a later functional
+fix can be made in metal and vias alone. The pool is inserted after the first global
+placement and before the scan chains are stitched. Every spare is placed ``LOCKED`` and
+is named ``spare_GROUP_KIND_INDEX``. The lane holds 16 groups on a 4 by 4 grid over its
+standard-cell area south of the capture macro's keep-out (``g00`` in the south-west
+corner to ``g15``, row by row). The top holds 15 groups in the band, each named after
+the logic that it serves (``gather0`` to ``gather3``, ``input0`` to ``input2``,
+``regs0``, ``engine0``, ``ring0``, ``serial0``, ``serial1``, ``clocks0``, ``capture1``
+and ``capture2``). Every group holds these cells:
+
+==========================================  ============================  =====================
+Kind                                        Cell                          Inputs
+==========================================  ============================  =====================
+``inv`` (2), ``nor2`` (2), ``xor2``         sg13g2_inv_1, sg13g2_nor2_1,  ``spare_G_tie_lo0``
+                                            sg13g2_xor2_1
+``nand2`` (2), ``a21oi``, ``buf4``          sg13g2_nand2_1,               ``spare_G_tie_hi0``
+                                            sg13g2_a21oi_1, sg13g2_buf_4
+``mux2``                                    sg13g2_mux2_1                 ``spare_G_tie_lo1``
+``flop``                                    sg13g2_sdfrbpq_1              D on
+                                                                          ``spare_G_tie_lo1``
+``tiehi`` (1), ``tielo`` (2)                sg13g2_tiehi, sg13g2_tielo    drive the three tie
+                                                                          nets
+``diode`` (2, top only)                     sg13g2_antennanp              open
+==========================================  ============================  =====================
+
+The outputs of the combinational spares are open. These cells, the tie cells and the
+three tie nets are marked dont_touch, so that repair neither resizes, removes nor buffers
+them. In the routed 170 MHz lane the pool takes 224 cells and 2,903 um2, 0.30% of the
+core, and counts in the lane's utilization like any other placed cell.
+
+Each group's flop is clocked from the ungated net of the domain that most registers near
+the group use: the tree of the lane's clock port, or at the top the tree below the root
+cell of clk_dsp, clk_sym or clk_upd. No clock gate stands between that net and the flop.
+Its reset comes from the reset net of the nearest register of that domain, so it is
+reset with its domain. The flop is stitched into the scan chains like any other scan flop
+and shifts in shift mode, so a chain that holds a spare flop is one flop longer. The
+flop alone is not dont_touch, because the clock tree builder must reach its clock pin.
+
+The hand-off holds the spare map of each level (``LEVEL_spares.tsv``), written from the
+final database. It lists every spare with its cell, placement origin in um, orientation,
+group and, for a flop, its clock domain. The read-back of the hand-off holds the map to
+the database again.
+
+A fix in metal uses the pool as follows:
+
+#. Choose a group near the logic to be changed from the spare map. A flop must be taken
+   from a group whose flop is on the clock that the fix needs, since its clock and reset
+   stay as placed.
+#. Lift dont_touch from the spare and from the tie net that its inputs are on. The
+   database refuses to disconnect a pin of a dont_touch instance or net.
+#. Move the inputs that the fix uses off the tie net onto their new nets, and connect the
+   output. Inputs that the function does not need stay on their tie, for example the
+   second input of a ``nand2`` used as an inverter. For a flop, D leaves
+   ``spare_G_tie_lo1`` and Q keeps its scan connection to the next element of its chain,
+   so the chain stays whole and the fix loads Q alongside it.
+#. Route the changed nets in metal alone. A spare never moves, so the spare map read
+   back against the fixed database must still pass.
+#. Where a new top-level wire breaks the antenna rule, connect one of the group's two
+   diodes, or one of the four loose diodes beside the east output registers
+   (``spare_east_diode_0`` to ``spare_east_diode_3``), to the gate's net, since a change
+   in metal cannot add a diode. The lane has no spare diodes.
+
+The floorplan and scan check holds the pool on every placed and final database: the
+number of groups, each group's cells by kind and cell, ``LOCKED`` placement, dont_touch,
+the ties of every unused combinational spare, and each flop's clock, reset, D and scan
+connections. A combinational spare whose output drives a net, or a flop whose Q drives
+logic beside its scan path, counts as in use, and its inputs may then leave the ties.
+
 Hand-off views
 --------------
 
@@ -319,6 +390,8 @@ File                                                        Contents
 ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``   timing model of each corner
 ``LEVEL_nom.spef``, ``LEVEL_max.spef``, ``LEVEL_min.spef``  parasitics of each extraction corner
 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``                     constraints of the two modes
+``LEVEL_spares.tsv``                                        spare map: every spare's cell, place,
+                                                            group and clock
 ``MANIFEST.txt``                                            name, size and SHA-256 of each file
 ==========================================================  ==========================================
 

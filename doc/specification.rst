@@ -261,6 +261,53 @@ the channel between lanes 2 and 3, about 1.3 mm of wire at 85 and 25 MHz. Top si
 Metal1 to TopMetal1. The top's grid uses Metal5 and TopMetal1 in the band and TopMetal2
 across the whole block, whose straps cross the lanes' TopMetal1 pins.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry a pool of spare cells in the base layers, about 1% of the level's
+placed cells, so that a small functional fix can be made in metal and vias alone. A
+group holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an
+``sg13g2_xor2_1``, an ``sg13g2_mux2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_buf_4``, one
+``sg13g2_sdfrbpq_1`` (the scan flop with asynchronous reset that the design's registers
+become), one tie-high and two tie-low cells, 181.4 um2 in all. The kit's fanout limit of
+8 binds the tie nets too, which is why the group's 20 tied inputs take three ties. Each
+group at the top also holds two ``sg13g2_antennanp`` diodes (192.3 um2), since a change in
+metal cannot add one.
+
+The groups stand where a fix would need them. In a lane, whose logic fills the
+standard-cell area south of the capture macro evenly, 16 groups stand on a 4 x 4 grid
+over that area, one at the centre of each grid cell, so that every point of the logic is
+within about 100 um in x and 130 um in y of a group. At the top the logic is gathered in
+the band's units, so the 15 groups are placed by unit: four in the gather's placement
+region at the east, three in the region of the input registers and phase loops at the
+west, one each at the register file, the engine and the ring control, two in the
+serializer's region, one in the clock block's region and two at the input captures. Four
+more diodes stand beside the east output registers. A group's cells stand on the rows
+nearest its point, clear of fixed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+   * - lane
+     - 16
+     - 224
+     - 2,903 um2, 0.30% of the core
+   * - top
+     - 15, and 4 diodes
+     - 244
+     - 2,907 um2
+
+A spare flop is clocked from the ungated net of the clock that most registers near its
+group use, is reset with that clock's registers, has D tied low and is stitched into the
+scan chains like any other flop. It is a sink of its clock tree and is held to the
+insertion and skew limits above. Combinational spares have every input tied, their
+outputs open, and are fixed in place and kept from repair; the flops are fixed in place.
+The pool counts in each level's utilization.
+
 Power
 ~~~~~
 

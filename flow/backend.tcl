@@ -94,7 +94,7 @@ proc repair_hold {} {
 proc setup_repair_after_wires {} {
     global setup_margin
     if {[info exists ::setup_repair_after_wires] && $::setup_repair_after_wires} {
-        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -setup -setup_margin $setup_margin {*}$::setup_repair_options
     }
 }
 

@@ -44,6 +44,9 @@ proc read_views {} {
     }
 }
 
+# options of setup repair that a hook of the tools may add
+set setup_repair_options {}
+
 proc read_constraints {} {
     global rc_script dont_use_cells
     read_sdc $::env(FLOW_SDC)

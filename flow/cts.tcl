@@ -112,7 +112,13 @@ report_worst_slack -max
 report_worst_slack -min
 
 # timing repair
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+# area recovery
+# The 170 MHz lane must take its spare pool within its outline, so cells on paths with
+# slack to spare are sized down before the hold repair.
+if {[info exists area_recovery] && $area_recovery} {
+    repair_timing -recover_power 100
+}
 repair_hold
 detailed_placement
 optimize_mirroring

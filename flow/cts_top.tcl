@@ -320,7 +320,7 @@ global_route
 estimate_clock_wires
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 setup_repair_after_wires
 repair_timing -hold -hold_margin $hold_margin

@@ -2,7 +2,8 @@
 # Every view comes from the level's final database and its files. The nominal SPEF is
 # the final one, and the max and min SPEF are its scaled copies at the extraction
 # corners, which the project's own timing reads too. The timing models take max RC at
-# the slow corner, nominal at typical and min at the fast corner, as sign-off does.
+# the slow corner, nominal at typical and min at the fast corner, as sign-off does. The
+# spare map lists every spare cell of the final database with its place and clock.
 HANDOFF := $(BUILD)/handoff
 
 # the layout that each level hands off: the release's lane and top, or the top after an
@@ -45,9 +46,17 @@ define handoff_session
 	-log $(BUILD)/$(1)/logs/handoff_$(or $(5),$(2)).log flow/handoff.tcl > /dev/null
 endef
 
+# spare map $(3) of level $(1), written from the layout $(2), or read back against it when
+# $(4) is check
+define spare_map
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) CHECK_LAYOUT=$(2) SPARE_MAP=$(3) SPARE_MAP_MODE=$(4) \
+	  $(PNR_TOOL) $(PNR_FLAGS) scripts/spare_map.tcl 2>&1 | grep -E '^(INFO|PASS|FAIL|spare map)'; exit $${PIPESTATUS[0]}
+endef
+
 # read-back of level $(1) from the hand-off folder $(2) into the folder $(3)
 # KLayout reads the abstract and layout. OpenSTA reads the netlist with each timing model,
-# SPEF and mode's constraints, and a warning in its log counts as a failure.
+# SPEF and mode's constraints, and a warning in its log counts as a failure. The spare map
+# is held to the final database again, with every spare in place and on its clock.
 define readback
 	rm -rf $(3) && mkdir -p $(3)
 	$(PYTHON_EXE) scripts/handoff_readback.py $(HANDOFF_TECH_LEF) $(2)/$(1) $(1) \
@@ -61,6 +70,9 @@ define readback
 	  if grep -E '^(Warning|Error)' $$log; then status=1; fi; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) CHECK_LAYOUT=$(HANDOFF_SOURCE_$(1))/final.odb SPARE_MAP=$(2)/$(1)/$(1)_spares.tsv \
+	  SPARE_MAP_MODE=check $(PNR_TOOL) $(PNR_FLAGS) scripts/spare_map.tcl > $(3)/spares.log 2>&1; \
+	  status=$$?; grep -E '^(INFO|PASS|FAIL|spare map)' $(3)/spares.log || tail -5 $(3)/spares.log; exit $$status
 endef
 
 define handoff_level
@@ -88,6 +100,10 @@ $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1)_typ.lib $(HANDOFF)/$(1)/$(1)_
 
 $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_pg.v: $(HANDOFF)/$(1)/$(1)_slow.lib
 
+$(HANDOFF)/$(1)/$(1)_spares.tsv: $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF_SETTINGS_$(1)) scripts/spare_map.tcl
+	@mkdir -p $$(dir $$@)
+	$$(call spare_map,$(1),$$<,$$@,write)
+
 $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc: $(HANDOFF)/$(1)/$(1)_%.sdc: \
   constraints/$(1)_%.sdc $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF)/$(1)/$(1)_max.spef \
   $(HANDOFF_SETTINGS_$(1)) flow/handoff.tcl
@@ -95,10 +111,10 @@ $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc: $(HANDOFF)/$(1)/$(
 
 HANDOFF_FILES_$(1) := $(1).gds $(1).lef $(1).v $(1)_pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
-  $(1)_nom.spef $(1)_max.spef $(1)_min.spef $(1)_func.sdc $(1)_shift.sdc
+  $(1)_nom.spef $(1)_max.spef $(1)_min.spef $(1)_func.sdc $(1)_shift.sdc $(1)_spares.tsv
 
 $(HANDOFF_WORK)/$(1)/readback.ok: $$(addprefix $(HANDOFF)/$(1)/,$$(HANDOFF_FILES_$(1))) \
-  scripts/handoff_readback.py scripts/handoff_readback.tcl
+  scripts/handoff_readback.py scripts/handoff_readback.tcl scripts/spare_map.tcl
 	$$(call readback,$(1),$(HANDOFF),$(HANDOFF_WORK)/$(1)/readback)
 	touch $$@
 

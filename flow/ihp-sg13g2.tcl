@@ -59,3 +59,22 @@ set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 set layout_tech $platform_dir/sg13g2.lyt
 # The kit's own SRAM layouts hold their bit-cell kits as empty cells.
 set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_.*}
+
+# spare cells
+# A spare group's combinational cells, by kind: two inverters, two nand2, two nor2, an
+# xor2, a mux2, an a21oi and a buf_4, beside a scan flop with asynchronous reset of the
+# type the design's flops take after the scan swap, and three tie cells.
+set spare_group_cells {
+    inv   sg13g2_inv_1   2
+    nand2 sg13g2_nand2_1 2
+    nor2  sg13g2_nor2_1  2
+    xor2  sg13g2_xor2_1  1
+    mux2  sg13g2_mux2_1  1
+    a21oi sg13g2_a21oi_1 1
+    buf4  sg13g2_buf_4   1
+}
+set spare_flop sg13g2_sdfrbpq_1
+# a group's cells stand on rows within this distance of its point, in um
+set spare_reach 40.0
+# registers whose clocks choose a spare flop's clock
+set spare_domain_sample 16

@@ -15,7 +15,7 @@ detailed_placement
 # setup repair on estimated wires
 # Hold is left to the clock tree stage, since ideal clocks show no real hold.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 detailed_placement
 optimize_mirroring
 check_placement

@@ -9,6 +9,8 @@ run_hook place_global_pre
 
 global_placement -timing_driven -density $place_density
 
+source $flow_dir/spares.tcl
+insert_spares
 source $flow_dir/scan_stitch.tcl
 global_connect
 global_placement -incremental -density $place_density

@@ -56,6 +56,16 @@ set scan_band_height 30.0
 # Each chain starts and ends near its pins, whose port budget leaves the lane 1.59 ns.
 set scan_start_at_pin 1
 
+# spare cells
+# Sixteen groups on a 4 x 4 grid over the standard-cell area south of the capture
+# macro's keep-out, one at the centre of each grid cell. The spare flops take the clock
+# of most registers near their group.
+set spare_rule {lane_grid 4 4}
+set spare_diodes 0
+set spare_extra_diodes {}
+set spare_domains {clk_dsp clk_sym clk_upd}
+set spare_clock_roots {}
+
 # placement
 set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
@@ -68,6 +78,9 @@ if {$grade == 200} {
     set setup_margin 0.1
 }
 set report_paths 5
+# The 170 MHz lane routed at 52.99% of its core with no spares, so it gives up cell size
+# where its paths have slack. The 200 MHz lane has room for its pool.
+set area_recovery [expr {$grade == 170}]
 
 # timing modes from the clock tree on
 set main_mode func
@@ -81,16 +94,16 @@ set clock_max_skew 0.2
 set clock_balance_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_balance_tolerance 0.04
 set hold_margin 0.1
-# At the top, each lane's clk_dsp pin is clocked later than its clk_upd and clk_sym
-# pins, since the lane's timing view gives clk_dsp the shortest insertion and the top
-# aims every pin at the same register arrival. At the fast corner the difference was
-# 0.23 ns at lane 3, and the shadow-to-active tap transfers (clk_upd to clk_dsp) missed
-# hold by 0.005 ns in the top's flat timing. Repair allows 0.15 ns between the pins on
-# both kinds of transfer into clk_dsp, on top of the constraints' 0.05 ns.
-set hold_pin_allowance {
-    clk_upd clk_dsp 0.2
-    clk_sym clk_dsp 0.2
-}
+# A lane's clk_upd and clk_dsp pins reach it at the top over separate branches of the
+# top's tree, whose skew and derated delays the lane's own timing does not see, so hold
+# repair assumes more uncertainty on transfers into clk_dsp than the constraints' 0.05
+# ns. Under 0.2 ns each of the 600 shadow-to-active tap transfers (clk_upd to clk_dsp)
+# took a hold cell, about 10,000 um2 that the 170 MHz lane needs for its spare pool, so
+# that grade assumes 0.1 ns there, which left those transfers +0.037 ns of hold in the
+# top's flat timing at the fast corner. The 200 MHz lane keeps 0.2 ns.
+set hold_pin_allowance [list \
+    clk_upd clk_dsp [expr {$grade == 170 ? 0.1 : 0.2}] \
+    clk_sym clk_dsp 0.2]
 
 # routing
 set antenna_margin 30

@@ -23,6 +23,13 @@ proc block_views {name} {
         gds $block_build/$name/final.gds]
 }
 
+# The top is synthesized against the lane's timing budget, release 1.4's slow view of the
+# grade's lane, so that a change in the lane's layout leaves the top's netlist as it was.
+proc block_budget {name} {
+    global grade_suffix
+    return budgets/$name${grade_suffix}_slow.lib
+}
+
 # floorplan
 # The core is four lane widths, three channels and two side margins wide, at 1.5:1.
 set lane_names {u_lane0 u_lane1 u_lane2 u_lane3}
@@ -103,6 +110,43 @@ set scan_clock_roots {
     u_clock_reset.u_upd_mux.u_cell  clk_upd
     u_clock_reset.u_ring_mux.u_cell clk_ring
 }
+# spare cells
+# Fifteen groups in the band, each named by the logic it serves: four in the gather's
+# guide at the east, three in the guide of the input registers and phase loops at the
+# west, one each at the register file, the engine and the ring control, two in the
+# serializer's guide, one in the clocks' guide and two at the input captures. Each
+# group holds two antenna diodes, since a change in metal alone cannot add one, and
+# four more diodes stand beside the east output registers. The spare flops take the
+# clock of most registers near their group, from its ungated root.
+set spare_rule sites
+set spare_sites {
+    gather0 {region east 0.5 0.15}
+    gather1 {region east 0.5 0.5}
+    gather2 {region east 0.5 0.85}
+    gather3 {region east 0.1 0.5}
+    input0  {region west 0.5 0.15}
+    input1  {region west 0.5 0.5}
+    input2  {region west 0.5 0.85}
+    regs0   {cells u_control.u_regs.*}
+    engine0 {cells u_control.u_engine.*}
+    ring0   {cells u_control.u_ring.*}
+    serial0 {region broadcast 0.25 0.5}
+    serial1 {region broadcast 0.75 0.5}
+    clocks0 {region clocks 0.5 0.6}
+    capture1 {cells u_in_cap1.*}
+    capture2 {cells u_in_cap2.*}
+}
+set spare_diodes 2
+set spare_extra_diodes {
+    east {cells u_gather.out_*} 4
+}
+set spare_domains {clk_dsp clk_sym clk_upd}
+set spare_clock_roots {
+    u_clock_reset.u_balance.u_cell  clk_dsp
+    u_clock_reset.u_sym_mux.u_cell  clk_sym
+    u_clock_reset.u_upd_mux.u_cell  clk_upd
+}
+
 # The dividers are clocked at the root and drive only the bypass muxes, which shift
 # mode deselects, so they stay plain flops.
 set scan_kept_plain {u_clock_reset.sym_div* u_clock_reset.upd_div*}

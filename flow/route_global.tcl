@@ -29,7 +29,7 @@ global_route -start_incremental
 if {[info exists repeater_dont_use]} {
     set_dont_use $repeater_dont_use
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 if {[info exists slew_margin]} {
     repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 }

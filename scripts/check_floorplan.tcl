@@ -83,6 +83,8 @@ set core_height [um [$core dy]]
 
 set macro_list {}
 set cell_area 0.0
+set spare_area 0.0
+set spare_count 0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -95,6 +97,10 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
+        if {[string match spare_* [$inst getName]] && [$inst isPlaced]} {
+            set spare_area [expr {$spare_area + $area}]
+            incr spare_count
+        }
     }
 }
 
@@ -102,11 +108,11 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 if {[info exists utilization_target]} {
     verdict utilization [expr {$utilization <= $utilization_target && $utilization >= $utilization_floor}] \
-        [format "%.1f%% of %.0f x %.0f um (cells %.0f um2, macros %.0f um2), range %.0f to %.0f%%" \
-            $utilization $core_width $core_height $cell_area $macro_area $utilization_floor $utilization_target]
+        [format "%.1f%% of %.0f x %.0f um (cells %.0f um2 with %.0f um2 of spares, macros %.0f um2), range %.0f to %.0f%%" \
+            $utilization $core_width $core_height $cell_area $spare_area $macro_area $utilization_floor $utilization_target]
 } else {
-    puts [format "INFO  utilization: %.1f%% of %.0f x %.0f um (cells %.0f um2, blocks and macros %.0f um2)" \
-        $utilization $core_width $core_height $cell_area $macro_area]
+    puts [format "INFO  utilization: %.1f%% of %.0f x %.0f um (cells %.0f um2 with %.0f um2 of spares, blocks and macros %.0f um2)" \
+        $utilization $core_width $core_height $cell_area $spare_area $macro_area]
 }
 set aspect [expr {$core_height / $core_width}]
 verdict aspect [expr {abs($aspect - $aspect_target) <= $aspect_tolerance}] [format "%.3f (height over width)" $aspect]
@@ -486,6 +492,7 @@ proc next_in_chain {net port_name} {
 }
 
 set chained [dict create]
+set chain_of [dict create]
 set chain_ok 1
 set chain_notes {}
 set chain_domains [dict create]
@@ -539,6 +546,7 @@ dict for {chain chain_order} $chain_domains {
             set order_index $index
             set previous_domain $domain
             dict incr chained [$inst getName]
+            dict set chain_of [$inst getName] $chain
             set last_flop [$inst getName]
             incr length
         }
@@ -596,6 +604,7 @@ set enable_ok 1
 set worst_fanout 0
 set pending [list [[$block findBTerm scan_en] getNet]]
 set reached 0
+set enabled [dict create]
 while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -608,6 +617,7 @@ while {[llength $pending] > 0} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SCE" && [[$inst getMaster] getName] in $scan_masters} {
             incr reached
+            dict set enabled [$inst getName] 1
         } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
@@ -621,6 +631,289 @@ while {[llength $pending] > 0} {
 set scan_flops [dict size $chained]
 verdict "scan_en tree" [expr {$reached == $scan_flops + [llength $unchained] && $worst_fanout <= $fanout_limit}] \
     "reaches $reached scan enables, largest fan-out $worst_fanout (limit $fanout_limit)"
+
+# spare cells
+# Each group of the level's rule holds its kinds of cell, and every spare is LOCKED and,
+# but for the flop, dont_touch. A combinational spare with an open output has all inputs
+# on its own group's ties. Once its output drives a net, a change in metal has put it to
+# use, and its inputs may then leave the ties.
+# up to five names of a list, after a space
+proc examples {names} {
+    return [expr {[llength $names] > 0 ? " [lrange $names 0 4]" : ""}]
+}
+
+if {[lindex $spare_rule 0] eq "lane_grid"} {
+    lassign $spare_rule rule columns rows
+    set planned_groups {}
+    for {set index 0} {$index < $columns * $rows} {incr index} {
+        lappend planned_groups [format g%02d $index]
+    }
+} else {
+    set planned_groups [dict keys $spare_sites]
+}
+set group_kinds [dict create]
+foreach {kind master count} $spare_group_cells {
+    dict set group_kinds $kind [list $master $count]
+}
+set combinational [dict keys $group_kinds]
+dict set group_kinds flop [list $spare_flop 1]
+dict set group_kinds tiehi [list [lindex $tie_high 0] 1]
+dict set group_kinds tielo [list [lindex $tie_low 0] 2]
+if {$spare_diodes > 0} {
+    dict set group_kinds diode [list $diode_cell $spare_diodes]
+}
+set loose_diodes [dict create]
+foreach {name anchor count} $spare_extra_diodes {
+    dict set loose_diodes $name $count
+}
+
+set spares [dict create]
+set misnamed {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    if {[regexp {^spare_([^_]+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> group kind index]} {
+        dict lappend spares $group [list $kind $inst]
+    } else {
+        lappend misnamed [$inst getName]
+    }
+}
+set found_groups [lmap group [dict keys $spares] {
+    expr {[dict exists $loose_diodes $group] ? [continue] : $group}
+}]
+set missing_groups [lmap group $planned_groups {expr {$group in $found_groups ? [continue] : $group}}]
+set unplanned_groups [lmap group $found_groups {expr {$group in $planned_groups ? [continue] : $group}}]
+verdict "spare groups" [expr {[llength $missing_groups] == 0 && [llength $unplanned_groups] == 0 && [llength $misnamed] == 0}] \
+    "[llength $found_groups] groups of [llength $planned_groups] by the rule '$spare_rule', [llength $missing_groups] missing[examples $missing_groups], [llength $unplanned_groups] unplanned[examples $unplanned_groups], [llength $misnamed] spares misnamed[examples $misnamed]"
+
+# cells by kind and master
+set content_notes {}
+dict for {group members} $spares {
+    set planned [expr {[dict exists $loose_diodes $group]
+        ? [dict create diode [list $diode_cell [dict get $loose_diodes $group]]] : $group_kinds}]
+    set counts [dict create]
+    foreach member $members {
+        lassign $member kind inst
+        set master [[$inst getMaster] getName]
+        dict incr counts $kind
+        if {![dict exists $planned $kind]} {
+            lappend content_notes "$group has a $kind"
+        } elseif {$master ne [lindex [dict get $planned $kind] 0]} {
+            lappend content_notes "[$inst getName] is $master"
+        }
+    }
+    dict for {kind planned_kind} $planned {
+        set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+        if {$count != [lindex $planned_kind 1]} {
+            lappend content_notes "$group holds $count $kind of [lindex $planned_kind 1]"
+        }
+    }
+}
+set content_plan [lmap {kind planned_kind} $group_kinds {concat [lindex $planned_kind 1] $kind}]
+dict for {name count} $loose_diodes {
+    lappend content_plan "$count loose diodes $name"
+}
+verdict "spare group cells" [expr {[llength $content_notes] == 0}] \
+    "each group [join $content_plan {, }], [llength $content_notes] differences[examples $content_notes]"
+
+# placement and dont_touch
+set unlocked {}
+set touchable {}
+set pool_count 0
+dict for {group members} $spares {
+    foreach member $members {
+        lassign $member kind inst
+        incr pool_count
+        if {[$inst getPlacementStatus] ne "LOCKED"} {
+            lappend unlocked "[$inst getName] [$inst getPlacementStatus]"
+        }
+        if {[$inst isDoNotTouch] != ($kind ne "flop")} {
+            lappend touchable "[$inst getName] dont_touch [$inst isDoNotTouch]"
+        }
+        if {$kind in {tiehi tielo}} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
+                    lappend touchable "net [[$iterm getNet] getName]"
+                }
+            }
+        }
+    }
+}
+verdict "spare placement" [expr {[llength $unlocked] == 0}] "$pool_count spares, [llength $unlocked] not LOCKED[examples $unlocked]"
+verdict "spare dont_touch" [expr {[llength $touchable] == 0}] \
+    "all spares and tie nets but the flops dont_touch, [llength $touchable] differ[examples $touchable]"
+
+# the group's own ties
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set tie_masters [list [lindex $tie_high 0] [lindex $tie_low 0]]
+set tie_notes {}
+set used_spares {}
+set group_ties [dict create]
+dict for {group members} $spares {
+    dict set group_ties $group {}
+    foreach member $members {
+        lassign $member kind inst
+        if {$kind ni {tiehi tielo}} {
+            continue
+        }
+        regexp {_(\d+)$} [$inst getName] -> index
+        set planned_net spare_${group}_tie_[string range $kind 3 end]$index
+        set net NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "NULL" || [$net getName] ne $planned_net} {
+            lappend tie_notes "[$inst getName] does not drive $planned_net"
+        } else {
+            dict lappend group_ties $group $net
+        }
+    }
+}
+dict for {group members} $spares {
+    foreach member $members {
+        lassign $member kind inst
+        if {$kind ni $combinational} {
+            continue
+        }
+        set output_used 0
+        set off_tie {}
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                set output_used [expr {$output_used || [$iterm getNet] ne "NULL"}]
+            } elseif {[$iterm getNet] ni [dict get $group_ties $group]} {
+                lappend off_tie [[$iterm getMTerm] getName]
+            }
+        }
+        if {$output_used} {
+            lappend used_spares [$inst getName]
+        } elseif {[llength $off_tie] > 0} {
+            lappend tie_notes "[$inst getName] [join $off_tie ,] off its ties"
+        }
+    }
+}
+verdict "spare inputs on ties" [expr {[llength $tie_notes] == 0}] \
+    "[llength $tie_notes] faults[examples $tie_notes], [llength $used_spares] spares in use[examples $used_spares]"
+
+# the spare flops
+# The clock is traced up the tree's buffers, inverters and delay cells to a port or a
+# root cell of spare_clock_roots, and a clock gate on the way fails.
+proc spare_clock {inst} {
+    global spare_clock_roots clock_gate_cells
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            return "no driver"
+        }
+        if {[dict exists $spare_clock_roots [$driver getName]]} {
+            return [dict get $spare_clock_roots [$driver getName]]
+        }
+        set master [[$driver getMaster] getName]
+        if {$master in $clock_gate_cells} {
+            return "the gate [$driver getName]"
+        }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+            return "[$driver getName] ($master)"
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return "no source"
+}
+
+set clock_notes {}
+set reset_notes {}
+set data_notes {}
+set used_flops {}
+set scan_notes {}
+set flop_domains [dict create]
+dict for {group members} $spares {
+    foreach member $members {
+        lassign $member kind inst
+        if {$kind ne "flop"} {
+            continue
+        }
+        set name [$inst getName]
+        set domain [spare_clock $inst]
+        if {$domain in $spare_domains} {
+            dict incr flop_domains $domain
+        } else {
+            lappend clock_notes "$name clocked from $domain"
+        }
+        set reset [[$inst findITerm RESET_B] getNet]
+        if {$reset eq "NULL"} {
+            lappend reset_notes "$name reset open"
+        } elseif {[llength [$reset getBTerms]] == 0 && ([driver_of $reset] eq "NULL"
+                || [[[driver_of $reset] getMaster] getName] in $tie_masters)} {
+            lappend reset_notes "$name reset on [$reset getName]"
+        }
+        # A flop whose Q also drives logic beside its scan path is in use, and its D may
+        # then leave the tie.
+        set output [[$inst findITerm Q] getNet]
+        set flop_used 0
+        foreach iterm [expr {$output eq "NULL" ? {} : [$output getITerms]}] {
+            set pin [[$iterm getMTerm] getName]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {!([$iterm isOutputSignal] || ($pin eq "SCD" && $master in $scan_masters)
+                    || ($pin eq "D" && $master eq $lockup_latch)
+                    || ($pin eq "A" && [regexp {^sg13g2_(buf|inv|dlygate)} $master]))} {
+                set flop_used 1
+            }
+        }
+        if {$flop_used} {
+            lappend used_flops $name
+        } elseif {[[$inst findITerm D] getNet] ni [dict get $group_ties $group]} {
+            lappend data_notes "$name D off its ties"
+        }
+        set scan_in [[$inst findITerm SCD] getNet]
+        if {![dict exists $enabled $name]} {
+            lappend scan_notes "$name SCE off the scan_en tree"
+        }
+        if {$scan_in eq "NULL" || ([llength [$scan_in getBTerms]] == 0 && [driver_of $scan_in] eq "NULL")} {
+            lappend scan_notes "$name SCD undriven"
+        }
+        if {![dict exists $chain_of $name]} {
+            lappend scan_notes "$name in no chain"
+        } else {
+            set chain [dict get $chain_of $name]
+            if {[lindex [next_in_chain [[$inst findITerm Q] getNet] "scan_out\[$chain\]"] 0] eq ""} {
+                lappend scan_notes "$name Q reaches neither a flop nor scan_out\[$chain\]"
+            }
+        }
+    }
+}
+set flop_count [llength [concat {*}[lmap {group members} $spares {lsearch -all -index 0 $members flop}]]]
+set by_domain [join [lmap domain [lsort [dict keys $flop_domains]] {format "%d on %s" [dict get $flop_domains $domain] $domain}] ", "]
+verdict "spare flop clocks" [expr {[llength $clock_notes] == 0}] \
+    "$flop_count flops, $by_domain from ungated nets, [llength $clock_notes] faults[examples $clock_notes]"
+verdict "spare flop resets" [expr {[llength $reset_notes] == 0}] \
+    "$flop_count flops with RESET_B on a driven net that no tie drives, [llength $reset_notes] faults[examples $reset_notes]"
+verdict "spare flop data" [expr {[llength $data_notes] == 0}] \
+    "$flop_count flops with D on their group's ties, [llength $data_notes] faults[examples $data_notes], [llength $used_flops] flops in use[examples $used_flops]"
+verdict "spare flop scan" [expr {[llength $scan_notes] == 0}] \
+    "$flop_count flops with SCE on the scan_en tree, SCD driven and Q on to the next chain element, [llength $scan_notes] faults[examples $scan_notes]"
+
+# pool area
+set core_area [expr {$core_width * $core_height}]
+verdict "spare pool" [expr {$spare_count == $pool_count && $pool_count > 0}] \
+    [format "%d cells, %.0f um2 or %.2f%% of the core, %d of them placed and counted in the utilization" \
+        $pool_count $spare_area [expr {100.0 * $spare_area / $core_area}] $spare_count]
 
 if {$failures > 0} {
     puts "floorplan check: $failures failed"

@@ -140,10 +140,6 @@ top_and_checks() {
         "divider-phase divider-phase"
         "divider-phase-netlist divider-phase-netlist"
     )
-    # The 170 MHz grade's netlists and layouts must be release 1.3's.
-    if [ "$grade" = 170 ]; then
-        checks+=("release13-identity release13-identity")
-    fi
     for check in "${checks[@]}"; do
         set -- $check
         local name=$1
@@ -195,6 +191,9 @@ for grade in $grades; do
     jobs+=("lane_signoff_and_top $grade")
 done
 side_by_side "${jobs[@]}"
+# Every grade's synthesized netlists must be release 1.4's.
+step 170 release14-identity make $(make_flags 170) release14-identity IDENTITY_GRADES="$grades" \
+    || stop release14-identity
 if [ "$tops_together" = 1 ]; then
     jobs=()
     for grade in $grades; do

@@ -71,6 +71,8 @@ if {[catch {
             set driver [string trim $line]
             if {$driver eq "" || [string match "Found *" $driver]} continue
             set pin [get_pins -quiet $driver]
+            # spare cells' outputs are open and have no net
+            if {[llength $pin] == 1 && [$pin net] eq "NULL"} continue
             if {[llength $pin] != 1} {
                 set pin [get_ports -quiet $driver]
             }

@@ -86,15 +86,19 @@ scan-shift-top-fault: $(TOP_DIR)/$(SCAN_TOP_STAGE).odb $(LANE_DIR)/$(SCAN_LANE_S
 	  $(SIM_ONE_PORT) $(SIM_CELLS) tests/scan_shift_top_tb.sv > $(OWN_DIR)/scan_top_fault.f
 	$(call simulate,scan_shift_top_tb,$(OWN_DIR)/scan_top_fault.f,$(OWN_DIR)/scan_top_fault.log,+chain_file=$(OWN_DIR)/top_chains.txt)
 
-# release 1.3's netlists and layouts
-# The 170 MHz grade synthesizes and lays out as release 1.3 did: its synthesized netlists
-# and GDS equal release 1.3's byte for byte. The fault run must fail: it holds the 200 MHz
-# grade's build, whose period differs, to the same sums.
-.PHONY: release13-identity release13-identity-fault
+# release 1.4's synthesized netlists
+# The RTL, constraints and synthesis are release 1.4's, so both grades' synthesized
+# netlists of both levels equal release 1.4's byte for byte. The fault run must fail: it
+# holds the 200 MHz grade's netlists to the 170 MHz grade's sums.
+.PHONY: release14-identity release14-identity-fault
 
-release13-identity: $(LANE_DIR)/synth.v $(TOP_DIR)/synth.v $(LANE_DIR)/final.gds $(TOP_DIR)/final.gds
-	@test "$(GRADE)" = 170 || { echo "release13-identity holds the 170 MHz grade"; exit 1; }
-	cd $(BUILD) && sha256sum -c $(CURDIR)/tests/release13/identity.sha256
+IDENTITY_GRADES ?= 170 200
 
-release13-identity-fault:
-	cd $(BUILD)/g200 && sha256sum -c $(CURDIR)/tests/release13/identity.sha256
+release14-identity:
+	@test "$(GRADE)" = 170 || { echo "release14-identity runs from the 170 MHz grade's build folder"; exit 1; }
+	{ $(if $(filter 170,$(IDENTITY_GRADES)),grep -v g200/ tests/release14/identity.sha256;) \
+	  $(if $(filter 200,$(IDENTITY_GRADES)),grep g200/ tests/release14/identity.sha256;) } | \
+	  (cd $(BUILD) && sha256sum -c -)
+
+release14-identity-fault:
+	grep -v g200/ $(CURDIR)/tests/release14/identity.sha256 | (cd $(BUILD)/g200 && sha256sum -c -)
