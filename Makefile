@@ -304,6 +304,7 @@ include tests/mutants.mk
 include tests/divider.mk
 include tests/power.mk
 include flow/backend_top.mk
+include tests/functional_paths.mk
 include flow/clock_pairs.mk
 include doc/doc.mk
 include flow/handoff.mk

@@ -517,3 +517,74 @@ review, and the RTL, the bench and the model are release 1.3's for both grades.
        synthesized netlists and GDS equal release 1.3's byte for byte.
      - ``make release13-identity`` (and ``release13-identity-fault``, which must fail);
        the 170 MHz sign-off in the release run
+
+Spare cells (release 1.5)
+-------------------------
+
+The outline of the spare pool was reviewed against the requirements, the specification,
+the flow scripts, the sign-off configurations and the sign-off command's notes before any
+work (S1 to S5). The RTL, the bench, the model, the constraints and the limits are
+release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A dont_touch spare flop stops the tree builder. A spare flop with its clock tied
+       off fails the flow's constraint check as an unclocked register, and the scan
+       stitch refuses it. Spares inserted after the stitch need a second stitch, which
+       lengthens the chains while the shift benches read the first stitch's lengths.
+     - high
+     - The pool is inserted in the global-placement stage ahead of the one stitch. Each
+       spare flop is clocked from the ungated net of its domain, reset with it, stitched
+       like any flop and locked in place without dont_touch; combinational spares are
+       dont_touch. The chains hold 455 flops in a lane and 411 or 412 at the top.
+     - the floorplan and scan check's chain lengths and pool lines; ``make
+       scan-shift-lane`` and ``scan-shift-top`` at both grades; the flow's constraint
+       check at placement and after routing
+   * - S2
+     - A group is 174 um2 (180 with ``sg13g2_sdfrbpq_1``), not 150, so the pool alone puts
+       the 170 MHz lane at 53.29%, over the 53.0% its floorplan check allows.
+     - medium
+     - Sizes come from the kit's cells: 181.4 um2 a group with the three ties that the
+       fanout limit asks for, 192.3 um2 at the top. The 170 MHz lane recovered area
+       first, mostly the hold cells of the shadow-to-active tap transfers, and routes at
+       52.27% with 16 groups on a 4 x 4 grid.
+     - the floorplan check's utilization with the pool counted; the spare maps'
+       positions (``make handoff``)
+   * - S3
+     - Release 1.4's 170 MHz lane signs off at +0.093 ns of hold, under the 0.1 ns
+       repair margin, and recovery that removes hold cells lowers it further.
+     - medium
+     - The hold repair margin stays 0.1 ns at both levels. The lane's allowance for the
+       top's pin skew on clk_upd to clk_dsp falls from 0.2 to 0.1 ns at 170 MHz, which
+       removed 572 hold cells. Every hold slack stays positive; the falls of more than
+       10 ps are named with their paths in the run record (flat +0.037 ns and shift mode
+       +0.020 ns at a lane's shadow-to-active transfer).
+     - sign-off at the fast corner in both modes; ``make flat-timing`` at both grades
+   * - S4
+     - The release step compares the final GDS with release 1.3's, and the pool changes
+       both levels' GDS, so the release run stops there.
+     - medium
+     - ``release14-identity`` compares both grades' synthesized netlists with release
+       1.4's and no longer the GDS. The top is synthesized against the lane's timing
+       budget, release 1.4's view, so the lane's new layout leaves the top's netlist as
+       it was.
+     - ``make release14-identity`` in the release run, and
+       ``release14-identity-fault``, which must fail
+   * - S5
+     - A gather fix in metal alone needs antenna diodes that a metal change cannot add,
+       and groups near the gather's outputs and the register file that holds a new bit.
+     - high
+     - Every top group holds two ``sg13g2_antennanp``, four more diodes stand beside the
+       east output registers, four groups stand in the gather's placement region and one
+       at the register file.
+     - the spare map of the top; the metal-only change of the next release, checked by
+       sign-off's frozen table with ``keep = ["base_layers"]`` and the stricter antenna
+       deck (not yet run)

@@ -72,10 +72,12 @@ set clock_layers Metal3-Metal5
 set place_density 0.62
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_margin 0.0
-# At 200 MHz the lane's scan ports keep 1.0 ns of the cycle, and the first routed
-# layout met them by 0.015 ns in the flow, so repair aims 0.1 ns above zero there.
+# At 200 MHz the lane's scan ports keep 1.1 ns of the cycle. With the spare flops in the
+# chains, chain 5 starts at a shadow-bank register behind its clock gate, whose scan
+# input took a hold cell and then missed setup by 0.006 ns at sign-off while repair
+# aimed 0.1 ns above zero, so it aims 0.2 ns there.
 if {$grade == 200} {
-    set setup_margin 0.1
+    set setup_margin 0.2
 }
 set report_paths 5
 # The 170 MHz lane routed at 52.99% of its core with no spares, so it gives up cell size

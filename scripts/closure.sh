@@ -139,6 +139,7 @@ top_and_checks() {
         "mutant-probe mutant-probe"
         "divider-phase divider-phase"
         "divider-phase-netlist divider-phase-netlist"
+        "functional-paths functional-paths"
     )
     for check in "${checks[@]}"; do
         set -- $check
