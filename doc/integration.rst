@@ -57,20 +57,21 @@ macro of clk_dsp, clk_sym and clk_upd, the lanes' registers included. The specif
 holds every such sink between 4.4 and 5.1 ns at the slow corner. Only the divider
 registers and their reset synchronizer are exempt. They follow the 2.2 ns common delay
 after the root mux and are clocked about 2.1 ns after the pin at the slow corner. The flat
-clock report of the top and the lanes together, on the layout of release 1.3, gives:
+clock report of the top and the lanes together, on the 170 MHz layout of release 1.5
+(spare flops included), gives:
 
 ==============================  ===============  ===============
 Sinks                           Slow (ns)        Fast (ns)
 ==============================  ===============  ===============
-clk_dsp, 7,780 sinks            4.847 to 5.045   2.047 to 2.153
-clk_sym, 1,375 sinks            4.742 to 4.884   1.962 to 2.063
-clk_upd, 3,782 sinks            4.691 to 4.857   1.974 to 2.071
-clk_ring, 68 sinks              4.716 to 4.730   1.999 to 2.005
-west port registers (clk_sym)   4.766 to 4.870   1.997 to 2.039
-east port registers (clk_sym)   4.803 to 4.857   2.004 to 2.040
-report port registers           4.778 to 4.830   1.995 to 2.021
-ring port registers             4.716 to 4.730   1.999 to 2.005
-``div_sync_`` registers         4.976 to 5.024   2.094 to 2.121
+clk_dsp, 7,822 sinks            4.693 to 4.865   1.969 to 2.095
+clk_sym, 1,398 sinks            4.699 to 4.850   1.947 to 2.031
+clk_upd, 3,796 sinks            4.689 to 4.897   1.972 to 2.091
+clk_ring, 68 sinks              4.729 to 4.736   2.003 to 2.006
+west port registers (clk_sym)   4.732 to 4.846   1.973 to 2.023
+east port registers (clk_sym)   4.732 to 4.815   1.973 to 2.016
+report port registers           4.839 to 4.888   2.014 to 2.032
+ring port registers             4.729 to 4.736   2.003 to 2.006
+``div_sync_`` registers         4.781 to 4.852   2.026 to 2.036
 ==============================  ===============  ===============
 
 clk_ring is asynchronous to the rest and has no window of its own, but its tree is
@@ -79,9 +80,9 @@ delayed toward the same target of 4.8 ns and reaches about 4.7 ns.
 The neighbours' interface flops are balanced to 5.1 ns, counted from the point of the
 chip's clock tree that feeds the block's ``clk_dsp`` pin. The chip must therefore reach
 that pin and the neighbours' tree roots at the same time. A neighbour flop clocked at
-5.1 ns then sees the block's synchronous port registers 0.08 to 0.34 ns earlier at the
+5.1 ns then sees the block's synchronous port registers 0.21 to 0.37 ns earlier at the
 slow corner, within the specification's skew limit of 0.7 ns. The port budgets below
-count from the block's mean register arrival of each clock, which is 4.78 to 4.93 ns, so a
+count from the block's mean register arrival of each clock, which is 4.78 to 4.82 ns, so a
 neighbour whose flops are clocked later than that must take the difference from its own
 share.
 
@@ -238,9 +239,10 @@ the kit's top metal, so the chip grid can join the straps only at their ends on 
 and east edges, by TopMetal2 straps on the same tracks or by a ring that takes in the
 strap ends.
 
-Over the testbench's workload run at the typical corner a lane takes 28.6 mW and the
-block, its four lanes included, 130.3 mW, by the sign-off command (release 1.2: 34.6 and
-154.2 mW). About 13 mW of a lane's figure is its flops and 4.3 mW its clock tree. The run
+Over the testbench's workload run at the typical corner a lane takes 28.0 mW and the
+block, its four lanes included, 127.8 mW, by the sign-off command on release 1.5's
+layouts (release 1.3: 28.6 and 130.3 mW; release 1.2: 34.6 and 154.2 mW). About 13 mW of
+a lane's figure is its flops and 3.7 mW its clock tree. The run
 record Power respin breaks both down by unit and cell class, and gives the power of the
 steady traffic alone.
 
@@ -250,8 +252,8 @@ since their drops add:
 =======  ======  ============================  =============  ==================================
 Level    Share   Drop at sign-off              Run            Supplied at
 =======  ======  ============================  =============  ==================================
-lane     1.5%    0.048% (VSS)                  release 1.3    its TopMetal1 pins
-top      1.5%    0.100% (VDD), 0.086% (VSS)    release 1.3    every TopMetal2 strap, over its
+lane     1.5%    0.058%                        release 1.5    its TopMetal1 pins
+top      1.5%    0.117%                        release 1.5    every TopMetal2 strap, over its
                                                               whole length
 =======  ======  ============================  =============  ==================================
 
@@ -417,7 +419,7 @@ model cut short, and must fail.
 200 MHz speed grade
 -------------------
 
-The 200 MHz grade of release 1.4 has the same pins, pin order, function, latency, scan
+The 200 MHz grade of releases 1.4 and 1.5 has the same pins, pin order, function, latency, scan
 chains and supply straps as the 170 MHz design; its outline is larger, since its lanes
 hold their own cells at 52% (Specification, 200 MHz speed grade), and its hand-off views
 are its own (``make handoff GRADE=200``, in ``build/g200/handoff``).
@@ -425,12 +427,11 @@ are its own (``make handoff GRADE=200``, in ``build/g200/handoff``).
 - **Clocks.** The chip drives ``clk_dsp`` at 200 MHz (5.0 ns) from the same south-edge
   pin; clk_sym (20 ns) and clk_upd (10 ns) are made on the block as before. ``clk_ring``
   stays at 25 MHz and ``scan_clk`` at 20 MHz in shift mode.
-- **Insertion.** In the release run of commit ``3736f41`` (layouts equal to the working
-  build of commit ``acc18cd``), flat, every sink of
-  clk_dsp, clk_sym and clk_upd is clocked 4.713 to 4.994 ns after the ``clk_dsp`` pin at
-  the slow corner and 1.976 to 2.131 ns at the fast corner; the west port registers 4.835
-  to 4.991 ns, the east 4.850 to 4.906 ns, the report registers 4.751 to 4.832 ns and the
-  ``div_sync_`` registers 4.864 to 4.924 ns (slow). ``clk_ring`` reaches 3.97 ns.
+- **Insertion.** In release 1.5's layouts (commit ``611c3ce``), flat, every sink of
+  clk_dsp, clk_sym and clk_upd is clocked 4.709 to 5.045 ns after the ``clk_dsp`` pin at
+  the slow corner and 1.964 to 2.135 ns at the fast corner; the west port registers 4.796
+  to 4.896 ns, the east 4.805 to 4.925 ns, the report registers 4.866 to 4.899 ns and the
+  ``div_sync_`` registers 4.742 to 4.804 ns (slow). ``clk_ring`` reaches 4.70 ns.
 - **Port budgets.** The neighbours' budgets stay in ns: 10.6 ns in for the samples and
   9.4 ns for the phase words on clk_sym, 11.8 ns out for the DAC samples on clk_sym, 5.9 ns
   in and out for the reports on clk_upd and 16 ns on clk_ring, so a neighbour keeps its
@@ -443,12 +444,11 @@ are its own (``make handoff GRADE=200``, in ``build/g200/handoff``).
   the first output it rotates, as at 170 MHz: 140 ns at 200 MHz. Throughput is one
   sample a stream every four clk_dsp cycles, 200 MS/s in all.
 - **Power.** Over the bench's workload at 200 MHz at the typical corner a lane takes
-  32.5 mW and the block with its four lanes 148.9 mW by sign-off (goals 35.3 and
-  160.9 mW, 5% more energy per sample than release 1.3): 0.162 and 0.745 nJ per
-  clk_dsp cycle, against release 1.3's 0.168 and 0.766 nJ. The static drop at sign-off is
-  0.061% of 1.2 V in the lane and 0.159% in the top, each with its straps held at the
-  supply as for the 170 MHz design (Power, above). Figures from the release run of commit
-  ``3736f41``.
+  32.8 mW and the block with its four lanes 150.7 mW by sign-off (goals 35.3 and
+  160.9 mW): 0.164 and 0.754 nJ per clk_dsp cycle, against 0.164 and 0.752 nJ for the
+  170 MHz grade of release 1.5. The static drop at sign-off is 0.060% of 1.2 V in the lane
+  and 0.134% in the top, each with its straps held at the supply as for the 170 MHz design
+  (Power, above). Figures from the sign-off runs of release 1.5's layouts.
 
 Not covered by sign-off
 -----------------------

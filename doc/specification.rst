@@ -232,7 +232,9 @@ cells, of which 18,000 are logic and the rest buffers, inverters and ties). With
 for the clock tree and repair, cells and macro need 945,000 um2 of core at 52%, so the
 core is corrected to 784 by 1255 um (1.60:1) and the lane's outline, with its grid
 margin, to 794.4 by 1270.1 um. In the closure run of commit a10a8c2 the routed lane holds
-364,255 um2 of cells and reaches 52.3%. The macro sits unrotated at the north edge with
+364,255 um2 of cells and reaches 52.3%. Release 1.5's lane holds its spare pool too, at
+52.27% (363,564 um2 of cells, 2,903 um2 of them spares), after its hold cells on the
+shadow-to-active tap transfers were taken out. The macro sits unrotated at the north edge with
 its pins, all on its lower edge, facing south into the logic. The lane's pins are all on
 its south edge, the clocks at the centre and the ``bc_`` pins beside them. Lane signals
 use Metal1 to Metal5. The grid has Metal5 straps, which also cross the macro's Metal4
@@ -371,7 +373,8 @@ fractions of the period (0.7 P for the broadcast, P for the engine ports and 2 P
 The grade's outline follows its own cells. Its lane's first routed layout at 5.0 ns held
 371,491 um2 of cells; with the 150,650 um2 macro at 52% and 1.6:1 that is a core of
 791.04 by 1266.30 um and, with the grid margin, a lane of 801.60 by 1281.42 um
-(1,027,185 um2, the grade's die-area goal 1,028,000 um2). Four such lanes in a row with
+(1,027,185 um2, the grade's die-area goal 1,028,000 um2); with release 1.5's spare pool
+the lane routes at 52.59%. Four such lanes in a row with
 20 um channels and margins give a top core of 3306.72 by 2207.52 um at 1.5:1, and a die
 of 3326.88 by 2230.20 um (7,419,609 um2, goal 7,420,000 um2). The grade's power goals
 allow 5% more energy per output sample than release 1.3: 28.6 x 1.05 x 200/170 =

@@ -72,10 +72,10 @@ set clock_layers Metal3-Metal5
 set place_density 0.62
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_margin 0.0
-# At 200 MHz the lane's scan ports keep 1.1 ns of the cycle. With the spare flops in the
-# chains, chain 5 starts at a shadow-bank register behind its clock gate, whose scan
-# input took a hold cell and then missed setup by 0.006 ns at sign-off while repair
-# aimed 0.1 ns above zero, so it aims 0.2 ns there.
+# At 200 MHz the lane's scan ports keep 1.1 ns of the cycle. Chain 5 starts at a
+# shadow-bank register behind its clock gate; placed anew with the spare pool, its scan
+# input took a hold cell and missed setup by 0.006 ns at sign-off while repair aimed
+# 0.1 ns above zero, so it aims 0.2 ns there.
 if {$grade == 200} {
     set setup_margin 0.2
 }

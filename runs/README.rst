@@ -386,6 +386,67 @@ without the macros. The record of each run follows the table.
      - 0
      - 0
      - 341,040
+   * - spares-1, 170 MHz lane
+     - 1d53ae8 before the allowance
+     - prc_lane, spare pool, sizing for area
+     - GDS (flow timing only)
+     - +0.369 (flow)
+     - 0
+     - +0.114 (flow, fast)
+     - 0
+     - 0
+     - 372,219 (53.15%, over the band)
+   * - spares-2, 170 MHz lane
+     - 611c3ce
+     - prc_lane, spare pool, allowance 0.1 ns, sizing for area
+     - GDS, sign-off (whole, working build)
+     - +0.401
+     - 0
+     - +0.086 (fast, shift mode)
+     - 0
+     - 0
+     - 363,564 (52.27%)
+   * - spares-1, 200 MHz lane
+     - 1d53ae8
+     - prc_lane_200, spare pool
+     - GDS, sign-off (whole, working build)
+     - -0.006 (scan_in[5])
+     - -0.006
+     - +0.106 (fast)
+     - 0
+     - 0
+     - 375,149
+   * - spares-2, 200 MHz lane
+     - 611c3ce
+     - prc_lane_200, spare pool, repair aim 0.2 ns
+     - GDS, sign-off (whole, working build)
+     - +0.011
+     - 0
+     - +0.106 (fast)
+     - 0
+     - 0
+     - 376,132 (52.59%)
+   * - spares-2, 170 MHz top
+     - 611c3ce
+     - prc_top with the spares-2 lanes
+     - GDS, sign-off (slack, power, placement and others), flat timing and clock report
+     - +0.128 (sign-off); flat +0.081
+     - 0
+     - +0.094 (sign-off); flat +0.037, +0.020 in shift mode
+     - 0
+     - 0
+     - 336,778
+   * - spares-2, 200 MHz top
+     - 611c3ce
+     - prc_top_200 with the spares-2 lanes
+     - GDS, sign-off (slack, power, placement and others), flat timing and clock report
+     - +0.158 (sign-off); flat +0.057
+     - 0
+     - +0.056 (sign-off); flat +0.050, +0.039 in shift mode
+     - 0
+     - 0
+     - 345,168
+
 
 Records
 -------
@@ -408,3 +469,5 @@ Records
 * `Divider phase after each reset <divider-phase.rst>`_
 * `Power respin, release 1.3 <power-respin.rst>`_
 * `200 MHz speed grade, release 1.4 <speed-grade-200.rst>`_
+* `Release 1.4 review: energy per cycle and functional paths <release-1.4-review.rst>`_
+* `Spare pool, release 1.5 <spares.rst>`_
