@@ -1,19 +1,7 @@
 # spare cells
-# A pool of spare groups goes into the base layers after the first global placement and
-# ahead of the scan stitch, so that a later functional fix can be made in metal and vias
-# alone. Each group stands at a point that the level's rule gives (spare_points) and
-# holds the cells of spare_group_cells on rows near it, its own tie cells and one scan
-# flop with asynchronous reset:
-# - combinational spares have every input on one of the group's tie cells and their
-#   outputs open; they, their ties and the tie nets are dont_touch, so that repair neither
-#   resizes, removes nor buffers them, and their placement is locked;
-# - the spare flop is clocked from the ungated net of the clock that most registers near
-#   the group use, takes its reset from the nearest such register's reset net, has D on
-#   a tie and is stitched into the chains like any other flop; its placement is locked
-#   and it stays free of dont_touch, since the tree builder must reach its clock pin;
-# - at a level that sets spare_diodes, each group holds that many antenna diodes, and
-#   spare_extra_diodes places loose diodes by the same rule.
-# Every spare is named spare_<group>_<kind>_<index>; later steps find them by that name.
+# Every spare is named spare_<group>_<kind>_<index>, and later steps find it by that name.
+# The spare flop alone stays free of dont_touch, since the tree builder must reach its
+# clock pin; its locked placement keeps it where it stands.
 
 # the kit's fanout limit binds tie nets too, so the inputs share out over three ties
 set spare_tie_nets {

@@ -446,7 +446,48 @@ without the macros. The record of each run follows the table.
      - 0
      - 0
      - 345,168
-
+   * - release 1.5 run, 170 MHz lane
+     - 611c3ce
+     - prc_lane, spare pool, from an empty build folder
+     - GDS, release sign-off
+     - +0.401
+     - 0
+     - +0.086 (fast, shift mode)
+     - 0
+     - 0
+     - 363,564
+   * - release 1.5 run, 170 MHz top
+     - 611c3ce
+     - prc_top, spare pool, lanes of the same run
+     - GDS, release sign-off, extra DRC rules, antenna deck, flat timing and clock report
+       at the RC corners
+     - +0.128 (sign-off); flat +0.081
+     - 0
+     - +0.094 (sign-off); flat +0.037, +0.020 in shift mode
+     - 0
+     - 0
+     - 336,778
+   * - release 1.5 run, 200 MHz lane
+     - 611c3ce
+     - prc_lane_200, spare pool, from an empty build folder
+     - GDS, release sign-off
+     - +0.011
+     - 0
+     - +0.106 (fast)
+     - 0
+     - 0
+     - 376,132
+   * - release 1.5 run, 200 MHz top
+     - 611c3ce
+     - prc_top_200, spare pool, lanes of the same run
+     - GDS, release sign-off, extra DRC rules, antenna deck, flat timing and clock report
+       at the RC corners
+     - +0.158 (sign-off); flat +0.057
+     - 0
+     - +0.056 (sign-off); flat +0.050, +0.039 in shift mode
+     - 0
+     - 0
+     - 345,168
 
 Records
 -------

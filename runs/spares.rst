@@ -255,10 +255,67 @@ What failed on the way
 - A trial that kept the top's setup repair from changing the clock tree missed setup at
   the top by 0.035 ns (scan_out[28]) and was dropped.
 
+Release run
+-----------
+
+``make release`` on a clean clone of commit ``611c3ce``, with an empty build folder and
+sign-off version 1.6d, ran from 21:30 to 23:04 (1 hour 33 minutes) and passed every step
+of both grades. The closure now runs both tops' sign-offs side by side by default, the
+schedule of release 1.4's release run (3 hours 4 minutes, memory in use at most 39,936 MiB
+of 48,330 MiB); this run's memory was not sampled, and both tops' sign-offs took about
+3,100 s where release 1.4's took about 6,500 s. The run's GDS equal the working build's
+byte for byte (170 MHz lane ``2dedd25d79be33d8...``, top ``45b1591e0eabe72d...``;
+200 MHz lane ``a56e534980cdbb3c...``, top ``d7704bee2c90f3ac...``), so every figure above
+holds for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Step
+     - 170 MHz grade
+     - 200 MHz grade
+   * - layout of the lane, of the top (s)
+     - pass 49, pass 337
+     - pass 58, pass 377
+   * - flat timing, clock report, clock pairs, lane edge (s)
+     - pass 31, 21, 41, 48
+     - pass 30, 25, 50, 32
+   * - floorplan checks with the pool, scan shift of both levels, four-state check,
+       latency, probes, divider phase on RTL and netlists, functional paths
+     - all pass
+     - all pass
+   * - release 1.4's synthesized netlists, both grades
+     - pass (``release14-identity``)
+     - (checked in the 170 MHz step)
+   * - lane's sign-off, release bars (s)
+     - SIGNOFF PASS: 29 checks pass, 5 not applicable (558)
+     - SIGNOFF PASS: 29 checks pass, 5 not applicable (557)
+   * - top's sign-off, release bars (s)
+     - SIGNOFF PASS: 30 checks pass, 4 not applicable (3098)
+     - SIGNOFF PASS: 30 checks pass, 4 not applicable (3068)
+   * - top's DRC with the kit's extra rules, stricter antenna deck (s)
+     - pass (3860), 0 markers (876)
+     - pass (3805), 0 markers (912)
+   * - power tables (s)
+     - pass (589)
+     - pass (458)
+
+The not-applicable checks are lock (no locked copy beside a clone), frozen, rebuilt,
+faults, and levels at the lanes. Mutants: 28 of 30 and 18 of 20 at the lanes, 28 of 30
+and 15 of 20 at the tops, with the survivors of release 1.4. Coverage 99.9% of lines and
+99.4% (170 MHz) or 99.7% (200 MHz) of branches.
+
+The pool's share of the power, from the run's power tables (the project's own simulation
+of the whole workload, typical corner, zero-delay activity, so an estimate): 0.100 mW in
+each 170 MHz lane and 0.053 mW in the top's own cells, 0.45 mW of the block's 127.8 mW;
+0.124 and 0.056 mW at 200 MHz, 0.55 mW of 150.7 mW. Nearly all of it is the spare flops'
+clock pins; the tied combinational spares draw leakage alone.
+
 Not checked
 -----------
 
 - No metal-only change has been made with the pool yet; the next release will be the test
   of review row S5.
 - The top sign-offs' mutants, coverage, equivalence, DRC and LVS ran only in the release
-  run below.
+  run.

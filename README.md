@@ -18,28 +18,40 @@ grade's top ([picture](doc/images/prc_top_200_final.png)) has the same plan on a
 
 ## Releases
 
-Release 1.4 is the layouts that commit `3736f41` builds, byte for byte those of commit
-`90fc646` (the commits between change no layout):
-the 170 MHz design of release 1.3,
-unchanged, and beside it a 200 MHz speed grade of both levels
+Release 1.5 is the layouts that commit `611c3ce` builds (the commits after it change
+documents and comments only): both grades of release 1.4 with a pool of spare cells in
+the base layers of both levels ([Spare pool](runs/spares.rst)), so that the next change
+can be made in metal and vias alone. Each lane holds 16 spare groups on a 4 x 4 grid,
+each top 15 groups at the logic they serve, with two antenna diodes each and four more
+diodes at the east outputs: two inverters, two nand2, two nor2, an xor2, a mux2, an
+a21oi, a buf_4 and a scan flop with reset a group, inputs tied, and the flops clocked,
+reset and stitched like the design's own. Every layout changed for the pool. The RTL, the
+bench and model, the constraints and the limits are release 1.4's, and both grades'
+synthesized netlists equal release 1.4's byte for byte (`make release14-identity`); the
+top is synthesized against the lane's timing budget, release 1.4's view
+([budgets](budgets/README.rst)). The 170 MHz lane made room for its pool at its fixed
+outline by dropping the hold cells of its shadow-to-active tap transfers, whose repair
+allowance for the top's pin skew fell from 0.2 to 0.1 ns, and by sizing down where paths
+had slack: it routes at 52.27% with the pool, where release 1.4 routed at 52.99% without
+one. `make handoff` writes a spare map of each level and grade, and the
+[integration notes](doc/integration.rst) describe how a metal-only fix uses the pool.
+`make release` on a clean clone of commit `611c3ce`, from an empty build folder with
+sign-off 1.6d, ran from 21:30 to 23:04 (1 hour 33 minutes) with the default schedule
+and passed every step of both grades: SIGNOFF PASS under the release bars for
+`prc_lane`, `prc_top`, `prc_lane_200` and `prc_top_200` with their goals met, the
+project's checks of both grades, the identity with release 1.4's synthesized netlists,
+the extra DRC rules and the stricter antenna deck on both tops (0 markers), and the power
+tables of both grades; `make handoff` then wrote and read back the views and spare maps
+of both grades. The run's layouts equal those of the working build from which the run
+record takes its figures, byte for byte.
+
+Release 1.4 is the layouts that commit `3736f41` builds: the 170 MHz design of release
+1.3 and beside it a 200 MHz speed grade of both levels
 ([200 MHz speed grade](runs/speed-grade-200.rst)). Both grades come from one RTL, one
 bench and model, and one set of constraints and flow scripts; the grade is a variable of
 the build. The 200 MHz grade runs clk_dsp at 5.0 ns (clk_sym 20 ns, clk_upd 10 ns), keeps
 the neighbours' port budgets in ns, and has its own outline, which holds its own cells at
-52%. It closed with constraints and flow settings alone, so its RTL is release 1.3's: the
-top's setup repair runs again after each electrical repair, the lane's scan ports keep
-1.1 ns of the cycle and give the top's 2 mm wire the rest, and the lane's repair aims
-0.1 ns above zero. The 170 MHz grade's synthesized netlists and GDS equal release 1.3's
-byte for byte (`make release13-identity`). `make release TOPS_TOGETHER=1` on a clean
-clone of commit `3736f41` built both grades from an empty build folder in 3 hours
-4 minutes and passed every step: SIGNOFF PASS under the release bars for `prc_lane`,
-`prc_top`, `prc_lane_200` and `prc_top_200` with their goals met, the project's checks on
-both grades, the 170 MHz grade's identity with release 1.3, the extra DRC rules and the
-stricter antenna deck on both tops, and the power tables of both grades; `make handoff`
-then wrote and read back the views of both grades. A first release run, of commit
-`90fc646`, had passed every step but the 170 MHz top's mutant check, which timed out on
-one mutant while both tops' sign-offs shared the machine; both top configurations now set
-`patience = 2` ([200 MHz speed grade](runs/speed-grade-200.rst), Release run).
+52%. Its release run on a clean clone passed every step in 3 hours 4 minutes.
 
 Each earlier release is rebuilt by `make release` on a clean clone of its commit:
 
@@ -50,13 +62,15 @@ Each earlier release is rebuilt by `make release` on a clean clone of its commit
 | 1.2 | `7bf79a8` | release 1.1 with the transmit mute as an ECO on the routed top; its closure run builds 1.1 and then the ECO | [ECO 1](runs/eco-mute.rst) |
 | 1.3 | `d468b1e` | power respin from RTL, the mute in the RTL | [Power respin](runs/power-respin.rst) |
 | 1.4 | `3736f41` | release 1.3 at 170 MHz and a 200 MHz speed grade of both levels | [200 MHz speed grade](runs/speed-grade-200.rst) |
+| 1.5 | `611c3ce` | both grades with a spare pool in the base layers of both levels | [Spare pool](runs/spares.rst) |
 
 The build repeats bit for bit at the thread counts pinned in the Makefile.
 
 ## Targets and results
 
-Every figure comes from the clean-clone release run of commit `3736f41` (200 MHz speed
-grade, Release run); the 170 MHz grade's figures equal release 1.3's. Flat figures read the top's and the lanes' final netlists and
+Every figure comes from the clean-clone release run of commit `611c3ce` (Spare pool,
+Release run), whose layouts equal the working build's from which the run record takes
+its figures. Flat figures read the top's and the lanes' final netlists and
 parasitics together (the project's own scripts, at sign-off's RC corners: maximum RC at
 the slow corner, minimum at the fast); sign-off figures come from the `signoff` command,
 which extracts the routed layout itself and times the top with the lanes' timing views.
@@ -67,19 +81,21 @@ Where the two grades' limits differ, the limit column gives both.
 | Throughput, clk_dsp cycles per output sample | at most 4.0 | | 4.000 (bench `test=workload`) | at most 4.0 | | 4.000 |
 | Latency port to port, clk_sym cycles | at most 8, equal on all streams | | 7, 7, 7, 7 | the same | | 7, 7, 7, 7 |
 | Latency phase word to output, clk_sym cycles | at most 7 | | 7, 7, 7, 7 | the same | | 7, 7, 7, 7 |
-| Power, workload, typical corner (goal) | lane 31.1 mW, top 138.8 mW | 28.6 mW | 130.3 mW with the lanes | lane 35.3 mW, top 160.9 mW | 32.5 mW | 148.9 mW with the lanes |
-| Setup slack, slow corner, 5% OCV | not negative | +0.550 ns (sign-off) | +0.052 ns (sign-off); flat +0.076 ns | not negative | +0.074 ns (sign-off) | +0.161 ns (sign-off); flat +0.158 ns |
-| Hold slack, fast corner | not negative | +0.093 ns (sign-off) | +0.094 ns (sign-off); flat +0.082 ns, shift mode +0.032 ns | not negative | +0.112 ns (sign-off) | +0.094 ns (sign-off); flat +0.071 ns, shift mode +0.046 ns |
-| Clock insertion, slow corner | 4.4 to 5.1 ns | | 4.691 to 5.045 ns, every sink, flat | the same | | 4.713 to 4.994 ns, every sink, flat |
-| Skew within a domain, slow corner | at most 0.7 ns | | 0.198 ns | the same | | 0.251 ns |
-| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.282 ns, both corners | the same | | 0.201 ns, both corners |
-| Utilization | lane 52% | 53.0% routed (52.99% by sign-off) | 71.9% with the lanes as macros | lane 52% | 52.1% routed (52.09% by sign-off) | 71.8% with the lanes as macros |
+| Power, workload, typical corner (goal) | lane 31.1 mW, top 138.8 mW | 28.0 mW | 127.8 mW with the lanes | lane 35.3 mW, top 160.9 mW | 32.8 mW | 150.7 mW with the lanes |
+| Setup slack, slow corner, 5% OCV | not negative | +0.401 ns (sign-off) | +0.128 ns (sign-off); flat +0.081 ns | not negative | +0.011 ns (sign-off) | +0.158 ns (sign-off); flat +0.057 ns |
+| Worst functional setup path (scan left out), slow corner | not negative | +0.357 ns, `tag_sum[4]` to `u_accumulator.acc_q[32]` | +1.012 ns, engine; flat +0.277 ns, lane 0's reset recovery | not negative | +0.057 ns, the same lane path | +0.193 ns, input sample to serializer; flat +0.057 ns, lane 3's accumulator |
+| Hold slack, fast corner | not negative | +0.086 ns (sign-off) | +0.094 ns (sign-off); flat +0.037 ns, shift mode +0.020 ns | not negative | +0.106 ns (sign-off) | +0.056 ns (sign-off); flat +0.050 ns, shift mode +0.039 ns |
+| Clock insertion, slow corner | 4.4 to 5.1 ns | | 4.689 to 4.897 ns, every sink, flat | the same | | 4.709 to 5.045 ns, every sink, flat |
+| Skew within a domain, slow corner | at most 0.7 ns | | 0.208 ns | the same | | 0.336 ns |
+| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.120 ns, both corners | the same | | 0.269 ns, both corners |
+| Utilization | lane 52% | 52.3% routed (52.27% by sign-off) with the spare pool | 71.9% with the lanes as macros | lane 52% | 52.6% routed (52.59% by sign-off) with the spare pool | 71.8% with the lanes as macros |
+| Spare pool | about 1% of the logic cells | 16 groups, 224 cells, 2,903 um2 | 15 groups and 4 diodes, 244 cells, 2,907 um2 | the same | 16 groups, 224 cells, 2,903 um2 | 15 groups and 4 diodes, 244 cells, 2,907 um2 |
 | Aspect | lane 1.6:1, block 1.5:1 | 1.601 | 1.497 | the same | 1.601 | 1.497 |
 | Channels | at most 25 um | | 19.68 to 20.16 um | the same | | 19.68 to 20.16 um |
 | Die area (goal) | lane 1,010,000 um2, top 7,300,000 um2, at RTL freeze | 1,008,952 um2 | 7,293,044 um2 | lane 1,028,000 um2, top 7,420,000 um2, the grade's outline | 1,027,186 um2 | 7,419,608 um2 |
-| Static IR drop per level | 1.5% | 0.048% | 0.100% | 1.5% | 0.061% | 0.159% |
-| Placed cells | estimates: 84,500 in all, lane 18,000 | 22,644 (18,694 logic) | 21,116 own; 87,002 over both levels | the same | 22,842 (18,750 logic) | 21,895 own; 87,397 over both levels |
-| Scan chains | at most 500 flops, every chain shifts | 6 of 452 to 453 | 5 of 408 to 409 and the ring's 64, 30 chains shift | the same | 6 of 452 to 453 | 5 of 408 to 409 and the ring's 64, 30 chains shift |
+| Static IR drop per level | 1.5% | 0.058% | 0.117% | 1.5% | 0.060% | 0.134% |
+| Placed cells | estimates: 84,500 in all, lane 18,000 | 22,364 (18,694 logic) | 21,464 own; 87,002 over both levels | the same | 23,252 (18,750 logic) | 22,165 own; 87,397 over both levels |
+| Scan chains | at most 500 flops, every chain shifts | 6 of 455 | 5 of 411 to 412 and the ring's 64, 30 chains shift | the same | 6 of 455 | 5 of 411 to 412 and the ring's 64, 30 chains shift |
 | Coverage of lines, branches | 90% | | 99.9%, 99.4% | 90% | | 99.9%, 99.7% |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 15 of 20 | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 15 of 20 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) |
@@ -98,13 +114,15 @@ result after each reset on the RTL and on the final netlists
 ([Divider phase after each reset](runs/divider-phase.rst)); the power respin of release
 1.3 ([Power respin](runs/power-respin.rst)); the 200 MHz grade, its rounds, the worst
 paths of every clock pair at placement and after the tree, before and after, and its
-review rows G1 to G5 ([200 MHz speed grade](runs/speed-grade-200.rst)). The release run of release 1.4 (commit `3736f41`)
+review rows G1 to G5 ([200 MHz speed grade](runs/speed-grade-200.rst)); the spare pool
+of both levels and grades, its spare maps and checks, the 170 MHz lane's area recovery
+and review rows S1 to S5 ([Spare pool](runs/spares.rst)). The release run of release 1.5 (commit `611c3ce`)
 passed every step at both grades: all four configurations gave SIGNOFF PASS under the
 release bars with their goals met, and `tb/pending` lists no open item.
 
 The RTL was frozen for release 1.0 at commit `aab2536` and changed after freeze for
 release 1.3 (commits `04c7559`, the mute folded in, and `e80d121`, the power measures),
-for the reasons set out in the power record; release 1.4 changed no RTL. RTL changes
+for the reasons set out in the power record; releases 1.4 and 1.5 changed no RTL. RTL changes
 for the 200 MHz grade alone would sit behind the define `PRC_GRADE_200`, which its design
 files and synthesis set. The transmit mute's ECO scripts stay for a later ECO; the mute's
 patch and its sign-off configuration are at commit `7bf79a8`.
@@ -124,12 +142,14 @@ the 170 MHz grade's; the 200 MHz grade's sign-off runs both on the same RTL.
 Open and thin: four mutants survive the sign-off bench at the lane's level and seven at
 the top's, at both grades, since that bench may not reach inside the design;
 internal-state probes (`make mutant-probe`) show all of them ([Mutants](runs/mutants.rst)).
-The 170 MHz lane's routed utilization is 52.99%, at the upper end of 52% within one
-point, which leaves it no room for one more cell; the 200 MHz lane's is 52.09%. The
-170 MHz top's sign-off setup slack is +0.052 ns, on a scan input 2 mm from its lane; the
-200 MHz lane's is +0.074 ns, also on a scan input. Every level's worst setup path, at both
-grades, is a scan port in the functional mode. Placed cells over both levels are 87,002 at
-170 MHz and 87,397 at 200 MHz, against the specification's estimate of 84,500.
+No metal-only change has yet been made with the spare pool, so review row S5 waits for
+the next release. Several slacks fell with the pool and are named with their paths in
+the run record: the 170 MHz flat hold at a lane's shadow-to-active tap transfer (+0.037 ns,
+shift mode +0.020 ns, against +0.082 and +0.032 ns in release 1.4), the 200 MHz lane's
+sign-off setup (+0.011 ns on a scan input, against +0.074 ns), the 200 MHz flat setup at
+a lane's accumulator (+0.057 ns, against +0.158 ns) and the 200 MHz top's sign-off hold
+(+0.056 ns on a scan input, against +0.094 ns). Placed cells over both levels
+exceed the specification's estimate of 84,500.
 
 ## Use
 
@@ -157,26 +177,32 @@ final-top`, `make GRADE=200 flat-timing`, `make GRADE=200 signoff-top`).
 `make signoff` (or `make release`, with the release bars) starts from an empty build
 folder and builds both grades: each grade's lane to GDS and its views, each lane's
 sign-off beside its top's layout and the project's checks, then both tops' sign-offs
-side by side with `TOPS_TOGETHER=1` (one after the other by default), each with its DRC
+side by side (`TOPS_TOGETHER=0` runs them one after the other), each with its DRC
 under the kit's extra rules and the stricter antenna deck beside it, and last the power
 tables (`make power-tables`). `CLOSURE_GRADES=170` builds one grade. It stops at the
 first failed step, names it, and writes each grade's `closure/summary.md` (`build/` and
-`build/g200/`), from which the table above is taken. At commit `3736f41`, with the tops side by side
-(`TOPS_TOGETHER=1`), it took 3 hours 4 minutes with the power tables, in at most 40 GB of
-memory; the schedule with the tops in turn, the default, has not yet run whole.
+`build/g200/`), from which the table above is taken. At commit `611c3ce` it took 1 hour
+33 minutes with the power tables, the tops' sign-offs side by side (the default since
+release 1.5, the schedule that release 1.4's run used); release 1.4's run of the same
+schedule took 3 hours 4 minutes in at most 40 GB of memory. `TOPS_TOGETHER=0` runs the
+tops' sign-offs one after the other and has not run whole.
 
 `make handoff` writes the views for chip integration of the lane and the top of both
 grades to `build/handoff/` and `build/g200/handoff/`:
 GDS, LEF with supply pins, Liberty at the slow, typical and fast corners, netlists with
 and without supply pins, SPEF at three extraction corners, the SDC of both modes and a
-manifest of checksums, and reads every view back with KLayout and OpenSTA. The
+manifest of checksums, and the spare map of each level (every spare's cell, place, group
+and clock), and reads every view back with KLayout and OpenSTA and the spare maps against
+the databases. The
 [integration notes](doc/integration.rst) describe them.
 
 Other targets: `make final-lane`, `make final-top`, `make flat-timing`,
 `make clock-report`, `make clock-pairs`, `make exception-paths`, `make xcheck`,
 `make latency`, `make scan-shift-lane`, `make scan-shift-top`, `make divider-phase`,
 `make mutant-probe`, `make pin-map`, `make lane-edge`, `make antenna-top`,
-`make power-tables`, `make release13-identity`, `make stage-pairs-lane-place` (and the
+`make power-tables`, `make release14-identity`, `make functional-paths`,
+`make check-spares-fault` and `make spare-map-fault` (both must fail),
+`make stage-pairs-lane-place` (and the
 other levels and stages), and for a later ECO `make eco-final` and `make eco-checks`.
 
 ## Documents
@@ -188,7 +214,7 @@ other levels and stages), and for a later ECO `make eco-final` and `make eco-che
 - [Integration notes](doc/integration.rst): pins, clocks and insertion, port budgets,
   resets, scan, power and the hand-off views.
 - [Design review](doc/design_review.rst): findings R1 to R17, I1 to I10, M1 to M6, P1 to
-  P6, W1 to W4 and G1 to G5, and their tests.
+  P6, W1 to W4, G1 to G5 and S1 to S5, and their tests.
 - [Power measures of release 1.3](doc/power_measures.rst): the lane's datapath measures,
   their timing and their estimates.
 - [Runs](runs/README.rst): the run table and records.
