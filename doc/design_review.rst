@@ -515,8 +515,9 @@ review, and the RTL, the bench and the model are release 1.3's for both grades.
        RTL changes would sit behind the define ``PRC_GRADE_200``, which the grade's
        design file and synthesis set, but none was needed. The 170 MHz grade's
        synthesized netlists and GDS equal release 1.3's byte for byte.
-     - ``make release13-identity`` (and ``release13-identity-fault``, which must fail);
-       the 170 MHz sign-off in the release run
+     - ``make release13-identity`` (and ``release13-identity-fault``, which must fail)
+       in release 1.4's run, replaced in release 1.5 by ``release14-identity`` (S4); the
+       170 MHz sign-off in the release run
 
 Spare cells (release 1.5)
 -------------------------

@@ -23,9 +23,9 @@ documents and comments only): both grades of release 1.4 with a pool of spare ce
 the base layers of both levels ([Spare pool](runs/spares.rst)), so that the next change
 can be made in metal and vias alone. Each lane holds 16 spare groups on a 4 x 4 grid,
 each top 15 groups at the logic they serve, with two antenna diodes each and four more
-diodes at the east outputs: two inverters, two nand2, two nor2, an xor2, a mux2, an
-a21oi, a buf_4 and a scan flop with reset a group, inputs tied, and the flops clocked,
-reset and stitched like the design's own. Every layout changed for the pool. The RTL, the
+diodes at the east outputs. A group holds two inverters, two nand2, two nor2, an xor2, a
+mux2, an a21oi, a buf_4 and a scan flop with reset, its inputs tied; the flops are
+clocked, reset and stitched like the design's own. Every layout changed for the pool. The RTL, the
 bench and model, the constraints and the limits are release 1.4's, and both grades'
 synthesized netlists equal release 1.4's byte for byte (`make release14-identity`); the
 top is synthesized against the lane's timing budget, release 1.4's view
@@ -168,7 +168,7 @@ its floorplan and scan check, equivalence of the placed lane with the RTL, and t
 constraint checks of both levels; `make ci-grade GRADE=200` runs the 200 MHz grade's
 design and bench checks, its lane through placement with the floorplan, scan and
 equivalence checks, and its early checks of both levels. `.ci/run` runs both side by
-side (17.6 minutes on a clean clone of commit `e9d5ad7` with an empty home folder).
+side (7.3 minutes, 438 s, on a clean clone of commit `ffc1d93` with an empty home folder).
 
 Every target builds the 170 MHz grade in `build/`; `make GRADE=200 TARGET` builds the
 200 MHz grade in `build/g200/` with the same scripts (for example `make GRADE=200
