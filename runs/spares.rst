@@ -240,6 +240,21 @@ The falls of more than 10 ps, with their causes:
   buffered anew with the pool (an input buffer, a long-wire buffer and a hold cell), and
   reads 0.038 ns less at sign-off.
 
+- 200 MHz top setup, +0.161 to +0.158 ns: the worst path is now scan_in[22] into lane 3's
+  scan input (release 1.4: scan_in[10] into lane 1), a 2 mm wire across the band that was
+  buffered anew with the pool.
+- 170 MHz flat worst functional path, +0.350 to +0.277 ns: a recovery path from lane 0's
+  reset synchronizer to an active-bank register's reset pin through the lane's reset
+  tree, 15 cells, most of them ``sg13g2_buf_1`` at a fanout of 8; sizing for area took the
+  slack there, and the serializer path of release 1.4 no longer binds.
+- 200 MHz top's worst functional path, +0.334 to +0.193 ns: an input sample register to
+  the serializer's data register (``u_input.sample_i[22]`` to ``serial_data[22]``), four
+  cells that take 3.0 ns driving the band's long nets; the same kind of wire as release
+  1.4's serializer path, placed anew.
+- Under 10 ps: the 170 MHz lane's sign-off hold, +0.093 to +0.086 ns (shift mode, cap_addr[1]
+  into the capture macro), and the 200 MHz lane's, +0.112 to +0.106 ns (scan_in[5], the
+  path with the new hold cell above).
+
 What failed on the way
 ----------------------
 
@@ -266,7 +281,9 @@ of 48,330 MiB); this run's memory was not sampled, and both tops' sign-offs took
 3,100 s where release 1.4's took about 6,500 s. The run's GDS equal the working build's
 byte for byte (170 MHz lane ``2dedd25d79be33d8...``, top ``45b1591e0eabe72d...``;
 200 MHz lane ``a56e534980cdbb3c...``, top ``d7704bee2c90f3ac...``), so every figure above
-holds for it.
+holds for it. The later commits change comments and documents only: the
+working tree at commit ``4f15c9a`` rebuilt all four layouts at the pinned thread counts,
+and their GDS equal the run's byte for byte.
 
 .. list-table::
    :header-rows: 1
