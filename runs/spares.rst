@@ -281,9 +281,10 @@ of 48,330 MiB); this run's memory was not sampled, and both tops' sign-offs took
 3,100 s where release 1.4's took about 6,500 s. The run's GDS equal the working build's
 byte for byte (170 MHz lane ``2dedd25d79be33d8...``, top ``45b1591e0eabe72d...``;
 200 MHz lane ``a56e534980cdbb3c...``, top ``d7704bee2c90f3ac...``), so every figure above
-holds for it. The later commits change comments and documents only: the
-working tree at commit ``4f15c9a`` rebuilt all four layouts at the pinned thread counts,
-and their GDS equal the run's byte for byte.
+holds for it. The later commits change comments and documents only: at
+commit ``4f15c9a`` the working tree rebuilt both lanes at the pinned thread counts, whose
+GDS equal the run's byte for byte, and both tops from their global placement, which came
+out byte for byte as before, so the later stages stood.
 
 .. list-table::
    :header-rows: 1
