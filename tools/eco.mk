@@ -36,6 +36,14 @@ define eco_layout
 	$(PNR_TOOL) $(PNR_FLAGS) -log $(ECO_DIR)/logs/eco_patch.log flow/eco_patch.tcl > /dev/null
 endef
 
+# the change in metal alone, by spare cells, on the released database in $(ECO_RELEASE)
+define eco_spares_layout
+	mkdir -p $(ECO_DIR)/logs
+	FLOW_LEVEL=prc_top FLOW_BUILD=$(BUILD) FLOW_RESULTS=$(ECO_RELEASE) FLOW_SDC=$(SDC_prc_top) \
+	FLOW_THREADS=$(THREADS) FLOW_HOOKS=tools/hooks ECO_DIR=$(ECO_DIR) \
+	$(PNR_TOOL) $(PNR_FLAGS) -log $(ECO_DIR)/logs/eco_spares.log flow/eco_spares.tcl > /dev/null
+endef
+
 # equivalence of the patched database with the patched RTL, scan held off
 define eco_equivalence
 	rm -rf $(ECO_DIR)/eqcheck && mkdir -p $(ECO_DIR)/eqcheck/in
