@@ -1,8 +1,10 @@
 # functional ECO on the routed top
 # The patches in eco/ are applied to a copy of rtl/, model/ and tb/, which is
 # synthesized with the released settings. Its changed registers are proved against the
-# released netlist, and their cones are copied into the released database in
-# ECO_RELEASE, which stays as it is. ECO_SOURCE names another patched copy to use instead.
+# released netlist. ECO_METHOD=spares (the default) makes the change in metal alone with
+# the spare pool of the released database in ECO_RELEASE; ECO_METHOD=cones copies the
+# cones of the changed registers into it as new cells. ECO_RELEASE stays as it is.
+# ECO_SOURCE names another patched copy to use instead.
 include tools/eco.mk
 
 ECO_DIR := $(BUILD)/eco
@@ -51,12 +53,22 @@ eco-compare: $(ECO_COMPARE)/changes.txt
 $(ECO_DIR)/cones.txt: $(ECO_COMPARE)/changes.txt tools/eco_cones.tcl
 	$(call eco_cones)
 
+ECO_METHOD ?= spares
+
+ifeq ($(ECO_METHOD),spares)
+$(ECO_DIR)/eco.sum: $(ECO_RELEASE)/final.odb FORCE
+	$(call content_sum,$(ECO_RELEASE)/final.odb $(TOP_CORNER_VIEWS) $(ECO_SETTINGS) flow/eco_spares.tcl)
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sum
+	$(call eco_spares_layout)
+else
 $(ECO_DIR)/eco.sum: $(ECO_DIR)/cones.txt $(ECO_RELEASE)/final.odb FORCE
 	$(call content_sum,$< $(ECO_RELEASE)/final.odb $(ECO_RELEASE)/final.spef $(TOP_CORNER_VIEWS) \
 	  $(ECO_SETTINGS) flow/eco_patch.tcl)
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sum
 	$(call eco_layout)
+endif
 
 $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/eco_nets.txt: $(ECO_DIR)/eco.odb
 
@@ -77,8 +89,12 @@ ECO_LANE_NETLIST ?= $(LANE_DIR)/final.v
 eco-check-floorplan: $(ECO_DIR)/eco.odb
 	$(call check_layout,prc_top,$<)
 
+# The spare flops are stitched already, so a change by spares keeps the released chains,
+# which the patch step checks.
+ECO_CHAIN_LOG := $(if $(filter spares,$(ECO_METHOD)),$(ECO_RELEASE)/logs/place_global.log,$(ECO_DIR)/logs/eco_patch.log)
+
 $(ECO_DIR)/chains.txt: $(ECO_DIR)/eco.odb tests/scan_lengths.tcl
-	tclsh tests/scan_lengths.tcl $@ $(ECO_DIR)/logs/eco_patch.log $(LANE_DIR)/logs/place_global.log 4
+	tclsh tests/scan_lengths.tcl $@ $(ECO_CHAIN_LOG) $(LANE_DIR)/logs/place_global.log 4
 
 eco-scan-shift: $(ECO_DIR)/eco.odb $(ECO_DIR)/chains.txt
 	printf '%s\n' -DFUNCTIONAL -Itests $(ECO_DIR)/eco.v $(ECO_LANE_NETLIST) $(SIM_TWO_PORT) $(SIM_ONE_PORT) \

@@ -55,6 +55,54 @@ proc lower_shapes {net statements} {
     return $found
 }
 
+# the kept statement below the frozen layers nearest to the pins that no kept wiring reaches
+proc nearest_lower_statement {net kept} {
+    global top_level
+    set lower [lower_shapes $net $kept]
+    set places {}
+    foreach iterm [$net getITerms] {
+        set shapes {}
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer rect
+            lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+        if {![any_touch $shapes $lower]} {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            lappend places [list $pin_x $pin_y]
+        }
+    }
+    if {[llength $places] == 0} {
+        return {}
+    }
+    set x 0
+    set y 0
+    foreach place $places {
+        set x [expr {$x + [lindex $place 0] / double([llength $places])}]
+        set y [expr {$y + [lindex $place 1] / double([llength $places])}]
+    }
+    set own_pins [pin_shapes $net]
+    set best {}
+    set found {}
+    foreach statement $kept {
+        if {[is_patch $statement]} {
+            continue
+        }
+        foreach shape [statement_shapes $net $statement] {
+            lassign $shape layer x1 y1 x2 y2
+            set level [[[tech] findLayer $layer] getRoutingLevel]
+            if {$level > $top_level || $level < $::bottom_level || [any_touch [list $shape] $own_pins]} {
+                continue
+            }
+            set distance [expr {max(0, $x1 - $x, $x - $x2) + max(0, $y1 - $y, $y - $y2)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set found [list $statement]
+            }
+        }
+    }
+    return $found
+}
+
 proc branch_net {net kept} {
     global top_level
     set wire [$net getWire]
@@ -97,7 +145,10 @@ proc branch_net {net kept} {
             }
         }
     }
-    set serving [serving_statements $net $kept [concat $upper $ends]]
+    # The kept lower wiring nearest to the new pins stays too, since the branch will join
+    # there: wiring above the top layer that leads on to it must keep serving a pin.
+    set near [nearest_lower_statement $net $kept]
+    set serving [serving_statements $net $kept [concat $upper $ends $near]]
     foreach statement $kept {
         if {$statement ni $serving} {
             lappend ::pruned "[$net getName]: [statement_text $statement]"
