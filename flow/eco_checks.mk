@@ -12,6 +12,15 @@ ECO_PAIRS := eco-clock-pairs-func-slow eco-clock-pairs-func-fast eco-clock-pairs
 ECO_EDGE := eco-lane-edge-func-slow eco-lane-edge-func-fast eco-lane-edge-shift-slow eco-lane-edge-shift-fast
 ECO_PATHS := eco-paths-func-slow eco-paths-func-fast eco-paths-shift-slow eco-paths-shift-fast
 
+# registers that the change added: the cones' new registers, or the spare flops it used
+ECO_ADDED := $(if $(filter spares,$(ECO_METHOD)),$(ECO_DIR)/spare_registers.txt,$(ECO_COMPARE)/new_registers.txt)
+
+# The clock report watches the changed and the added registers, each instance in the
+# third field, and holds their skew to the limit within a domain.
+$(ECO_DIR)/clock_watch.txt: $(ECO_COMPARE)/changes.txt $(ECO_DIR)/eco.odb
+	sed -E 's/^register (\{[^}]*\}|[^ ]+) ([^ ]+) /register \2 /' $(ECO_COMPARE)/changes.txt > $@
+	cat $(ECO_ADDED) >> $@
+
 eco_mode = $(firstword $(subst -, ,$(1)))
 eco_corner = $(lastword $(subst -, ,$(1)))
 eco_sdc = $(if $(filter shift,$(call eco_mode,$(1))),$(SDC_SHIFT_prc_top),$(SDC_prc_top))
@@ -32,9 +41,9 @@ $(ECO_FLAT): eco-flat-timing-%: $(ECO_FLAT_INPUTS)
 	$(call level_script,prc_top,scripts/flat_timing.tcl,FLOW_SDC=$(call eco_sdc,$*) TIMING_MODE=$(call eco_mode,$*) \
 	  TIMING_CORNER=$(call eco_corner,$*),$(ECO_FLAT_REPORTS)/$(subst -,_,$*).rpt)
 
-$(ECO_CLOCK): eco-clock-report-%: $(ECO_FLAT_INPUTS)
+$(ECO_CLOCK): eco-clock-report-%: $(ECO_FLAT_INPUTS) $(ECO_DIR)/clock_watch.txt
 	$(call level_script,prc_top,scripts/clock_report.tcl,FLOW_SDC=$(SDC_prc_top) TIMING_CORNER=$* \
-	  CLOCK_WATCH=$(ECO_COMPARE)/new_registers.txt,$(ECO_FLAT_REPORTS)/clock_$*.rpt)
+	  CLOCK_WATCH=$(ECO_DIR)/clock_watch.txt,$(ECO_FLAT_REPORTS)/clock_$*.rpt)
 
 $(ECO_PAIRS): eco-clock-pairs-%: $(ECO_FLAT_INPUTS)
 	$(call level_script,prc_top,scripts/clock_pairs.tcl,FLOW_SDC=$(call eco_sdc,$*) TIMING_MODE=$(call eco_mode,$*) \
@@ -52,7 +61,7 @@ $(ECO_PATHS): eco-paths-%: $(ECO_DIR)/final.odb $(ECO_DIR)/final_max.spef $(ECO_
   $(TOP_CORNER_VIEWS) scripts/eco_paths.tcl
 	$(call level_script,prc_top,scripts/eco_paths.tcl,FLOW_SDC=$(call eco_sdc,$*) TIMING_MODE=$(call eco_mode,$*) \
 	  TIMING_CORNER=$(call eco_corner,$*) ECO_CHANGES=$(ECO_COMPARE)/changes.txt \
-	  ECO_NEW_REGISTERS=$(ECO_COMPARE)/new_registers.txt,$(ECO_FLAT_REPORTS)/paths_$(subst -,_,$*).rpt)
+	  ECO_NEW_REGISTERS=$(ECO_ADDED),$(ECO_FLAT_REPORTS)/paths_$(subst -,_,$*).rpt)
 
 # equivalence of the final netlist, after routing and fill, with the patched RTL
 eco-equivalence-final: $(ECO_DIR)/final.odb
@@ -75,6 +84,25 @@ eco-divider-phase-netlist: $(ECO_DIR)/final.odb
 	  $(SIM_CELLS) tests/divider_phase_tb.sv > $(ECO_OWN_DIR)/divider_phase_netlist.f
 	$(call simulate,divider_phase_tb,$(ECO_OWN_DIR)/divider_phase_netlist.f,$(ECO_OWN_DIR)/divider_phase_netlist.log)
 
+# the four-state reset check, the latency and the divider phase on the patched RTL
+.PHONY: eco-xcheck eco-latency eco-divider-phase eco-antenna
+
+eco-xcheck: $(ECO_COPY)/applied
+	$(call rtl_list,$(ECO_OWN_DIR)/xcheck.f,$(ECO_COPY)/rtl,tests/xcheck_tb.sv)
+	$(call simulate,xcheck_tb,$(ECO_OWN_DIR)/xcheck.f,$(ECO_OWN_DIR)/xcheck.log)
+
+eco-latency: $(ECO_COPY)/applied
+	$(call rtl_list,$(ECO_OWN_DIR)/latency.f,$(ECO_COPY)/rtl,tests/latency_tb.sv)
+	$(call simulate,latency_tb,$(ECO_OWN_DIR)/latency.f,$(ECO_OWN_DIR)/latency.log)
+
+eco-divider-phase: $(ECO_COPY)/applied
+	$(call rtl_list,$(ECO_OWN_DIR)/divider_phase.f,$(ECO_COPY)/rtl,tests/divider_phase_tb.sv)
+	$(call simulate,divider_phase_tb,$(ECO_OWN_DIR)/divider_phase.f,$(ECO_OWN_DIR)/divider_phase.log)
+
+# the stricter antenna deck on the ECO'd top's GDS with the lanes in it
+eco-antenna: $(ECO_DIR)/final.gds
+	$(MAKE) --no-print-directory antenna-top ANTENNA_GDS=$(ECO_DIR)/final.gds ANTENNA_DIR=$(ECO_OWN_DIR)/antenna
+
 # every check on the ECO'd top
 eco-checks: eco-flat-timing eco-clock-report eco-clock-pairs eco-lane-edge eco-paths eco-equivalence-final \
-	eco-check-floorplan-final eco-scan-shift-final eco-divider-phase-netlist
+	eco-check-floorplan-final eco-scan-shift-final eco-divider-phase-netlist eco-xcheck eco-latency eco-divider-phase

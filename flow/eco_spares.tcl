@@ -58,8 +58,8 @@ proc spare {group function use} {
             fail "spare_${group}_$function is in use already"
         }
     }
+    lappend used [list [$inst getName] [[$inst getMaster] getName] $group $use [$inst isDoNotTouch]]
     $inst setDoNotTouch 0
-    lappend used [list [$inst getName] [[$inst getMaster] getName] $group $use]
     return $inst
 }
 
@@ -413,9 +413,10 @@ move_pin $diode A $offset_band
 
 # dont_touch again
 # Every used spare and every tie net of the pool is held as released, so that no later
-# repair resizes or rewires the change.
+# repair resizes or rewires the change. The flop keeps its released state, free of
+# dont_touch, since the tree builder had to reach its clock pin.
 foreach item $used {
-    [[block] findInst [lindex $item 0]] setDoNotTouch 1
+    [[block] findInst [lindex $item 0]] setDoNotTouch [lindex $item 4]
 }
 foreach net [[block] getNets] {
     if {[string match spare_*_tie_* [$net getName]]} {
@@ -474,10 +475,17 @@ foreach line $changed_nets {
     puts $out $line
 }
 close $out
+set out [open $eco_dir/spare_registers.txt w]
+foreach item $used {
+    if {[[[[block] findInst [lindex $item 0]] getMaster] isSequential]} {
+        puts $out [list [plain_name [lindex $item 0]] [lindex $item 1] [lindex $item 0]]
+    }
+}
+close $out
 set out [open $eco_dir/spares_used.tsv w]
 puts $out "# instance\tcell\tgroup\tuse"
 foreach item $used {
-    puts $out [join [list [plain_name [lindex $item 0]] {*}[lrange $item 1 end]] \t]
+    puts $out [join [list [plain_name [lindex $item 0]] {*}[lrange $item 1 3]] \t]
 }
 close $out
 

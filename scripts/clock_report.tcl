@@ -151,6 +151,13 @@ if {[info exists ::env(CLOCK_WATCH)] && $::env(CLOCK_WATCH) ne ""} {
     }
     if {[llength $times] > 0} {
         report_line "INFO insertion [summary "listed registers $corner" $times]"
+        set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        set verdict [expr {$spread <= $skew_limit ? "PASS" : "FAIL"}]
+        report_line [format "%s skew among the listed registers at %s is %.3f ns, limit %.1f ns" \
+            $verdict $corner $spread $skew_limit]
+        if {$verdict eq "FAIL"} {
+            incr misses
+        }
     } else {
         report_line "FAIL no listed register in $::env(CLOCK_WATCH)"
         incr misses

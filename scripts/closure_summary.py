@@ -97,6 +97,11 @@ def main():
     suffix = "_200" if "--grade=200" in sys.argv[3:] else ""
     lane_name, top_name = f"prc_lane{suffix}", f"prc_top{suffix}"
     closure = build / "closure"
+    # After an ECO the released top is the ECO'd one, and its checks' steps carry the
+    # prefix eco-. The top before the change is judged by its record.
+    top_checks = "eco-" if with_eco else ""
+    if with_eco:
+        top_name = "prc_top_eco"
     rows = []
     problems = []
 
@@ -123,7 +128,7 @@ def main():
         if status != "pass":
             problems.append(f"step {name}: {status}")
 
-    flat = build / "prc_top" / "reports" / "flat"
+    flat = build / ("eco" if with_eco else "prc_top") / "reports" / "flat"
     func_slow = read(flat / "func_slow.rpt")
     func_fast = read(flat / "func_fast.rpt")
     shift_fast = read(flat / "shift_fast.rpt")
@@ -149,21 +154,22 @@ def main():
         crossing = max(crossing, *(abs(float(value)) for value in skews))
 
     lane_plan = read(closure / "floorplan-lane.log")
-    top_plan = read(closure / "floorplan-top.log")
+    top_plan = read(closure / f"{top_checks}floorplan{'' if with_eco else '-top'}.log")
     lane_util = find(r"^\w+\s+utilization: (\S+)%", lane_plan, "floorplan-lane.log").group(1)
-    top_util = find(r"^INFO\s+utilization: (\S+)%", top_plan, "floorplan-top.log").group(1)
+    top_util = find(r"^INFO\s+utilization: (\S+)%", top_plan, "the top's floorplan log").group(1)
     lane_aspect = find(r"^\w+\s+aspect: (\S+)", lane_plan, "floorplan-lane.log").group(1)
-    top_aspect = float(find(r"^\w+\s+aspect: (\S+)", top_plan, "floorplan-top.log").group(1))
-    channels = find(r"^\w+\s+lane channels: channels (.+?) um,", top_plan, "floorplan-top.log").group(1).split()
+    top_aspect = float(find(r"^\w+\s+aspect: (\S+)", top_plan, "the top's floorplan log").group(1))
+    channels = find(r"^\w+\s+lane channels: channels (.+?) um,", top_plan, "the top's floorplan log").group(1).split()
     channels = [float(value) for value in channels]
 
     lane_scan = find(r"^scan: (\d+) chains, (\d+) flops.*?(\d+) chains failed", read(closure / "scan-shift-lane.log"),
                      "scan-shift-lane.log")
-    top_scan = find(r"^scan: (\d+) chains, (\d+) flops.*?(\d+) chains failed", read(closure / "scan-shift-top.log"),
-                    "scan-shift-top.log")
+    top_scan_log = "eco-scan-shift.log" if with_eco else "scan-shift-top.log"
+    top_scan = find(r"^scan: (\d+) chains, (\d+) flops.*?(\d+) chains failed", read(closure / top_scan_log),
+                    top_scan_log)
     latency = find(r"^latency: port to port (\d+ \d+ \d+ \d+), phase to output (\d+ \d+ \d+ \d+)",
-                   read(closure / "latency.log"), "latency.log")
-    find(r"^xcheck PASS", read(closure / "xcheck.log"), "xcheck.log")
+                   read(closure / f"{top_checks}latency.log"), f"{top_checks}latency.log")
+    find(r"^xcheck PASS", read(closure / f"{top_checks}xcheck.log"), f"{top_checks}xcheck.log")
 
     # targets table
     setup = both("setup_slack_ns", "{:+.3f} ns")
@@ -216,20 +222,25 @@ def main():
                  f"SIGNOFF {levels['prc_top'][0]['verdict']} ({levels['prc_top'][1]} checks"
                  f"{', release' if levels['prc_top'][0]['release'] else ''})"))
 
-    # the top after the ECO
+    # the top before and after the ECO
+    # Before the change, the sign-off figures are the record's of the released top, whose
+    # GDS this run rebuilt byte for byte, and the flat figures this run's on it.
     eco_rows = []
     if with_eco:
-        report, passed, failed, eco = signoff_report(build, "prc_top_eco")
-        if report["verdict"] != "PASS":
-            problems.append(f"prc_top_eco: sign-off verdict {report['verdict']}, failed: {', '.join(failed)}")
+        record = {}
+        for line in read(Path("runs") / "signoff.csv").splitlines()[1:]:
+            name, key, value = line.split(",")
+            if name == "prc_top":
+                record[key] = float(value)
         before = flat_figures(build / "prc_top" / "reports" / "flat", "prc_top")
-        after = flat_figures(build / "eco" / "reports" / "flat", "eco")
-        eco_scan = find(r"^scan: (\d+) chains, (\d+) flops.*?(\d+) chains failed", read(closure / "eco-scan-shift.log"),
-                        "eco-scan-shift.log")
+        after = flat_figures(flat, "eco")
+        eco = top_figures
+        base_scan = find(r"^scan: (\d+) chains, (\d+) flops.*?(\d+) chains failed",
+                         read(closure / "scan-shift-top.log"), "scan-shift-top.log")
         eco_rows = [
-            ("Setup slack, slow corner (sign-off)", f"{figure(top_figures, 'setup_slack_ns', 'prc_top'):+.3f} ns",
+            ("Setup slack, slow corner (sign-off)", f"{figure(record, 'setup_slack_ns', 'the record'):+.3f} ns",
              f"{figure(eco, 'setup_slack_ns', 'prc_top_eco'):+.3f} ns"),
-            ("Hold slack, fast corner (sign-off)", f"{figure(top_figures, 'hold_slack_ns', 'prc_top'):+.3f} ns",
+            ("Hold slack, fast corner (sign-off)", f"{figure(record, 'hold_slack_ns', 'the record'):+.3f} ns",
              f"{figure(eco, 'hold_slack_ns', 'prc_top_eco'):+.3f} ns"),
             ("Setup slack, flat", f"{float(before['setup']):+.3f} ns", f"{float(after['setup']):+.3f} ns"),
             ("Hold slack, flat, functional and shift mode", f"{float(before['hold']):+.3f}, {float(before['shift_hold']):+.3f} ns",
@@ -238,20 +249,14 @@ def main():
              f"{after['low']:.3f} to {after['high']:.3f} ns"),
             ("Skew within a domain", f"{before['spread']:.3f} ns", f"{after['spread']:.3f} ns"),
             ("Skew on crossings", f"{before['crossing']:.3f} ns", f"{after['crossing']:.3f} ns"),
-            ("Static IR drop", f"{figure(top_figures, 'ir_drop_pct', 'prc_top'):.3f}%",
-             f"{figure(eco, 'ir_drop_pct', 'prc_top_eco'):.3f}%"),
-            ("Power, workload", f"{figure(top_figures, 'power_mw', 'prc_top'):.1f} mW",
+            ("Power, workload", f"{figure(record, 'power_mw', 'the record'):.1f} mW",
              f"{figure(eco, 'power_mw', 'prc_top_eco'):.1f} mW"),
-            ("Placed cells, own", f"{figure(top_figures, 'placed_cells', 'prc_top'):,}",
-             f"{figure(eco, 'placed_cells', 'prc_top_eco'):,}"),
-            ("Scan shift", f"{top_scan.group(1)} chains, {top_scan.group(3)} failed",
-             f"{eco_scan.group(1)} chains, {eco_scan.group(3)} failed"),
-            ("Cells added, removed, moved", "",
+            ("Scan shift", f"{base_scan.group(1)} chains, {base_scan.group(3)} failed",
+             f"{top_scan.group(1)} chains, {top_scan.group(3)} failed"),
+            ("Cells added, removed, moved, resized", "",
              f"{figure(eco, 'cells_added', 'prc_top_eco'):,}, {figure(eco, 'cells_removed', 'prc_top_eco'):,}, "
-             f"{figure(eco, 'cells_moved', 'prc_top_eco'):,}"),
+             f"{figure(eco, 'cells_moved', 'prc_top_eco'):,}, {figure(eco, 'cells_resized', 'prc_top_eco'):,}"),
             ("Nets rerouted", "", f"{figure(eco, 'nets_rerouted', 'prc_top_eco'):,}"),
-            ("Sign-off", f"SIGNOFF {levels['prc_top'][0]['verdict']}",
-             f"SIGNOFF {report['verdict']} ({passed} checks{', release' if report['release'] else ''})"),
         ]
 
     lines = ["# Closure run summary", ""]
@@ -260,7 +265,7 @@ def main():
     for row in rows:
         lines.append("| " + " | ".join(row) + " |")
     if eco_rows:
-        lines += ["", "| Top, before and after the ECO | Before | After |", "|---|---|---|"]
+        lines += ["", "| 170 MHz top, before and after the ECO | Before | After |", "|---|---|---|"]
         for row in eco_rows:
             lines.append("| " + " | ".join(row) + " |")
     lines += ["", "| Step | Status | Wall time (s) |", "|---|---|---|"]
@@ -271,7 +276,7 @@ def main():
         lines.append("Misses:")
         lines += [f"- {problem}" for problem in problems]
     else:
-        lines.append(("Both levels and the ECO'd top SIGNOFF PASS" if with_eco else "Both levels SIGNOFF PASS")
+        lines.append(("The lane and the ECO'd top SIGNOFF PASS" if with_eco else "Both levels SIGNOFF PASS")
                      + " and every step passed.")
     output.write_text("\n".join(lines) + "\n")
     if problems:
