@@ -218,15 +218,19 @@ clean-top:
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: test test-lane test-top mutants coverage early-lane early-top signoff-lane signoff-top ci
+.PHONY: test test-lane test-top test-eco mutants coverage early-lane early-top signoff-lane signoff-top ci
 
-test: test-lane test-top
+test: test-lane test-top $(if $(filter 170,$(GRADE)),test-eco)
 
 test-lane:
 	$(SIGNOFF) run $(CONFIG_lane) --only lock,design,bench --out $(SIGNOFF_OUT)/$(NAME_lane).test
 
 test-top:
 	$(SIGNOFF) run $(CONFIG_top) --only lock,design,bench --out $(SIGNOFF_OUT)/$(NAME_top).test
+
+# the offset-binary change of release 1.6 on the patched copy of the RTL, model and bench
+test-eco: eco-src
+	$(SIGNOFF) run signoff/prc_top_eco.toml --only design,bench --out $(SIGNOFF_OUT)/prc_top_eco.test
 
 mutants:
 	$(SIGNOFF) run $(CONFIG_top) --only mutants --out $(SIGNOFF_OUT)/$(NAME_top).mutants

@@ -21,3 +21,15 @@ functional-paths-top: $(TOP_DIR)/final.odb $(TOP_DIR)/final_max.spef $(TOP_BLOCK
 functional-paths-flat: $(FLAT_INPUTS)
 	$(call level_script,prc_top,scripts/functional_paths.tcl,FLOW_SDC=$(SDC_prc_top) PATHS_DESIGN=flat \
 	  TIMING_CORNER=slow,$(TOP_DIR)/reports/functional/flat_func_slow.rpt)
+
+# one setup path of the lane, cell by cell, at the slow corner
+# PATH_FROM, PATH_TO and PATH_THROUGH come from the environment, since register names
+# hold a dollar sign that make would expand on its own command line. BUILD may name the
+# build folder of an earlier release.
+.PHONY: path-cells-lane
+
+PATH_REPORT = $(LANE_DIR)/reports/paths/lane_path_slow.rpt
+
+path-cells-lane: LEVEL_DIR := $(LANE_DIR)
+path-cells-lane: $(LANE_DIR)/final.odb $(LANE_DIR)/final_max.spef
+	$(call level_script,prc_lane,scripts/path_cells.tcl,FLOW_SDC=$(SDC_prc_lane) TIMING_CORNER=slow,$(PATH_REPORT))
