@@ -103,6 +103,20 @@ eco-divider-phase: $(ECO_COPY)/applied
 eco-antenna: $(ECO_DIR)/final.gds
 	$(MAKE) --no-print-directory antenna-top ANTENNA_GDS=$(ECO_DIR)/final.gds ANTENNA_DIR=$(ECO_OWN_DIR)/antenna
 
+# layers of the ECO'd top's GDS against the released top's
+# The change may touch Metal1 to Metal4 and Via1 to Via3 only, and no cell instance. The
+# fault run allows Metal1 alone and must fail.
+ECO_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4
+
+.PHONY: eco-gds-layers eco-gds-layers-fault
+
+eco-gds-layers: $(ECO_DIR)/final.gds $(ECO_RELEASE)/final.gds scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py $(ECO_RELEASE)/final.gds $(ECO_DIR)/final.gds --allow $(ECO_LAYERS)
+
+eco-gds-layers-fault: $(ECO_DIR)/final.gds $(ECO_RELEASE)/final.gds scripts/gds_layers.py
+	$(PYTHON_EXE) scripts/gds_layers.py $(ECO_RELEASE)/final.gds $(ECO_DIR)/final.gds --allow Metal1
+
 # every check on the ECO'd top
 eco-checks: eco-flat-timing eco-clock-report eco-clock-pairs eco-lane-edge eco-paths eco-equivalence-final \
-	eco-check-floorplan-final eco-scan-shift-final eco-divider-phase-netlist eco-xcheck eco-latency eco-divider-phase
+	eco-check-floorplan-final eco-scan-shift-final eco-divider-phase-netlist eco-xcheck eco-latency eco-divider-phase \
+	eco-gds-layers

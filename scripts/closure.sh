@@ -144,6 +144,7 @@ eco_and_checks() {
         "eco-latency eco-latency"
         "eco-divider-phase eco-divider-phase"
         "eco-divider-phase-netlist eco-divider-phase-netlist"
+        "eco-gds-layers eco-gds-layers"
     )
     for check in "${checks[@]}"; do
         set -- $check
