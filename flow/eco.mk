@@ -70,7 +70,8 @@ $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.sum
 	$(call eco_layout)
 endif
 
-$(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/eco_nets.txt: $(ECO_DIR)/eco.odb
+$(ECO_DIR)/eco.def $(ECO_DIR)/eco.v $(ECO_DIR)/eco_nets.txt $(ECO_DIR)/spares_used.tsv $(ECO_DIR)/spare_registers.txt: \
+  $(ECO_DIR)/eco.odb
 
 eco-patch: $(ECO_DIR)/eco.odb
 

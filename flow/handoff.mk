@@ -3,13 +3,20 @@
 # the final one, and the max and min SPEF are its scaled copies at the extraction
 # corners, which the project's own timing reads too. The timing models take max RC at
 # the slow corner, nominal at typical and min at the fast corner, as sign-off does. The
-# spare map lists every spare cell of the final database with its place and clock.
+# spare map lists every spare cell of the final database with its place, clock and use.
 HANDOFF := $(BUILD)/handoff
 
-# the layout that each level hands off: the release's lane and top, or the top after an
-# ECO (HANDOFF_SOURCE_prc_top=$(BUILD)/eco)
+# the layout that each level hands off
+# The 170 MHz top is handed off after its change in metal, from the ECO's folder, and its
+# spare map marks the spares that the change used. The lanes and the 200 MHz top are
+# release 1.5's.
 HANDOFF_SOURCE_prc_lane := $(BUILD)/prc_lane
+ifeq ($(GRADE),170)
+HANDOFF_SOURCE_prc_top ?= $(BUILD)/eco
+else
 HANDOFF_SOURCE_prc_top ?= $(BUILD)/prc_top
+endif
+HANDOFF_SPARES_USED_prc_top := $(if $(filter $(BUILD)/eco,$(HANDOFF_SOURCE_prc_top)),$(BUILD)/eco/spares_used.tsv)
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LEVELS := prc_lane prc_top
 HANDOFF_CORNERS := slow typ fast
@@ -37,30 +44,45 @@ $(TOP_FINAL_VIEW_SDC): $(SDC_prc_top)
 	echo 'set_propagated_clock [all_clocks]' >> $@
 
 # one session of the router on level $(1) at corner $(2), with the SPEF $(3), the
-# constraints $(4) and, for a mode's constraints, the mode $(5)
+# constraints $(4) and, for a mode's constraints, the mode $(5); the layout in folder $(6)
+# and the output folder $(7) replace the hand-off's own
 define handoff_session
-	mkdir -p $(BUILD)/$(1)/logs
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_RESULTS=$(HANDOFF_SOURCE_$(1)) FLOW_THREADS=$(THREADS) \
-	HANDOFF_DIR=$(HANDOFF)/$(1) HANDOFF_ROOT=$(HANDOFF) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(3) \
+	mkdir -p $(or $(7),$(HANDOFF_WORK)/$(1))/logs
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) FLOW_RESULTS=$(or $(6),$(HANDOFF_SOURCE_$(1))) FLOW_THREADS=$(THREADS) \
+	HANDOFF_DIR=$(or $(7),$(HANDOFF)/$(1)) HANDOFF_ROOT=$(HANDOFF) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(3) \
 	HANDOFF_SDC=$(4) $(if $(5),HANDOFF_MODE=$(5)) $(PNR_TOOL) $(PNR_FLAGS) \
-	-log $(BUILD)/$(1)/logs/handoff_$(or $(5),$(2)).log flow/handoff.tcl > /dev/null
+	-log $(or $(7),$(HANDOFF_WORK)/$(1))/logs/handoff_$(or $(5),$(2)).log flow/handoff.tcl > /dev/null
 endef
 
-# spare map $(3) of level $(1), written from the layout $(2), or read back against it when
-# $(4) is check
+# spare map $(3) of level $(1), written from the layout $(2) with the used spares of the
+# list $(5), or read back against it when $(4) is check
 define spare_map
-	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) CHECK_LAYOUT=$(2) SPARE_MAP=$(3) SPARE_MAP_MODE=$(4) \
+	FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD) CHECK_LAYOUT=$(2) SPARE_MAP=$(3) SPARE_MAP_MODE=$(4) SPARE_USED=$(5) \
 	  $(PNR_TOOL) $(PNR_FLAGS) scripts/spare_map.tcl 2>&1 | grep -E '^(INFO|PASS|FAIL|spare map)'; exit $${PIPESTATUS[0]}
 endef
 
-# read-back of level $(1) from the hand-off folder $(2) into the folder $(3)
+# release 1.5's abstract and models of a level handed off from another layout
+# They are written from the release's database by the same sessions into the work folder.
+# The read-back requires the abstract to be the same, and lists what changed in the
+# models at each corner in LEVEL_liberty_changes.txt.
+HANDOFF_RELEASE_prc_lane := $(LANE_DIR)
+HANDOFF_RELEASE_prc_top := $(TOP_DIR)
+HANDOFF_RELEASED := $(HANDOFF_WORK)/released
+HANDOFF_FINAL_SPEF_slow := final_max.spef
+HANDOFF_FINAL_SPEF_typ := final.spef
+HANDOFF_FINAL_SPEF_fast := final_min.spef
+
+# read-back of level $(1) from the hand-off folder $(2) into the folder $(3), against the
+# release's views in folder $(4), if given
 # KLayout reads the abstract and layout. OpenSTA reads the netlist with each timing model,
 # SPEF and mode's constraints, and a warning in its log counts as a failure. The spare map
-# is held to the final database again, with every spare in place and on its clock.
+# is held to the final database again, with every spare in place, on its clock and wired
+# as free or used as the map says.
 define readback
 	rm -rf $(3) && mkdir -p $(3)
 	$(PYTHON_EXE) scripts/handoff_readback.py $(HANDOFF_TECH_LEF) $(2)/$(1) $(1) \
-	  $(if $(filter prc_top,$(1)),prc_lane) > $(3)/layout.log 2>&1; \
+	  $(if $(filter prc_top,$(1)),prc_lane) $(if $(4),--released $(4) --changes $(2)/$(1)/$(1)_liberty_changes.txt) \
+	  > $(3)/layout.log 2>&1; \
 	  status=$$?; grep -E '^(INFO|PASS|FAIL)' $(3)/layout.log || tail -5 $(3)/layout.log; exit $$status
 	for run in $(HANDOFF_READBACKS); do \
 	  mode=$${run%-*}; corner=$${run#*-}; log=$(3)/$$run.log; \
@@ -100,9 +122,10 @@ $(HANDOFF)/$(1)/$(1)_slow.lib $(HANDOFF)/$(1)/$(1)_typ.lib $(HANDOFF)/$(1)/$(1)_
 
 $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_pg.v: $(HANDOFF)/$(1)/$(1)_slow.lib
 
-$(HANDOFF)/$(1)/$(1)_spares.tsv: $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF_SETTINGS_$(1)) scripts/spare_map.tcl
+$(HANDOFF)/$(1)/$(1)_spares.tsv: $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF_SPARES_USED_$(1)) $(HANDOFF_SETTINGS_$(1)) \
+  scripts/spare_map.tcl
 	@mkdir -p $$(dir $$@)
-	$$(call spare_map,$(1),$$<,$$@,write)
+	$$(call spare_map,$(1),$$<,$$@,write,$(HANDOFF_SPARES_USED_$(1)))
 
 $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc: $(HANDOFF)/$(1)/$(1)_%.sdc: \
   constraints/$(1)_%.sdc $(HANDOFF_SOURCE_$(1))/final.odb $(HANDOFF)/$(1)/$(1)_max.spef \
@@ -112,14 +135,30 @@ $(HANDOFF)/$(1)/$(1)_func.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc: $(HANDOFF)/$(1)/$(
 HANDOFF_FILES_$(1) := $(1).gds $(1).lef $(1).v $(1)_pg.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib) \
   $(1)_nom.spef $(1)_max.spef $(1)_min.spef $(1)_func.sdc $(1)_shift.sdc $(1)_spares.tsv
+HANDOFF_LISTED_$(1) := $$(HANDOFF_FILES_$(1))
+HANDOFF_COMPARED_$(1) :=
+
+ifneq ($(HANDOFF_SOURCE_$(1)),$(HANDOFF_RELEASE_$(1)))
+HANDOFF_COMPARED_$(1) := $(HANDOFF_RELEASED)/$(1)
+HANDOFF_LISTED_$(1) += $(1)_liberty_changes.txt
+
+$(HANDOFF_RELEASED)/$(1)/$(1)_slow.lib $(HANDOFF_RELEASED)/$(1)/$(1)_typ.lib $(HANDOFF_RELEASED)/$(1)/$(1)_fast.lib: \
+  $(HANDOFF_RELEASED)/$(1)/$(1)_%.lib: $(HANDOFF_RELEASE_$(1))/final.odb \
+  $(addprefix $(HANDOFF_RELEASE_$(1))/,final.spef final_max.spef final_min.spef) $(HANDOFF_VIEW_SDC_$(1)) \
+  $(HANDOFF_SETTINGS_$(1)) flow/handoff.tcl
+	$$(call handoff_session,$(1),$$*,$(HANDOFF_RELEASE_$(1))/$$(HANDOFF_FINAL_SPEF_$$*),$(HANDOFF_VIEW_SDC_$(1)),,$(HANDOFF_RELEASE_$(1)),$(HANDOFF_RELEASED)/$(1))
+
+$(HANDOFF_RELEASED)/$(1)/$(1).lef: $(HANDOFF_RELEASED)/$(1)/$(1)_slow.lib
+endif
 
 $(HANDOFF_WORK)/$(1)/readback.ok: $$(addprefix $(HANDOFF)/$(1)/,$$(HANDOFF_FILES_$(1))) \
+  $$(addprefix $$(HANDOFF_COMPARED_$(1))/$(1),$$(if $$(HANDOFF_COMPARED_$(1)),.lef _slow.lib _typ.lib _fast.lib)) \
   scripts/handoff_readback.py scripts/handoff_readback.tcl scripts/spare_map.tcl
-	$$(call readback,$(1),$(HANDOFF),$(HANDOFF_WORK)/$(1)/readback)
+	$$(call readback,$(1),$(HANDOFF),$(HANDOFF_WORK)/$(1)/readback,$$(HANDOFF_COMPARED_$(1)))
 	touch $$@
 
 $(HANDOFF)/$(1)/MANIFEST.txt: $(HANDOFF_WORK)/$(1)/readback.ok
-	cd $(HANDOFF)/$(1) && for file in $$(HANDOFF_FILES_$(1)); do \
+	cd $(HANDOFF)/$(1) && for file in $$(HANDOFF_LISTED_$(1)); do \
 	  echo "$$$$file $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -d' ' -f1)"; \
 	done > MANIFEST.txt
 endef
@@ -127,7 +166,8 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 # The top's models hold the lane as its own hand-off model of each corner.
-$(addprefix $(HANDOFF)/prc_top/prc_top_,slow.lib typ.lib fast.lib func.sdc shift.sdc): \
+$(addprefix $(HANDOFF)/prc_top/prc_top_,slow.lib typ.lib fast.lib func.sdc shift.sdc) \
+  $(addprefix $(HANDOFF_RELEASED)/prc_top/prc_top_,slow.lib typ.lib fast.lib): \
   $(addprefix $(HANDOFF)/prc_lane/prc_lane_,slow.lib typ.lib fast.lib)
 
 .PHONY: handoff handoff-grade handoff-fault

@@ -634,12 +634,26 @@ verdict "scan_en tree" [expr {$reached == $scan_flops + [llength $unchained] && 
 
 # spare cells
 # Each group of the level's rule holds its kinds of cell, and every spare is LOCKED and,
-# but for the flop, dont_touch. A combinational spare with an open output has all inputs
-# on its own group's ties. Once its output drives a net, a change in metal has put it to
-# use, and its inputs may then leave the ties.
+# but for the flop, dont_touch. A spare is in use only where the used list of a change
+# in metal (SPARE_USED) names it. A free spare is wired as placed, with its inputs on its
+# own group's ties and its output open. A used one has its output on a net and at least
+# one input on a driven net off the ties.
 # up to five names of a list, after a space
 proc examples {names} {
     return [expr {[llength $names] > 0 ? " [lrange $names 0 4]" : ""}]
+}
+
+set used [dict create]
+set used_list none
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set used_list $::env(SPARE_USED)
+    set stream [open $used_list]
+    while {[gets $stream line] >= 0} {
+        if {![string match #* $line] && [string trim $line] ne ""} {
+            dict set used [lindex [split $line \t] 0] [lindex [split $line \t] 3]
+        }
+    }
+    close $stream
 }
 
 if {[lindex $spare_rule 0] eq "lane_grid"} {
@@ -754,9 +768,15 @@ proc driver_of {net} {
     return NULL
 }
 
+proc is_driven {net} {
+    return [expr {[llength [$net getBTerms]] > 0 || [driver_of $net] ne "NULL"}]
+}
+
 set tie_masters [list [lindex $tie_high 0] [lindex $tie_low 0]]
 set tie_notes {}
+set use_notes {}
 set used_spares {}
+set free_count 0
 set group_ties [dict create]
 dict for {group members} $spares {
     dict set group_ties $group {}
@@ -780,33 +800,77 @@ dict for {group members} $spares {
         }
     }
 }
+set listed [dict keys $used]
 dict for {group members} $spares {
     foreach member $members {
         lassign $member kind inst
+        set name [$inst getName]
+        set listed [lsearch -all -inline -not -exact $listed $name]
+        if {[dict exists $used $name]} {
+            lappend used_spares $name
+        } else {
+            incr free_count
+        }
+        if {$kind eq "diode"} {
+            set net NULL
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                    set net [$iterm getNet]
+                }
+            }
+            if {[dict exists $used $name] && $net eq "NULL"} {
+                lappend use_notes "$name used and open"
+            } elseif {![dict exists $used $name] && $net ne "NULL"} {
+                lappend tie_notes "$name free and on [$net getName]"
+            }
+            continue
+        }
         if {$kind ni $combinational} {
             continue
         }
-        set output_used 0
+        set outputs {}
         set off_tie {}
+        set open {}
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
                 continue
             }
+            set pin [[$iterm getMTerm] getName]
             if {[$iterm isOutputSignal]} {
-                set output_used [expr {$output_used || [$iterm getNet] ne "NULL"}]
+                if {[$iterm getNet] ne "NULL"} {
+                    lappend outputs $pin
+                }
+            } elseif {[$iterm getNet] eq "NULL"} {
+                lappend open $pin
             } elseif {[$iterm getNet] ni [dict get $group_ties $group]} {
-                lappend off_tie [[$iterm getMTerm] getName]
+                if {[is_driven [$iterm getNet]]} {
+                    lappend off_tie $pin
+                } else {
+                    lappend open $pin
+                }
             }
         }
-        if {$output_used} {
-            lappend used_spares [$inst getName]
-        } elseif {[llength $off_tie] > 0} {
-            lappend tie_notes "[$inst getName] [join $off_tie ,] off its ties"
+        if {[dict exists $used $name]} {
+            if {[llength $outputs] == 0 || [llength $off_tie] == 0 || [llength $open] > 0} {
+                lappend use_notes "$name used with [llength $outputs] outputs on a net, [llength $off_tie] inputs on driven nets\
+                    off the ties[expr {[llength $open] > 0 ? ", [join $open ,] open or undriven" : ""}]"
+            }
+        } elseif {[llength $outputs] > 0} {
+            lappend tie_notes "$name free and driving a net, not in the used list"
+        } elseif {[llength [concat $off_tie $open]] > 0} {
+            lappend tie_notes "$name [join [concat $off_tie $open] ,] off its ties"
         }
     }
 }
+foreach name $listed {
+    lappend use_notes "$name of the used list is not a spare"
+}
 verdict "spare inputs on ties" [expr {[llength $tie_notes] == 0}] \
-    "[llength $tie_notes] faults[examples $tie_notes], [llength $used_spares] spares in use[examples $used_spares]"
+    "$free_count free spares held to their group's ties with outputs open,\
+    [llength $tie_notes] faults[examples $tie_notes]"
+verdict "spare use" [expr {[llength $use_notes] == 0}] \
+    "[llength $used_spares] spares used and $free_count free (used list $used_list), the used ones wired into the\
+    logic, [llength $use_notes] faults[examples $use_notes]"
 
 # the spare flops
 # The clock is traced up the tree's buffers, inverters and delay cells to a port or a
@@ -863,8 +927,6 @@ dict for {group members} $spares {
                 || [[[driver_of $reset] getMaster] getName] in $tie_masters)} {
             lappend reset_notes "$name reset on [$reset getName]"
         }
-        # A flop whose Q also drives logic beside its scan path is in use, and its D may
-        # then leave the tie.
         set output [[$inst findITerm Q] getNet]
         set flop_used 0
         foreach iterm [expr {$output eq "NULL" ? {} : [$output getITerms]}] {
@@ -876,9 +938,15 @@ dict for {group members} $spares {
                 set flop_used 1
             }
         }
-        if {$flop_used} {
+        set data [[$inst findITerm D] getNet]
+        if {[dict exists $used $name]} {
             lappend used_flops $name
-        } elseif {[[$inst findITerm D] getNet] ni [dict get $group_ties $group]} {
+            if {$data eq "NULL" || $data in [dict get $group_ties $group] || ![is_driven $data]} {
+                lappend data_notes "$name used with D on [expr {$data eq "NULL" ? "no net" : [$data getName]}]"
+            }
+        } elseif {$flop_used} {
+            lappend data_notes "$name free and Q driving logic beside its scan path, not in the used list"
+        } elseif {$data ni [dict get $group_ties $group]} {
             lappend data_notes "$name D off its ties"
         }
         set scan_in [[$inst findITerm SCD] getNet]
@@ -905,7 +973,8 @@ verdict "spare flop clocks" [expr {[llength $clock_notes] == 0}] \
 verdict "spare flop resets" [expr {[llength $reset_notes] == 0}] \
     "$flop_count flops with RESET_B on a driven net that no tie drives, [llength $reset_notes] faults[examples $reset_notes]"
 verdict "spare flop data" [expr {[llength $data_notes] == 0}] \
-    "$flop_count flops with D on their group's ties, [llength $data_notes] faults[examples $data_notes], [llength $used_flops] flops in use[examples $used_flops]"
+    "$flop_count flops, [llength $used_flops] used with D on a driven net[examples $used_flops] and the others with D on\
+    their group's ties, [llength $data_notes] faults[examples $data_notes]"
 verdict "spare flop scan" [expr {[llength $scan_notes] == 0}] \
     "$flop_count flops with SCE on the scan_en tree, SCD driven and Q on to the next chain element, [llength $scan_notes] faults[examples $scan_notes]"
 

@@ -102,3 +102,18 @@ release14-identity:
 
 release14-identity-fault:
 	grep -v g200/ $(CURDIR)/tests/release14/identity.sha256 | (cd $(BUILD)/g200 && sha256sum -c -)
+
+# release 1.5's layouts
+# A rebuild of release 1.5's sources gives its final GDS of both levels and grades byte
+# for byte. The fault run must fail: it holds the 200 MHz grade's GDS to the 170 MHz
+# grade's sums.
+.PHONY: release15-identity release15-identity-fault
+
+release15-identity:
+	@test "$(GRADE)" = 170 || { echo "release15-identity runs from the 170 MHz grade's build folder"; exit 1; }
+	{ $(if $(filter 170,$(IDENTITY_GRADES)),grep -v g200/ tests/release15/identity.sha256;) \
+	  $(if $(filter 200,$(IDENTITY_GRADES)),grep g200/ tests/release15/identity.sha256;) } | \
+	  (cd $(BUILD) && sha256sum -c -)
+
+release15-identity-fault:
+	grep -v g200/ $(CURDIR)/tests/release15/identity.sha256 | (cd $(BUILD)/g200 && sha256sum -c -)
