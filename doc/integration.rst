@@ -302,6 +302,29 @@ every row of the master taps. Software reads the record as ``MUTE`` bit 8. After
 unmuting, the first window whose outputs all left unmuted adapts again. ``rst_n`` clears
 ``MUTE``, the applied setting and the record; ``rst_ring_n`` leaves them.
 
+Output format
+-------------
+
+From release 1.6 the 170 MHz grade can drive offset binary to a DAC that takes it.
+``CTRL`` bit 2 (OFFSET) at 1 inverts bit 13 of each of the eight 14-bit output words, so
+that the words leave as offset binary, and a muted stream drives 0x2000 instead of 0.
+The 200 MHz grade has no OFFSET yet: its ``CTRL`` bit 2 reads 0 and its outputs are two's
+complement, as in every earlier release.
+
+Software sets OFFSET once, before it enables the transmitter, by a ring write of
+``CTRL`` that carries UPDATE_EN as it wants it and ARM at 0. The new format reaches all
+eight words on one clk_sym edge, between byte 3 of the ring frame and the moment byte 9
+leaves the block (Interface, Output format), with no alignment to a frame. It detects the
+feature by writing 1 and reading bit 2 back. OFFSET is cleared only when ``rst_n`` and
+``rst_ring_n`` are asserted together, as at power-up, so a datapath reset leaves it set.
+During a ``rst_n`` pulse the east outputs hold 0x0000 in either format, which an
+offset-binary DAC reads as negative full scale, so the transmitter must stay disabled
+while the datapath is in reset.
+
+The setting was made in metal and vias alone on release 1.5's routed top, with 24 cells
+of the spare pool, and the lanes and the base layers are release 1.5's. The spare map of
+the top marks those cells as used.
+
 Spare cells
 -----------
 
@@ -345,8 +368,30 @@ flop alone is not dont_touch, because the clock tree builder must reach its cloc
 
 The hand-off holds the spare map of each level (``LEVEL_spares.tsv``), written from the
 final database. It lists every spare with its cell, placement origin in um, orientation,
-group and, for a flop, its clock domain. The read-back of the hand-off holds the map to
-the database again.
+group, for a flop its clock domain, and its use in a change made in metal. The
+read-back of the hand-off holds the map to the database again.
+
+Release 1.6 used these spares of the 170 MHz top (the run record, ECO 2, names each
+pin that moved):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - Use
+   * - ``spare_regs0_flop_0``, ``spare_regs0_mux2_0``
+     - OFFSET and its write select
+   * - ``spare_regs0_nor2_0``, ``spare_regs0_inv_0``
+     - OFFSET's reset, the two clk_upd resets ORed
+   * - ``spare_regs0_nand2_0``, ``spare_regs0_inv_1``, ``spare_regs0_nor2_1``,
+       ``spare_regs0_a21oi_0``, ``spare_regs0_nand2_1``
+     - read-back of OFFSET into bit 2 of the answer
+   * - ``spare_regs0_buf4_0``, ``spare_gather1_buf4_0``
+     - OFFSET across the band to the east output stage
+   * - ``xor2_0``, or ``mux2_0`` with ``inv_0``, of ``gather0`` to ``gather3``
+     - bit 13 of one output word each
+   * - ``spare_gather1_diode_0``
+     - antenna diode on the net across the band
 
 A fix in metal uses the pool as follows:
 
@@ -354,7 +399,9 @@ A fix in metal uses the pool as follows:
    from a group whose flop is on the clock that the fix needs, since its clock and reset
    stay as placed.
 #. Lift dont_touch from the spare and from the tie net that its inputs are on. The
-   database refuses to disconnect a pin of a dont_touch instance or net.
+   database refuses to disconnect a pin of a dont_touch instance or net. Once the pins
+   are moved, set dont_touch again on every spare that was used, the flop aside, and
+   on the tie nets, because the floorplan check holds them to it.
 #. Move the inputs that the fix uses off the tie net onto their new nets, and connect the
    output. Inputs that the function does not need stay on their tie, for example the
    second input of a ``nand2`` used as an inverter. For a flop, D leaves

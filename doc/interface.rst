@@ -268,7 +268,7 @@ and bits not listed read as 0.
 Address   Name         Mode  Reset     Fields
 ========  ===========  ====  ========  =============================================================
 0x00      ``ID``       RO    0x5052    constant
-0x01      ``CTRL``     RW    0x0002    bit 0 ARM: capture request; bit 1 UPDATE_EN
+0x01      ``CTRL``     RW    0x0002    bit 0 ARM: capture request; bit 1 UPDATE_EN; bit 2 OFFSET
 0x02      ``STATUS``   RO    \-        see below
 0x03      ``STEP``     RW    0x0018    bits 3:0 MU, bits 7:4 SMOOTH
 0x04      ``LEVEL``    RW    0x1F40    bits 12:0 output level limit
@@ -331,6 +331,43 @@ way.
 
 The mute was introduced in release 1.2. Software that also serves releases 1.0 and 1.1
 must not rely on it there: address 0x0B is unmapped and ``STATUS`` bit 15 reads 0.
+
+Output format
+-------------
+
+In the 170 MHz grade from release 1.6, ``CTRL`` bit 2 (OFFSET) sets the format of the
+eight output words. With OFFSET at 0 they are two's complement, as in earlier releases.
+With OFFSET at 1 each 14-bit word of ``out_i`` and ``out_q`` leaves with its bit 13
+inverted, which gives the offset-binary code of the same value (the value plus 8192).
+The inversion comes after the mute, so a muted stream drives 0x2000, the zero-signal
+code of offset binary, on both words. ``out_valid``, ``out_frame``, the lanes, their
+captures, the engine and the taps are not affected.
+
+OFFSET is written in clk_upd and read by the east output register in clk_sym as a timed
+synchronous path, with no frame alignment. The new format applies from the first
+clk_sym edge after the clk_upd edge that writes OFFSET, on all eight words on the same
+edge. For a ring write the window is that of ``MUTE``: an edge of the output register at
+or before the clk_ring edge on which byte 3 of the frame is taken from ``ring_in`` keeps
+the old format, an edge after the clk_ring edge on which byte 9 of a frame answered with
+done leaves ``ring_out`` gives the new one, and an edge between the two may give either.
+A write of ``CTRL`` sets ARM, UPDATE_EN and OFFSET together, so software writes
+UPDATE_EN as it wants it and ARM as 0 unless it requests a capture. The format must be
+set before the transmitter is enabled.
+
+OFFSET is cleared only while ``rst_n`` and ``rst_ring_n`` are both asserted, as the ring
+node's frame tracker is, so the power-up reset clears it and either reset alone leaves
+it set. Both count as clk_upd sees them after their synchronizers, whose release lags the
+pins (Reset), so two pulses that miss each other at the pins by up to about 40 ns can
+still clear it. While ``rst_n`` is asserted the east output register holds 0x0000 in either
+format, which is negative full scale in offset binary, because the register's reset
+value is that of release 1.5 and a change in metal cannot alter it. Once the domains
+leave reset the words follow OFFSET again. ``CTRL`` reads OFFSET back in bit 2, and a
+write of ``CTRL`` is answered with 0x0000 in bytes 10 and 11, as every write is.
+
+Releases 1.0 to 1.5 and the 200 MHz grade have no OFFSET: ``CTRL`` bit 2 reads 0 and
+the words are two's complement. Software detects the feature by writing 1 to bit 2 and
+reading it back. The release 1.6 reference model and bench that check OFFSET ship with
+the change in ``eco/``, as a patch of ``model/`` and ``tb/``.
 
 Captures
 --------

@@ -1,0 +1,1059 @@
+diff -ruN a/model/prc_model_pkg.sv b/model/prc_model_pkg.sv
+--- a/model/prc_model_pkg.sv
++++ b/model/prc_model_pkg.sv
+@@ -38,6 +38,9 @@
+   // MUTE bits
+   localparam int MUTE_RECORD = 8;
+ 
++  // CTRL bits
++  localparam int CTRL_OFFSET = 2;
++
+   // arithmetic helpers
+ 
+   function automatic longint saturate(longint value, int bits);
+@@ -74,6 +77,11 @@
+     return -int'($floor(-value + 0.5));
+   endfunction
+ 
++  // a 14-bit word at the east pins, with bit 13 inverted in offset binary
++  function automatic logic [13:0] east_word(int value, bit offset_binary);
++    return 14'(value) ^ {offset_binary, 13'b0};
++  endfunction
++
+   // sine table
+ 
+   int cos_table[TABLE_SIZE];
+@@ -156,6 +164,7 @@
+     int  correction[STREAMS];
+     bit  lock[STREAMS];
+     bit  muted[STREAMS];
++    bit  offset_binary;
+   } output_sample_t;
+ 
+   typedef enum int {WINDOW_NONE, WINDOW_WAIT, WINDOW_OPEN, WINDOW_CLOSED} window_state_t;
+@@ -175,6 +184,7 @@
+     int   tap_i;
+     int   tap_q;
+     logic [3:0] mute;
++    bit   offset;
+ 
+     // datapath
+     int   index;
+@@ -221,10 +231,13 @@
+       build_table();
+       foreach (loops[k])
+         loops[k] = new();
+-      reset_datapath();
++      reset_datapath(1);
+     endfunction
+ 
+-    function void reset_datapath();
++    // rst_n alone leaves OFFSET, which clears only while rst_ring_n is asserted as well
++    function void reset_datapath(bit ring_reset = 0);
++      if (ring_reset)
++        offset = 0;
+       arm = 0;
+       update_enable = 1;
+       step_reg = 'h0018;
+@@ -285,6 +298,7 @@
+       twin.tap_i = tap_i;
+       twin.tap_q = tap_q;
+       twin.mute = mute;
++      twin.offset = offset;
+       twin.applied = applied;
+       twin.mute_record = mute_record;
+       twin.mute_changes = mute_changes;
+@@ -451,7 +465,8 @@
+       return result;
+     endfunction
+ 
+-    // a sample leaving the east pins, with the applied mute setting
++    // a sample leaving the east pins, with the applied mute setting and the format that
++    // OFFSET selects on this edge
+ 
+     function void east_output(inout output_sample_t sample);
+       if (sample.valid && sample.frame) begin
+@@ -468,6 +483,7 @@
+           sample.y_q[k] = 0;
+         end
+       end
++      sample.offset_binary = offset;
+       if (applied != 0 && window_start >= 0 && sample.index >= window_start && sample.index < window_start + WINDOW)
+         mute_record = 1;
+     endfunction
+@@ -587,7 +603,7 @@
+     function logic [15:0] register_mask(int address);
+       case (address)
+         REG_ID:      return 16'hffff;
+-        REG_CTRL:    return 16'h0003;
++        REG_CTRL:    return 16'h0007;
+         REG_STATUS:  return 16'hffff;
+         REG_STEP:    return 16'h00ff;
+         REG_LEVEL:   return 16'h1fff;
+@@ -623,7 +639,7 @@
+     function logic [15:0] read_register(int address);
+       case (address)
+         REG_ID:      return ID_VALUE;
+-        REG_CTRL:    return {14'b0, update_enable, arm};
++        REG_CTRL:    return {13'b0, offset, update_enable, arm};
+         REG_STATUS:  return status_value();
+         REG_STEP:    return 16'(step_reg);
+         REG_LEVEL:   return 16'(level_reg);
+@@ -642,6 +658,7 @@
+       case (address)
+         REG_CTRL: begin
+           update_enable = data[1];
++          offset = data[CTRL_OFFSET];
+           if (data[0]) begin
+             if (window_held() || arm)
+               arm = 1;
+diff -ruN a/tb/prc_tb.sv b/tb/prc_tb.sv
+--- a/tb/prc_tb.sv
++++ b/tb/prc_tb.sv
+@@ -71,6 +71,7 @@
+   int    ring_bytes_judged = 0;
+   int    registers_judged = 0;
+   int    saturated_outputs = 0;
++  int    reset_words_judged = 0;
+ 
+   function automatic void fail(string message);
+     errors++;
+@@ -213,14 +214,14 @@
+       return 0;
+     end
+     for (int k = 0; k < 4; k++) begin
+-      int got_i;
+-      int got_q;
+-      got_i = int'($signed(out_i[14 * k +: 14]));
+-      got_q = int'($signed(out_q[14 * k +: 14]));
+-      if ($isunknown(out_i[14 * k +: 14]) || $isunknown(out_q[14 * k +: 14]) ||
+-          got_i != expected.y_i[k] || got_q != expected.y_q[k]) begin
+-        detail = $sformatf("index %0d stream %0d: out (%0d, %0d), expected (%0d, %0d)", expected.index, k, got_i,
+-                           got_q, expected.y_i[k], expected.y_q[k]);
++      logic [13:0] word_i;
++      logic [13:0] word_q;
++      word_i = east_word(expected.y_i[k], expected.offset_binary);
++      word_q = east_word(expected.y_q[k], expected.offset_binary);
++      if (out_i[14 * k +: 14] !== word_i || out_q[14 * k +: 14] !== word_q) begin
++        detail = $sformatf("index %0d stream %0d: out %h %h, expected %h %h, that is (%0d, %0d) in %s", expected.index,
++                           k, out_i[14 * k +: 14], out_q[14 * k +: 14], word_i, word_q, expected.y_i[k],
++                           expected.y_q[k], format_name(expected.offset_binary));
+         return 0;
+       end
+       if (expected.y_i[k] == 8191 || expected.y_i[k] == -8191 || expected.y_q[k] == 8191 || expected.y_q[k] == -8191)
+@@ -438,6 +439,9 @@
+           fail("rpt_ready high during reset");
+         if ({div_sync_w, div_sync_e, div_sync_n} !== 3'b000)
+           fail($sformatf("div_sync_ %b%b%b during reset", div_sync_w, div_sync_e, div_sync_n));
++        if (out_i !== '0 || out_q !== '0)
++          fail($sformatf("out_i %h out_q %h during reset, expected zero in either format", out_i, out_q));
++        reset_words_judged++;
+       end
+       drive_idle_inputs();
+       return;
+@@ -485,7 +489,7 @@
+ 
+   // resets
+ 
+-  task automatic assert_datapath_reset();
++  task automatic assert_datapath_reset(bit ring_reset = 0);
+     rst_n = 0;
+     datapath_reset = 1;
+     release_edge = -1;
+@@ -493,7 +497,7 @@
+     access_history_state.push_back(0);
+     while (models.size() > 1)
+       models.delete(models.size() - 1);
+-    models[0].reset_datapath();
++    models[0].reset_datapath(ring_reset);
+     models[0].pending_outputs.delete();
+     frame_pending = 0;
+     report_queue.delete();
+@@ -558,6 +562,7 @@
+   `include "prc_tb_engine.svh"
+   `include "prc_tb_tests.svh"
+   `include "prc_tb_mute.svh"
++  `include "prc_tb_offset.svh"
+ 
+   // end of run
+ 
+diff -ruN a/tb/prc_tb_engine.svh b/tb/prc_tb_engine.svh
+--- a/tb/prc_tb_engine.svh
++++ b/tb/prc_tb_engine.svh
+@@ -27,7 +27,7 @@
+ 
+   task automatic arm_capture();
+     logic [15:0] value;
+-    write_register(REG_CTRL, {14'b0, models[0].update_enable, 1'b1});
++    write_register(REG_CTRL, {13'b0, models[0].offset, models[0].update_enable, 1'b1});
+     check_register(REG_CTRL);
+     check_register(REG_STATUS, 16'h0100);
+   endtask
+diff -ruN a/tb/prc_tb_mute.svh b/tb/prc_tb_mute.svh
+--- a/tb/prc_tb_mute.svh
++++ b/tb/prc_tb_mute.svh
+@@ -163,6 +163,7 @@
+         boundary = models[0].pending_outputs[i].valid && models[0].pending_outputs[i].frame;
+     end
+     mute_settle(boundary);
++    offset_settle();
+     foreach (models[c]) begin
+       foreach (models[c].pending_outputs[i]) begin
+         output_sample_t sample;
+@@ -175,13 +176,16 @@
+     end
+   endfunction
+ 
+-  // a muted stream is zero also while out_valid is low
++  // a muted stream drives the zero code of its format also while out_valid is low
+   function automatic bit mute_idle_matches(output_sample_t expected, output string detail);
++    logic [13:0] zero;
+     detail = "";
++    zero = east_word(0, expected.offset_binary);
+     for (int k = 0; k < 4; k++) begin
+-      if (expected.muted[k] && (out_i[14 * k +: 14] !== 14'd0 || out_q[14 * k +: 14] !== 14'd0)) begin
+-        detail = $sformatf("index %0d stream %0d: out (%0d, %0d) while muted and not valid", expected.index, k,
+-                           $signed(out_i[14 * k +: 14]), $signed(out_q[14 * k +: 14]));
++      if (expected.muted[k] && (out_i[14 * k +: 14] !== zero || out_q[14 * k +: 14] !== zero)) begin
++        detail = $sformatf("index %0d stream %0d: out %h %h while muted and not valid, expected %h in %s",
++                           expected.index, k, out_i[14 * k +: 14], out_q[14 * k +: 14], zero,
++                           format_name(expected.offset_binary));
+         return 0;
+       end
+     end
+diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
+--- a/tb/prc_tb_offset.svh
++++ b/tb/prc_tb_offset.svh
+@@ -0,0 +1,725 @@
++  // CTRL writes on their way to OFFSET
++
++  class offset_write;
++    ring_frame  record;
++    bit         value;
++    realtime    byte9_time = 0.0;
++    logic [7:0] status = '0;
++    bit         answered = 0;
++    int         edges = 0;
++    int         switch_edge = 0;
++    bit         resolved = 1;
++    prc_model   parents[$];
++    prc_model   twins[$];
++    int         twin_edges[$];
++  endclass
++
++  localparam int OFFSET_NONE = 0;
++  localparam int OFFSET_MADE = 1;
++  localparam int OFFSET_EITHER = 2;
++
++  offset_write offset_flight[$];
++  offset_write offset_switches[$];
++  int          offset_left_open = 0;
++
++  function automatic string format_name(bit offset_binary);
++    if (offset_binary)
++      return "offset binary";
++    return "two's complement";
++  endfunction
++
++  // every frame sent is seen here, and writes of CTRL for this node are followed
++  function automatic void offset_track(ring_frame record);
++    offset_write entry;
++    if (!record.bytes[0][7] || record.bytes[0][6:4] != 3'd0 || !record.bytes[0][3] || record.bytes[0][2] ||
++        record.bytes[1] != 8'(REG_CTRL))
++      return;
++    entry = new();
++    entry.record = record;
++    entry.value = record.bytes[3][CTRL_OFFSET];
++    offset_flight.push_back(entry);
++  endfunction
++
++  always @(posedge clk_ring) begin
++    offset_write entry;
++    entry = null;
++    if (ring_driven.frame >= 0 && ring_driven.position == 9) begin
++      foreach (offset_flight[i])
++        if (offset_flight[i].record.id == ring_driven.frame)
++          entry = offset_flight[i];
++    end
++    if (entry != null) begin
++      entry.byte9_time = $realtime;
++      #1.0;
++      entry.status = ring_out;
++      entry.answered = 1;
++    end
++  end
++
++  function automatic bit offset_alive(prc_model candidate);
++    foreach (models[c])
++      if (models[c] == candidate)
++        return 1;
++    return 0;
++  endfunction
++
++  function automatic void offset_drop(prc_model candidate);
++    for (int c = models.size() - 1; c >= 0; c--)
++      if (models[c] == candidate)
++        models.delete(c);
++  endfunction
++
++  // whether the register file can have taken the write, as far as the ring shows it
++  function automatic int offset_access(offset_write entry);
++    if (!entry.record.own_at_byte3)
++      return OFFSET_NONE;
++    if (entry.answered) begin
++      if (entry.status[7:4] == 4'b1000)
++        return OFFSET_MADE;
++      if (entry.status[7:4] == 4'b0000)
++        return OFFSET_EITHER;
++      return OFFSET_NONE;
++    end
++    return OFFSET_EITHER;
++  endfunction
++
++  // The last time at which the write can reach OFFSET. A frame answered late, or cut by
++  // rst_ring_n after byte 3, is given four clk_ring cycles past byte 9.
++  function automatic realtime offset_close_time(offset_write entry);
++    if (entry.answered && entry.status[7:4] == 4'b1000)
++      return entry.byte9_time;
++    if (entry.answered)
++      return entry.byte9_time + 8.0 * RING_HALF_PERIOD;
++    return entry.record.byte3_time + 20.0 * RING_HALF_PERIOD;
++  endfunction
++
++  function automatic void offset_finish(offset_write entry, int access);
++    bit changed;
++    changed = entry.parents.size() > 0;
++    foreach (entry.twins[i]) begin
++      bit twin_alive;
++      bit parent_alive;
++      twin_alive = offset_alive(entry.twins[i]);
++      parent_alive = offset_alive(entry.parents[i]);
++      if (access == OFFSET_NONE && twin_alive && !parent_alive)
++        fail($sformatf("CTRL write answered %02h changed the output format", entry.status));
++      if (access == OFFSET_MADE && twin_alive && !parent_alive && entry.switch_edge == 0)
++        entry.switch_edge = entry.twin_edges[i];
++      if (access == OFFSET_MADE && twin_alive && parent_alive)
++        entry.resolved = 0;
++      if (access != OFFSET_EITHER && twin_alive && parent_alive)
++        offset_drop(entry.twins[i]);
++    end
++    if (access == OFFSET_EITHER) begin
++      offset_left_open++;
++      if (entry.answered)
++        note($sformatf("CTRL write answered %02h left OFFSET open, %0d candidates", entry.status, models.size()));
++      else
++        note($sformatf("CTRL write cut after byte 3 left OFFSET open, %0d candidates", models.size()));
++      return;
++    end
++    if (access != OFFSET_MADE)
++      return;
++
++    // the write is made by now, so the candidates still in the old format switch on this edge
++    foreach (models[c]) begin
++      if (models[c].offset != entry.value) begin
++        changed = 1;
++        models[c].offset = entry.value;
++        if (entry.switch_edge == 0)
++          entry.switch_edge = entry.edges;
++      end
++    end
++    if (changed)
++      offset_switches.push_back(entry);
++  endfunction
++
++  // Settles the writes in flight at a clk_sym edge. Between byte 3 and the edge after byte 9
++  // of a write, every candidate in the old format is forked, since the design may switch
++  // on any of these edges.
++  function automatic void offset_settle();
++    offset_write entry;
++    int access;
++    int count;
++    while (offset_flight.size() > 0) begin
++      entry = offset_flight[0];
++      if (entry.record.byte3_time == 0.0 || mute_edge_time <= entry.record.byte3_time) begin
++        if (!(entry.record.done && entry.record.byte3_time == 0.0))
++          return;
++        void'(offset_flight.pop_front());
++        continue;
++      end
++      access = offset_access(entry);
++      if (access == OFFSET_NONE && (entry.answered || entry.record.done || !entry.record.own_at_byte3)) begin
++        offset_finish(entry, access);
++        void'(offset_flight.pop_front());
++        continue;
++      end
++      entry.edges++;
++      if ((entry.answered || entry.record.done) && mute_edge_time > offset_close_time(entry)) begin
++        offset_finish(entry, access);
++        void'(offset_flight.pop_front());
++        continue;
++      end
++      break;
++    end
++    if (offset_flight.size() == 0)
++      return;
++
++    count = models.size();
++    for (int c = 0; c < count; c++) begin
++      prc_model twin;
++      bit forked;
++      if (models[c].offset == entry.value)
++        continue;
++      forked = 0;
++      foreach (entry.parents[i])
++        if (entry.parents[i] == models[c] && offset_alive(entry.twins[i]))
++          forked = 1;
++      if (forked)
++        continue;
++      twin = models[c].copy();
++      twin.offset = entry.value;
++      models.push_back(twin);
++      entry.parents.push_back(models[c]);
++      entry.twins.push_back(twin);
++      entry.twin_edges.push_back(entry.edges);
++    end
++    if (models.size() > 16)
++      fail($sformatf("%0d candidates open at an OFFSET write", models.size()));
++  endfunction
++
++  // register writes
++
++  task automatic write_offset(bit value);
++    write_register(REG_CTRL, {13'b0, value, models[0].update_enable, 1'b0});
++  endtask
++
++  // a CTRL write whose answer bytes are judged, with the models written as the ring does
++  task automatic write_control(logic [15:0] data);
++    logic [15:0] rdata;
++    int made;
++    register_access(REG_CTRL, 1, data, rdata, made);
++    if (made != 1) begin
++      fail($sformatf("CTRL write of %04h not answered with done", data));
++      return;
++    end
++    registers_judged++;
++    if (rdata !== 16'h0000)
++      fail($sformatf("CTRL write of %04h answered %04h in bytes 10 and 11, expected 0000", data, rdata));
++    foreach (models[c])
++      models[c].write_register(REG_CTRL, data);
++  endtask
++
++  function automatic bit control_agrees(logic [15:0] value);
++    foreach (models[c])
++      if ((value & 16'h0007) === (models[c].read_register(REG_CTRL) & 16'h0007))
++        return 1;
++    return 0;
++  endfunction
++
++  // a frame that this node answers with done, and whose bytes 10 and 11 hold the expected data
++  function automatic void check_control_frame(ring_frame record, string where);
++    logic [15:0] rdata;
++    rdata = {record.rdata_hi, record.rdata_lo};
++    if (record.dropped || record.status !== 8'h80) begin
++      fail($sformatf("%s: CTRL access answered %02h, expected done", where, record.status));
++      return;
++    end
++    registers_judged++;
++    if (record.bytes[0][3] && rdata !== 16'h0000)
++      fail($sformatf("%s: CTRL write answered %04h in bytes 10 and 11", where, rdata));
++    if (!record.bytes[0][3] && !control_agrees(rdata))
++      fail($sformatf("%s: CTRL read %04h, expected %04h", where, rdata, models[0].read_register(REG_CTRL) & 16'h0007));
++  endfunction
++
++  // OFFSET written in traffic
++
++  int offset_first_edge = 1000;
++  int offset_last_edge = 0;
++  int offset_fewest_edges = 1000;
++  int offset_most_edges = 0;
++
++  task automatic offset_switch(bit value);
++    int count;
++    offset_write entry;
++    count = offset_switches.size();
++    write_offset(value);
++    check_register(REG_CTRL);
++    if (offset_switches.size() != count + 1) begin
++      fail($sformatf("CTRL write of OFFSET %b was not seen to switch the outputs", value));
++      return;
++    end
++    entry = offset_switches[$];
++    if (!entry.resolved)
++      fail($sformatf("no output told the edge on which OFFSET %b applied", value));
++    offset_first_edge = entry.switch_edge < offset_first_edge ? entry.switch_edge : offset_first_edge;
++    offset_last_edge = entry.switch_edge > offset_last_edge ? entry.switch_edge : offset_last_edge;
++    offset_fewest_edges = entry.edges < offset_fewest_edges ? entry.edges : offset_fewest_edges;
++    offset_most_edges = entry.edges > offset_most_edges ? entry.edges : offset_most_edges;
++  endtask
++
++  // With every stream muted the eight words are the zero code of their format, so the
++  // switch is judged at the pins alone.
++  task automatic offset_watch(bit value);
++    ring_frame record;
++    logic [13:0] old_code;
++    logic [13:0] new_code;
++    realtime byte9_time;
++    realtime switch_time;
++    realtime last_old_time;
++    int edges;
++    int switch_edge;
++    bit watching;
++
++    old_code = value ? 14'h0000 : 14'h2000;
++    new_code = value ? 14'h2000 : 14'h0000;
++    switch_time = 0.0;
++    last_old_time = 0.0;
++    edges = 0;
++    switch_edge = 0;
++    watching = 1;
++    record = new_frame(0, 1, 0, REG_CTRL, {13'b0, value, models[0].update_enable, 1'b0});
++    ring_send(record, ring_gap);
++    fork
++      begin
++        ring_wait(record);
++        wait_samples(3);
++        watching = 0;
++      end
++      begin
++        while (watching) begin
++          logic [13:0] word;
++          @(sym_tick);
++          if (record.byte3_time != 0.0 && mute_edge_time > record.byte3_time)
++            edges++;
++          word = out_i[13:0];
++          for (int k = 0; k < 4; k++) begin
++            if (out_i[14 * k +: 14] !== word || out_q[14 * k +: 14] !== word)
++              fail($sformatf("muted words %h %h %h %h, %h %h %h %h apart on one edge", out_i[13:0], out_i[27:14],
++                             out_i[41:28], out_i[55:42], out_q[13:0], out_q[27:14], out_q[41:28], out_q[55:42]));
++          end
++          if (word === new_code) begin
++            if (switch_time == 0.0) begin
++              switch_time = mute_edge_time;
++              switch_edge = edges;
++            end
++          end else if (word === old_code) begin
++            last_old_time = mute_edge_time;
++            if (switch_time != 0.0)
++              fail($sformatf("muted words back to %h after the switch to %h", old_code, new_code));
++          end else begin
++            fail($sformatf("muted word %h, expected %h or %h", word, old_code, new_code));
++          end
++        end
++      end
++    join
++
++    if (judge_status(record, REG_CTRL) != 1 || {record.rdata_hi, record.rdata_lo} !== 16'h0000)
++      fail($sformatf("CTRL write answered %02h %02h%02h", record.status, record.rdata_hi, record.rdata_lo));
++    else
++      foreach (models[c])
++        models[c].write_register(REG_CTRL, {record.bytes[2], record.bytes[3]});
++    byte9_time = record.byte3_time + 12.0 * RING_HALF_PERIOD;
++    if (switch_time == 0.0)
++      fail($sformatf("muted words never switched to %h", new_code));
++    else if (switch_time <= record.byte3_time || last_old_time > byte9_time)
++      fail($sformatf("muted words switched to %h at %0.3f ns, byte 3 taken at %0.3f ns and byte 9 left at %0.3f ns",
++                     new_code, switch_time, record.byte3_time, byte9_time));
++    else
++      note($sformatf("muted words switched to %h on clk_sym edge %0d after byte 3", new_code, switch_edge));
++  endtask
++
++  task automatic test_offset_sweep();
++    int count;
++
++    count = offset_switches.size();
++    gap_percent = 0;
++    gap_frames = 0;
++    traffic = 1;
++
++    // switches at scattered points, with ring gaps that move byte 3 against clk_sym
++    for (int n = 0; n < 16; n++) begin
++      ring_gap = n % 6;
++      wait_samples($urandom_range(1, 11));
++      offset_switch(!models[0].offset);
++    end
++    ring_gap = 4;
++    $display("offset sweep: %0d switches on clk_sym edges %0d to %0d after byte 3, of %0d to %0d allowed",
++             offset_switches.size() - count, offset_first_edge, offset_last_edge, offset_fewest_edges, offset_most_edges);
++
++    // every stream muted
++    write_register(REG_MUTE, 16'h000f);
++    mute_frame();
++    for (int n = 0; n < 6; n++) begin
++      wait_samples($urandom_range(1, 7));
++      offset_watch(!models[0].offset);
++    end
++    write_register(REG_MUTE, 16'h0000);
++    mute_frame();
++    wait_samples(10);
++  endtask
++
++  // mute in offset binary
++
++  task automatic test_offset_mute();
++    logic [3:0] settings[8] = '{4'h1, 4'h2, 4'h4, 4'h8, 4'hf, 4'h5, 4'ha, 4'h0};
++    int idle_words;
++    int valid_words;
++
++    idle_words = 0;
++    valid_words = 0;
++    write_offset(1);
++    gap_percent = 15;
++    gap_frames = 1;
++    foreach (settings[n]) begin
++      wait_samples($urandom_range(3, 17));
++      write_register(REG_MUTE, {12'h000, settings[n]});
++      check_register(REG_MUTE, 16'h000f);
++      mute_frame();
++      if (n == 5)
++        full_scale = 1;
++      for (int tick = 0; tick < 16; tick++) begin
++        @(sym_tick);
++        for (int k = 0; k < 4; k++) begin
++          if (!settings[n][k])
++            continue;
++          if (out_i[14 * k +: 14] !== 14'h2000 || out_q[14 * k +: 14] !== 14'h2000)
++            fail($sformatf("muted stream %0d in offset binary: out %h %h, expected 2000", k, out_i[14 * k +: 14],
++                           out_q[14 * k +: 14]));
++          else if (out_valid === 1'b1)
++            valid_words += 2;
++          else
++            idle_words += 2;
++        end
++      end
++
++      // a switch back and forth with streams muted
++      if (n == 4 || n == 6) begin
++        offset_switch(0);
++        wait_samples(6);
++        offset_switch(1);
++      end
++    end
++    full_scale = 0;
++    gap_percent = 0;
++    gap_frames = 0;
++    note($sformatf("muted words judged at 2000: %0d valid, %0d with out_valid low", valid_words, idle_words));
++    if (valid_words == 0 || idle_words == 0)
++      fail("muted words not judged both with out_valid high and low");
++    wait_samples(10);
++  endtask
++
++  // read-back beside ARM and UPDATE_EN, and the answer bytes of CTRL writes
++
++  task automatic test_offset_registers();
++    logic [15:0] values[7] = '{16'h0004, 16'h0006, 16'hfffe, 16'h0000, 16'h0004, 16'h0006, 16'h0002};
++    int start;
++    int swap_index;
++
++    foreach (values[n]) begin
++      wait_samples($urandom_range(2, 9));
++      write_control(values[n]);
++      check_register(REG_CTRL);
++    end
++
++    // a capture request that also sets OFFSET opens a window
++    write_register(REG_STEP, 16'h0013);
++    write_control(16'h0007);
++    check_register(REG_CTRL);
++    check_register(REG_STATUS, 16'h0100);
++    if (models[0].window != WINDOW_WAIT)
++      fail("capture request not accepted by the model");
++    request_frame(start);
++    if (models[0].window_start != start)
++      fail($sformatf("window started at %0d, frame at %0d", models[0].window_start, start));
++    wait_window_closed();
++
++    // a request while the window is held stays pending, and the same write clears OFFSET
++    // and UPDATE_EN, which holds every row
++    write_control(16'h0001);
++    check_register(REG_CTRL);
++    check_register(REG_STATUS, 16'h0700);
++    send_reports(12, 4'hf, 1);
++    complete_update(swap_index);
++    check_register(REG_CTRL);
++    check_master_taps(4'b0011);
++
++    // the pending request opens the next window, updated with UPDATE_EN and OFFSET set again
++    write_control(16'h0006);
++    request_frame(start);
++    if (models[0].window_start != start)
++      fail("pending request did not start a window at the next frame");
++    wait_window_closed();
++    send_reports(12, 4'hf, 1);
++    complete_update(swap_index);
++    check_register(REG_CTRL);
++    check_master_taps(4'b1100);
++    write_control(16'h0002);
++    check_register(REG_CTRL);
++    wait_samples(10);
++  endtask
++
++  // rst_n alone leaves OFFSET, and the first frame served after it writes OFFSET
++
++  task automatic test_offset_reset_dsp();
++    int index;
++    int judged;
++    int first_served;
++    int second_served;
++    int offsets[6] = '{-200, 0, 240, 360, 480, 600};
++
++    write_offset(1);
++    wait_samples(40);
++    judged = reset_words_judged;
++    assert_datapath_reset();
++    note("rst_n asserted in offset binary");
++    #(700.0);
++    release_datapath_reset();
++    if (reset_words_judged == judged)
++      fail("no output word judged during rst_n");
++    wait_rpt_ready();
++    check_register(REG_CTRL);
++    request_frame(index);
++    wait_samples(20);
++
++    // two CTRL writes of the inverted OFFSET, with the release at offsets from the first header
++    first_served = 0;
++    second_served = 0;
++    foreach (offsets[trial]) begin
++      ring_frame first;
++      ring_frame second;
++      bit value;
++      string outcome;
++
++      value = !models[0].offset;
++      ring_idle(2);
++      assert_datapath_reset();
++      #(300.0 + 5.9 * trial);
++      first = new_frame(0, 1, 0, REG_CTRL, {13'b0, value, 2'b00});
++      second = new_frame(0, 1, 0, REG_CTRL, {13'b0, value, 2'b10});
++      if (offsets[trial] < 0) begin
++        release_datapath_reset();
++        #(-offsets[trial]);
++        ring_send(first, 0);
++        ring_send(second, 4);
++      end else begin
++        ring_send(first, 0);
++        ring_send(second, 4);
++        wait_ring_sampled(first, 0);
++        #(offsets[trial]);
++        release_datapath_reset();
++      end
++      ring_wait(second);
++      outcome = $sformatf("release %0d ns from the header: statuses %02h %02h", offsets[trial], first.status,
++                          second.status);
++      note(outcome);
++      if (!(first.status inside {8'h40, 8'h80}) || !(second.status inside {8'h40, 8'h80}))
++        fail($sformatf("CTRL writes after rst_n: %s, expected reset (40) or done (80)", outcome));
++      if (first.status == 8'h80 && second.status == 8'h40)
++        fail($sformatf("reset status after a done one: %s", outcome));
++      if ({first.rdata_hi, first.rdata_lo, second.rdata_hi, second.rdata_lo} !== 32'h0)
++        fail($sformatf("CTRL writes after rst_n answered %02h%02h and %02h%02h in bytes 10 and 11", first.rdata_hi,
++                       first.rdata_lo, second.rdata_hi, second.rdata_lo));
++      if (first.status == 8'h80) begin
++        first_served++;
++        foreach (models[c])
++          models[c].write_register(REG_CTRL, {13'b0, value, 2'b00});
++      end
++      if (second.status == 8'h80) begin
++        if (first.status == 8'h40)
++          second_served++;
++        foreach (models[c])
++          models[c].write_register(REG_CTRL, {13'b0, value, 2'b10});
++      end
++      wait_rpt_ready();
++      check_register(REG_CTRL);
++      request_frame(index);
++      wait_samples(LATENCY_SYM + 6);
++    end
++    if (first_served == 0 || second_served == 0)
++      fail($sformatf("the sweep did not reach both cases: %0d with the first write served, %0d with the second",
++                     first_served, second_served));
++    write_offset(0);
++    wait_samples(20);
++  endtask
++
++  // rst_ring_n alone in traffic leaves OFFSET, and the first frame taken after it is served
++
++  task automatic test_offset_reset_ring();
++    int open_before;
++
++    open_before = offset_left_open;
++    write_offset(1);
++    wait_samples(20);
++
++    for (int i = 0; i < 6; i++) begin
++      ring_frame record;
++
++      // some resets cut a CTRL write after its byte 3
++      ring_idle(1);
++      if (i % 3 == 1) begin
++        record = new_frame(0, 1, 0, REG_CTRL, {13'b0, !models[0].offset, models[0].update_enable, 1'b0});
++        ring_send(record, 0);
++        wait_ring_sampled(record, 3);
++        #(7.0 + i * 11.0);
++      end
++      assert_ring_reset();
++      repeat (12 + i % 3) @(posedge clk_ring);
++      #(3.0 + i * 4.0);
++      release_ring_reset();
++
++      // header on the third clk_ring edge after release, a read or a write of CTRL
++      repeat (2) @(posedge clk_ring);
++      if (i % 2 == 0) begin
++        record = new_frame(0, 0, 0, REG_CTRL, 16'h0000);
++        ring_send(record, 6);
++        ring_wait(record);
++        check_control_frame(record, "first read after rst_ring_n");
++      end else begin
++        record = new_frame(0, 1, 0, REG_CTRL, {13'b0, !models[0].offset, models[0].update_enable, 1'b0});
++        ring_send(record, 6);
++        ring_wait(record);
++        check_control_frame(record, "first write after rst_ring_n");
++        foreach (models[c])
++          models[c].write_register(REG_CTRL, {record.bytes[2], record.bytes[3]});
++      end
++      wait_samples(12);
++      check_register(REG_CTRL);
++      if (models.size() != 1)
++        fail($sformatf("%0d candidates left after a ring reset", models.size()));
++      if (!models[0].offset)
++        write_offset(1);
++      wait_samples(10);
++    end
++    if (offset_left_open != open_before + 2)
++      fail($sformatf("%0d CTRL writes cut after byte 3, expected 2", offset_left_open - open_before));
++  endtask
++
++  // both resets, in either order, clear OFFSET; apart, they leave it
++
++  task automatic assert_both_resets(bit ring_first, real spacing);
++    if (ring_first) begin
++      assert_ring_reset();
++      #(spacing);
++      assert_datapath_reset(1);
++    end else begin
++      assert_datapath_reset();
++      #(spacing);
++      assert_ring_reset();
++      models[0].reset_datapath(1);
++    end
++  endtask
++
++  // frames in a row, with rst_n released after the first header, up to the first served
++  task automatic offset_frames_at_release(bit write, real delay);
++    ring_frame records[4];
++    string kind;
++    bit served;
++    kind = "read";
++    if (write)
++      kind = "write";
++    for (int n = 0; n < 4; n++) begin
++      records[n] = new_frame(0, write, 0, REG_CTRL, {13'b0, 1'b1, 2'b10});
++      ring_send(records[n], 4);
++    end
++    wait_ring_sampled(records[0], 0);
++    #(delay);
++    release_datapath_reset();
++    ring_wait(records[3]);
++    served = 0;
++    for (int n = 0; n < 4; n++) begin
++      if (records[n].status == 8'h40 && !served)
++        continue;
++      if (!served) begin
++        check_control_frame(records[n], {"first ", kind, " after both resets"});
++        note($sformatf("first CTRL %s after both resets served in frame %0d", kind, n));
++      end
++      served = 1;
++      if (records[n].status != 8'h80)
++        fail($sformatf("CTRL frame %0d after both resets answered %02h after a served one", n, records[n].status));
++      else if (write)
++        foreach (models[c])
++          models[c].write_register(REG_CTRL, {13'b0, 1'b1, 2'b10});
++    end
++    if (!served)
++      fail("no CTRL frame served after both resets");
++  endtask
++
++  task automatic test_offset_reset_both();
++    int index;
++
++    for (int trial = 0; trial < 5; trial++) begin
++      ring_frame record;
++
++      if (!models[0].offset)
++        write_offset(1);
++      wait_samples(20);
++      ring_idle(2);
++      if (trial == 4) begin
++        // rst_ring_n ends well before rst_n starts
++        assert_ring_reset();
++        repeat (14) @(posedge clk_ring);
++        release_ring_reset();
++        #(300.0);
++        assert_datapath_reset();
++        #(500.0);
++        release_datapath_reset();
++        wait_rpt_ready();
++        check_register(REG_CTRL);
++        request_frame(index);
++        wait_samples(20);
++        continue;
++      end
++
++      assert_both_resets(trial % 2, 150.0 + 40.0 * trial);
++      #(500.0);
++      if (trial == 0 || trial == 3) begin
++        // rst_ring_n ends first, so the first frame served follows the release of rst_n
++        release_ring_reset();
++        #(200.0);
++        offset_frames_at_release(trial == 0, trial == 0 ? 150.0 : 30.0);
++      end else begin
++        // rst_n ends first, so the first frame served is the one on the third clk_ring edge
++        release_datapath_reset();
++        #(600.0);
++        ring_idle(1);
++        release_ring_reset();
++        repeat (2) @(posedge clk_ring);
++        if (trial == 1) begin
++          record = new_frame(0, 0, 0, REG_CTRL, 16'h0000);
++          ring_send(record, 6);
++          ring_wait(record);
++          check_control_frame(record, "first read after both resets");
++        end else begin
++          record = new_frame(0, 1, 0, REG_CTRL, {13'b0, 1'b1, 2'b10});
++          ring_send(record, 6);
++          ring_wait(record);
++          check_control_frame(record, "first write after both resets");
++          foreach (models[c])
++            models[c].write_register(REG_CTRL, {13'b0, 1'b1, 2'b10});
++        end
++      end
++      wait_rpt_ready();
++      check_register(REG_CTRL);
++      request_frame(index);
++      wait_samples(20);
++    end
++    write_offset(0);
++    wait_samples(10);
++  endtask
++
++  // every OFFSET case in one run, for runs over several seeds
++
++  task automatic test_offset();
++    amplitude = '{1800, 1800, 1800, 1800};
++    phase_step = '{23, -31, 47, -9};
++    start_up();
++    wait_samples(20);
++    test_offset_registers();
++    test_offset_sweep();
++    test_offset_mute();
++    test_offset_reset_ring();
++    test_offset_reset_both();
++    test_offset_reset_dsp();
++  endtask
+diff -ruN a/tb/prc_tb_ring.svh b/tb/prc_tb_ring.svh
+--- a/tb/prc_tb_ring.svh
++++ b/tb/prc_tb_ring.svh
+@@ -5,6 +5,7 @@
+     logic [7:0] bytes[12] = '{default: '0};
+     bit         dropped = 0;
+     bit         done = 0;
++    bit         own_at_byte3 = 0;
+     logic [7:0] status = '0;
+     logic [7:0] rdata_hi = '0;
+     logic [7:0] rdata_lo = '0;
+@@ -83,6 +84,8 @@
+     end
+     if (node_mode == NODE_DROPPED && node_frame >= 0 && ring_frames.exists(node_frame))
+       ring_frames[node_frame].dropped = 1;
++    if (record != null && ring_driven.position == 3 && node_mode == NODE_OWN)
++      record.own_at_byte3 = 1;
+ 
+     // what must leave on the next cycle
+     ring_expect_valid = 1;
+@@ -204,6 +207,7 @@
+     record.id = ring_next_id++;
+     ring_frames[record.id] = record;
+     mute_track(record);
++    offset_track(record);
+     for (int p = 0; p < 12; p++)
+       ring_queue.push_back('{record.bytes[p], record.id, p});
+     repeat (gap)
+@@ -423,6 +427,9 @@
+         end
+         request.made = judge_status(record, request.address);
+         ring_irregular = record.status[7:4] != 4'b1000;
++        if ((write || record.status[7:4] != 4'b1000) && request.value !== 16'h0000)
++          fail($sformatf("access of %02h answered %02h with bytes 10 and 11 %04h, expected 0000", request.address,
++                         record.status, request.value));
+         if (!models[0].register_exists(request.address) && record.status[4] && !write &&
+             request.value !== 16'h0000)
+           fail($sformatf("read of unmapped address %02h gave %04h", request.address, request.value));
+diff -ruN a/tb/prc_tb_tests.svh b/tb/prc_tb_tests.svh
+--- a/tb/prc_tb_tests.svh
++++ b/tb/prc_tb_tests.svh
+@@ -142,6 +142,7 @@
+     end
+     wait_samples(20);
+     test_mute_reset();
++    test_offset_reset_dsp();
+   endtask
+ 
+   // rst_ring_n alone across ring transfers while the datapath runs
+@@ -232,6 +233,8 @@
+     // the engine still serves after the ring resets
+     run_update(12);
+     wait_samples(30);
++    test_offset_reset_ring();
++    test_offset_reset_both();
+   endtask
+ 
+   // hitless swap with delayed samples across the frame boundary
+@@ -309,6 +312,7 @@
+       fail("swap not taken on the first of two frames");
+     wait_rpt_ready();
+     wait_samples(24);
++    test_offset_sweep();
+   endtask
+ 
+   // capture window, reports, update and the master taps
+@@ -523,6 +527,7 @@
+     end
+     wait_samples(20);
+     test_mute_registers();
++    test_offset_registers();
+   endtask
+ 
+   // rst_n released at offsets across a clk_dsp period
+@@ -621,6 +626,7 @@
+     if (saturated_outputs < 200)
+       fail("too few saturated outputs to judge the limits");
+     test_mute_streams();
++    test_offset_mute();
+   endtask
+ 
+   // arm in every clk_sym cycle around a frame strobe
+@@ -648,7 +654,7 @@
+       int swap_index;
+ 
+       ring_idle(2);
+-      record = new_frame(0, 1, 0, REG_CTRL, {14'b0, models[0].update_enable, 1'b1});
++      record = new_frame(0, 1, 0, REG_CTRL, {13'b0, models[0].offset, models[0].update_enable, 1'b1});
+       ring_send(record, 4);
+       wait_ring_sampled(record, 0);
+       @(sym_tick);
+@@ -740,6 +746,7 @@
+     complete_update(swap_index);
+     check_master_taps(4'b0010);
+     wait_samples(20);
++    test_offset_sweep();
+   endtask
+ 
+   // gaps in in_valid, also inside a window
+@@ -787,6 +794,7 @@
+       "arm_sweep": test_arm_sweep();
+       "lock_lost": test_lock_lost();
+       "gaps":      test_gaps();
++      "offset":    test_offset();
+       default:     fail($sformatf("unknown test %s", test_name));
+     endcase
+   endtask
