@@ -586,6 +586,78 @@ release 1.4's.
      - Every top group holds two ``sg13g2_antennanp``, four more diodes stand beside the
        east output registers, four groups stand in the gather's placement region and one
        at the register file.
-     - the spare map of the top; the metal-only change of the next release, checked by
-       sign-off's frozen table with ``keep = ["base_layers"]`` and the stricter antenna
-       deck (not yet run)
+     - the spare map of the top; the offset-binary change of release 1.6, made with the
+       gather groups' gates and one of their diodes, checked by sign-off's frozen table
+       with ``keep`` including ``base_layers`` and by the stricter antenna deck on the
+       whole GDS (``make eco-antenna``, 0 markers)
+
+Offset-binary output (release 1.6)
+----------------------------------
+
+The outline of the offset-binary change, made in metal alone on release 1.5's routed
+170 MHz top, was reviewed against the requirements, the released RTL, the flow, the
+records and the sign-off command's notes before any work (E1 to E4). Spare counts, the
+slew of the net across the band, the antenna case with a diode, the clk_upd to clk_sym
+timing and the frozen table's names were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The read-back ORed into the data pin of ``answer_rdata[2]``, an enable flop,
+       answers a ring write of ``CTRL`` = 0x0006 with byte 11 = 0x04 one clk_upd edge
+       later, where a write must answer 0x00. Equivalence with the patched RTL fails on
+       that register, and the term carries ``access_addr`` from clk_ring without the
+       synchronized request. The locked bench judges a write by its status alone and
+       passes the wrong netlist.
+     - high
+     - The term is the decode of ``CTRL`` and OFFSET and ``access`` and not
+       ``access_write``, joined ahead of the register's own hold (an ``a21oi`` and an
+       inverter), so the hold and the zero answer stay as released.
+     - sign-off's equiv and rtl checks on the ECO'd top and ``make eco-equivalence``;
+       ``+test=ring``, whose CTRL writes with OFFSET set must answer 0x0000 in bytes
+       10 and 11, and every write of the patched bench's register tasks; sign-off's
+       crossings check (qualified by the request)
+   * - E2
+     - With OFFSET set, a ``rst_n`` pulse resets the east register to 0x0000, negative
+       full scale in offset binary, and clears OFFSET, so the words stay there until
+       software writes OFFSET again. The spare flop's reset is that of its nearest
+       clk_upd register, and the spare map has no reset column.
+     - medium
+     - The patch moves the flop's RESET_B, found by query, to the OR of the two clk_upd
+       resets, built from a ``nor2`` and an ``inv`` of the register file's group, so
+       OFFSET clears only while both resets are asserted. The interface chapter states
+       that the words are 0x0000 during a ``rst_n`` pulse.
+     - ``+test=reset_dsp`` (``rst_n`` alone in traffic with OFFSET set, and writes at six
+       points after the release), ``+test=reset_ring`` (``rst_ring_n`` alone six times,
+       then both resets in four orders); ``make eco-xcheck``
+   * - E3
+     - A patch that also changes the interface chapter stops the ECO's patch step, which
+       copies only ``rtl/``, ``model/`` and ``tb/``, and leaves the chapter saying that
+       ``CTRL`` bit 2 reads 0.
+     - low
+     - The patches change ``rtl/``, ``model/`` and ``tb/`` only. The interface chapter,
+       the specification and the integration notes describe OFFSET directly, as a field
+       of the 170 MHz grade from release 1.6.
+     - the patch step of the release run (its ``eco-synthesis`` step), and ``make test``,
+       which applies both patches before the design and bench checks of the ECO's
+       configuration
+   * - E4
+     - The integration notes had a fix lift dont_touch from a spare and its tie net, and
+       the floorplan and scan check fails every combinational spare and tie net without
+       it, so the used spares and the tie nets of ``regs0`` and the gather groups fail
+       on the ECO'd database.
+     - low
+     - The patch step sets dont_touch again on every spare that it used, the flop aside
+       as released, and on the tie nets. The check takes the ECO's list of used spares
+       and holds each used spare to its wiring, and the spare map marks them with their
+       use.
+     - ``make eco-check-floorplan-final`` in the release run; the spare map's read-back
+       in ``make handoff``; ``make spare-map-fault SPARE_MAP_FAULT=used`` and ``free``,
+       which must fail
