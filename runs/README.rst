@@ -512,3 +512,4 @@ Records
 * `200 MHz speed grade, release 1.4 <speed-grade-200.rst>`_
 * `Release 1.4 review: energy per cycle and functional paths <release-1.4-review.rst>`_
 * `Spare pool, release 1.5 <spares.rst>`_
+* `ECO 2: offset-binary output in metal alone, release 1.6 <eco-offset.rst>`_

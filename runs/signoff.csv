@@ -41,6 +41,20 @@ prc_top,setup_slack_ns,0.12809
 prc_top,synth_cells,12980
 prc_top,timed_endpoints,13060
 prc_top,wire_length_um,2.3666e+06
+prc_top_eco,bench_dsp_cycles_per_sample,4
+prc_top_eco,cell_area_um2,336778
+prc_top_eco,core_area_um2,2.8746e+06
+prc_top_eco,die_area_um2,7.29304e+06
+prc_top_eco,excepted_endpoints,3036
+prc_top_eco,exceptions,15
+prc_top_eco,hold_slack_ns,0.094146
+prc_top_eco,max_delays_ns,24.81
+prc_top_eco,period_ns,5.882
+prc_top_eco,power_mw,127.818
+prc_top_eco,setup_slack_ns,0.128103
+prc_top_eco,synth_cells,13033
+prc_top_eco,timed_endpoints,13062
+prc_top_eco,wire_length_um,2.37228e+06
 prc_top_200,bench_dsp_cycles_per_sample,4
 prc_top_200,cell_area_um2,345168
 prc_top_200,core_area_um2,2.92486e+06

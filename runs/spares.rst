@@ -232,8 +232,10 @@ The falls of more than 10 ps, with their causes:
   sign-off (first 200 MHz build below); repair now aims 0.2 ns above zero in that lane.
 - 200 MHz flat setup, +0.158 to +0.057 ns, and the lane's worst functional path, +0.273 to
   +0.057 ns, at the accumulator's input (``tag_sum[4]`` to ``acc_q[32]``, 23 cells, wire
-  under 0.01 ns): with the pool the lane was placed anew, and this path came out at least
-  0.22 ns slower, in its cells and not its wires.
+  under 0.01 ns): this path came out at least 0.22 ns slower, in its cells and not its
+  wires. The cause given here at first, the new placement, was wrong: release 1.6's
+  review (ECO 2, Review of release 1.5) names the cells of both releases and traces the
+  fall to the setup repair after global routing, which the raised margin set off.
 - 200 MHz top hold, +0.094 to +0.056 ns at scan_in[24] into the serializer's first scan
   flop (``serial_cap``, the first flop of chain 24 in both releases), and flat hold,
   +0.071 to +0.050 ns at the same flop: the port's wire across the band was placed and
