@@ -426,6 +426,10 @@ Hand-off views
 ``make handoff`` writes the views that integration reads, for the lane and for the top,
 into ``build/handoff/prc_lane/`` and ``build/handoff/prc_top/``. Every view comes from the
 level's routed database and the files written with it, and no layout stage runs again.
+From release 1.6 the 170 MHz top's views come from the top after the offset-binary ECO.
+Its abstract must equal release 1.5's byte for byte, the first line (the writer's
+version) aside, and the changes in its timing models against release 1.5's, written from
+release 1.5's database in the same way, are listed with the views.
 
 ==========================================================  ==========================================
 File                                                        Contents
@@ -440,7 +444,9 @@ File                                                        Contents
 ``LEVEL_nom.spef``, ``LEVEL_max.spef``, ``LEVEL_min.spef``  parasitics of each extraction corner
 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``                     constraints of the two modes
 ``LEVEL_spares.tsv``                                        spare map: every spare's cell, place,
-                                                            group and clock
+                                                            group, clock and use
+``prc_top_liberty_changes.txt``                             170 MHz top only: what changed in its
+                                                            timing models against release 1.5's
 ``MANIFEST.txt``                                            name, size and SHA-256 of each file
 ==========================================================  ==========================================
 

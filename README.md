@@ -18,6 +18,23 @@ grade's top ([picture](doc/images/prc_top_200_final.png)) has the same plan on a
 
 ## Releases
 
+Release 1.6 is release 1.5 with an output format setting, OFFSET (`CTRL` bit 2), added to
+the routed 170 MHz top in metal and vias alone ([ECO 2](runs/eco-offset.rst)). With OFFSET
+set, bit 13 of each of the eight output words is inverted, so the words leave as offset
+binary for a DAC that takes it (Interface, Output format). The change uses 24 cells of
+the top's spare pool (a flop, its write select, reset and read-back at the register file,
+a buffer pair across the band, eight inverting gates in the gather's groups and one
+antenna diode) and moves 75 pins on 52 nets. No cell was added, removed, moved or
+resized: the base layers, fill included, equal release 1.5's, and only the Metal1, Via1,
+Metal2, Via2, Metal3, Via3 and Metal4 masks change. The lanes and the whole 200 MHz grade
+are release 1.5's, and the 200 MHz grade has no OFFSET. The released RTL, bench, model,
+constraints and layout scripts are unchanged; the change's RTL, model and bench are the
+patches in `eco/`, which the build applies to a copy. `make release` rebuilds release
+1.5, checks that its four GDS equal release 1.5's (`make release15-identity`), makes the
+change on the routed top and signs it off with its own configuration
+(`signoff/prc_top_eco.toml`), whose frozen table keeps the base layers and the clock
+tree. RELEASE16
+
 Release 1.5 is the layouts that commit `611c3ce` builds (the commits after it change
 documents and comments only): both grades of release 1.4 with a pool of spare cells in
 the base layers of both levels ([Spare pool](runs/spares.rst)), so that the next change
@@ -63,6 +80,7 @@ Each earlier release is rebuilt by `make release` on a clean clone of its commit
 | 1.3 | `d468b1e` | power respin from RTL, the mute in the RTL | [Power respin](runs/power-respin.rst) |
 | 1.4 | `3736f41` | release 1.3 at 170 MHz and a 200 MHz speed grade of both levels | [200 MHz speed grade](runs/speed-grade-200.rst) |
 | 1.5 | `611c3ce` | both grades with a spare pool in the base layers of both levels | [Spare pool](runs/spares.rst) |
+| 1.6 | COMMIT16 | release 1.5 with OFFSET on the 170 MHz top in metal alone, from the spare pool | [ECO 2](runs/eco-offset.rst) |
 
 The build repeats bit for bit at the thread counts pinned in the Makefile.
 
@@ -116,16 +134,19 @@ result after each reset on the RTL and on the final netlists
 paths of every clock pair at placement and after the tree, before and after, and its
 review rows G1 to G5 ([200 MHz speed grade](runs/speed-grade-200.rst)); the spare pool
 of both levels and grades, its spare maps and checks, the 170 MHz lane's area recovery
-and review rows S1 to S5 ([Spare pool](runs/spares.rst)). The release run of release 1.5 (commit `611c3ce`)
-passed every step at both grades: all four configurations gave SIGNOFF PASS under the
-release bars with their goals met, and `tb/pending` lists no open item.
+and review rows S1 to S5 ([Spare pool](runs/spares.rst)); the offset-binary change of
+release 1.6 in metal alone on the 170 MHz top, its patches, bench cases, sign-off
+configuration with the frozen table, checks, hand-off and review rows E1 to E4
+([ECO 2](runs/eco-offset.rst)). STATUS16 `tb/pending` lists no open item.
 
 The RTL was frozen for release 1.0 at commit `aab2536` and changed after freeze for
 release 1.3 (commits `04c7559`, the mute folded in, and `e80d121`, the power measures),
-for the reasons set out in the power record; releases 1.4 and 1.5 changed no RTL. RTL changes
+for the reasons set out in the power record; releases 1.4 and 1.5 changed no RTL, and
+release 1.6 changes it only in the ECO's patch (`eco/offset_rtl.patch`). RTL changes
 for the 200 MHz grade alone would sit behind the define `PRC_GRADE_200`, which its design
-files and synthesis set. The transmit mute's ECO scripts stay for a later ECO; the mute's
-patch and its sign-off configuration are at commit `7bf79a8`.
+files and synthesis set. The transmit mute's ECO scripts, which add cells, stay beside the
+spare-cell patch step (`ECO_METHOD=cones`); the mute's patch and its sign-off
+configuration are at commit `7bf79a8`.
 
 Not covered, as the sign-off runs report: density at both levels; the lanes and the
 kit's memories are black boxes in the top's DRC and LVS, and the lanes passed their own;
@@ -142,8 +163,15 @@ the 170 MHz grade's; the 200 MHz grade's sign-off runs both on the same RTL.
 Open and thin: four mutants survive the sign-off bench at the lane's level and seven at
 the top's, at both grades, since that bench may not reach inside the design;
 internal-state probes (`make mutant-probe`) show all of them ([Mutants](runs/mutants.rst)).
-No metal-only change has yet been made with the spare pool, so review row S5 waits for
-the next release. Several slacks fell with the pool and are named with their paths in
+The locked bench judges a ring write by its status alone and not by bytes 10 and 11 of
+the answer; the patched bench of release 1.6 checks both bytes of every write it makes.
+The patched bench accepts an OFFSET switch anywhere in the window that the interface
+chapter states (11 or 12 clk_sym edges after byte 3 of the ring frame), while the design
+switches on the second or third, so a switch up to about eight edges late would pass: a
+planted fault that applies OFFSET one edge late survived it. Its new cases run at one
+seed in sign-off (seeds 1 to 8 passed by hand), the boundary at which two reset pulses
+that just miss each other still clear OFFSET is not tested, and sign-off's mutant draw
+hits no line of the OFFSET logic. Several slacks fell with the pool and are named with their paths in
 the run record: the 170 MHz flat hold at a lane's shadow-to-active tap transfer (+0.037 ns,
 shift mode +0.020 ns, against +0.082 and +0.032 ns in release 1.4), the 200 MHz lane's
 sign-off setup (+0.011 ns on a scan input, against +0.074 ns), the 200 MHz flat setup at
@@ -163,7 +191,8 @@ The test command is
     make test
 
 which runs the sign-off command's lock, design and bench checks on both levels of the
-170 MHz grade. `make ci` adds the mutant check, the lane's flow through placement with
+170 MHz grade, and the design and bench checks of the ECO'd top's configuration on a
+copy of the RTL, model and bench with the patches in `eco/` applied. `make ci` adds the mutant check, the lane's flow through placement with
 its floorplan and scan check, equivalence of the placed lane with the RTL, and the early
 constraint checks of both levels; `make ci-grade GRADE=200` runs the 200 MHz grade's
 design and bench checks, its lane through placement with the floorplan, scan and
@@ -176,8 +205,10 @@ final-top`, `make GRADE=200 flat-timing`, `make GRADE=200 signoff-top`).
 
 `make signoff` (or `make release`, with the release bars) starts from an empty build
 folder and builds both grades: each grade's lane to GDS and its views, each lane's
-sign-off beside its top's layout and the project's checks, then both tops' sign-offs
-side by side (`TOPS_TOGETHER=0` runs them one after the other), each with its DRC
+sign-off beside its top's layout and the project's checks, the identity of the
+synthesized netlists with release 1.4's and of the GDS with release 1.5's, then the
+offset-binary ECO on the 170 MHz top and the project's checks on it (`build/eco/`), then
+the sign-offs of the ECO'd 170 MHz top and the 200 MHz top side by side (`TOPS_TOGETHER=0` runs them one after the other), each with its DRC
 under the kit's extra rules and the stricter antenna deck beside it, and last the power
 tables (`make power-tables`). `CLOSURE_GRADES=170` builds one grade. It stops at the
 first failed step, names it, and writes each grade's `closure/summary.md` (`build/` and
@@ -191,19 +222,24 @@ tops' sign-offs one after the other and has not run whole.
 grades to `build/handoff/` and `build/g200/handoff/`:
 GDS, LEF with supply pins, Liberty at the slow, typical and fast corners, netlists with
 and without supply pins, SPEF at three extraction corners, the SDC of both modes and a
-manifest of checksums, and the spare map of each level (every spare's cell, place, group
-and clock), and reads every view back with KLayout and OpenSTA and the spare maps against
-the databases. The
+manifest of checksums, and the spare map of each level (every spare's cell, place, group,
+clock and use), and reads every view back with KLayout and OpenSTA and the spare maps
+against the databases. The 170 MHz top is handed off after the ECO: its abstract must
+equal release 1.5's byte for byte, and `prc_top_liberty_changes.txt` lists what changed
+in its timing models (clock-to-output arcs of some east outputs, by at most 0.1 ns). The
 [integration notes](doc/integration.rst) describe them.
 
 Other targets: `make final-lane`, `make final-top`, `make flat-timing`,
 `make clock-report`, `make clock-pairs`, `make exception-paths`, `make xcheck`,
 `make latency`, `make scan-shift-lane`, `make scan-shift-top`, `make divider-phase`,
 `make mutant-probe`, `make pin-map`, `make lane-edge`, `make antenna-top`,
-`make power-tables`, `make release14-identity`, `make functional-paths`,
-`make check-spares-fault` and `make spare-map-fault` (both must fail),
-`make stage-pairs-lane-place` (and the
-other levels and stages), and for a later ECO `make eco-final` and `make eco-checks`.
+`make power-tables`, `make release14-identity`, `make release15-identity`,
+`make functional-paths`, `make path-cells-lane` (one lane path cell by cell, its ends in
+`PATH_FROM` and `PATH_TO`), `make check-spares-fault`, `make spare-map-fault`
+(`SPARE_MAP_FAULT=moved`, `used` or `free`), `make release15-identity-fault` and
+`make eco-gds-layers-fault` (all must fail), `make stage-pairs-lane-place` (and the
+other levels and stages), and for the ECO `make test-eco`, `make eco-final`,
+`make eco-checks`, `make eco-gds-layers`, `make eco-antenna` and `make signoff-eco`.
 
 ## Documents
 
@@ -214,7 +250,7 @@ other levels and stages), and for a later ECO `make eco-final` and `make eco-che
 - [Integration notes](doc/integration.rst): pins, clocks and insertion, port budgets,
   resets, scan, power and the hand-off views.
 - [Design review](doc/design_review.rst): findings R1 to R17, I1 to I10, M1 to M6, P1 to
-  P6, W1 to W4, G1 to G5 and S1 to S5, and their tests.
+  P6, W1 to W4, G1 to G5, S1 to S5 and E1 to E4, and their tests.
 - [Power measures of release 1.3](doc/power_measures.rst): the lane's datapath measures,
   their timing and their estimates.
 - [Runs](runs/README.rst): the run table and records.
