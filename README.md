@@ -33,7 +33,7 @@ patches in `eco/`, which the build applies to a copy. `make release` rebuilds re
 1.5, checks that its four GDS equal release 1.5's (`make release15-identity`), makes the
 change on the routed top and signs it off with its own configuration
 (`signoff/prc_top_eco.toml`), whose frozen table keeps the base layers and the clock
-tree. RELEASE16
+tree.
 
 Release 1.5 is the layouts that commit `611c3ce` builds (the commits after it change
 documents and comments only): both grades of release 1.4 with a pool of spare cells in
@@ -80,7 +80,7 @@ Each earlier release is rebuilt by `make release` on a clean clone of its commit
 | 1.3 | `d468b1e` | power respin from RTL, the mute in the RTL | [Power respin](runs/power-respin.rst) |
 | 1.4 | `3736f41` | release 1.3 at 170 MHz and a 200 MHz speed grade of both levels | [200 MHz speed grade](runs/speed-grade-200.rst) |
 | 1.5 | `611c3ce` | both grades with a spare pool in the base layers of both levels | [Spare pool](runs/spares.rst) |
-| 1.6 | COMMIT16 | release 1.5 with OFFSET on the 170 MHz top in metal alone, from the spare pool | [ECO 2](runs/eco-offset.rst) |
+| 1.6 | this commit | release 1.5 with OFFSET on the 170 MHz top in metal alone, from the spare pool | [ECO 2](runs/eco-offset.rst) |
 
 The build repeats bit for bit at the thread counts pinned in the Makefile.
 
@@ -137,7 +137,7 @@ of both levels and grades, its spare maps and checks, the 170 MHz lane's area re
 and review rows S1 to S5 ([Spare pool](runs/spares.rst)); the offset-binary change of
 release 1.6 in metal alone on the 170 MHz top, its patches, bench cases, sign-off
 configuration with the frozen table, checks, hand-off and review rows E1 to E4
-([ECO 2](runs/eco-offset.rst)). STATUS16 `tb/pending` lists no open item.
+([ECO 2](runs/eco-offset.rst)). `tb/pending` lists no open item.
 
 The RTL was frozen for release 1.0 at commit `aab2536` and changed after freeze for
 release 1.3 (commits `04c7559`, the mute folded in, and `e80d121`, the power measures),
