@@ -1,5 +1,5 @@
 ECO 2: offset-binary output in metal alone (release 1.6)
-=======================================================
+========================================================
 
 Release 1.6 adds ``CTRL`` bit 2 (OFFSET) to the routed 170 MHz top of release 1.5 in
 metal and vias alone, with the spare pool that release 1.5 placed (Interface, Output
@@ -162,7 +162,31 @@ such endpoints before and after.
 Timing before and after
 -----------------------
 
-Flat figures of this build on release 1.5's top and on the ECO'd top, and sign-off's.
+Release 1.5's top against the ECO'd top. Sign-off figures come from the release run of
+release 1.5 and from the ECO's sign-off; flat figures from the project's scripts on both
+layouts of this build, at sign-off's RC corners:
+
+==================================  ====================  ====================
+Figure                              Release 1.5           Release 1.6
+==================================  ====================  ====================
+Setup, slow corner (sign-off)       +0.128 ns             +0.128 ns
+Hold, fast corner (sign-off)        +0.094 ns             +0.094 ns
+Setup, functional mode, flat        +0.081 ns             +0.081 ns
+Setup, shift mode, flat             +1.633 ns             +1.633 ns
+Hold, functional mode, fast, flat   +0.037 ns             +0.037 ns
+Hold, shift mode, fast, flat        +0.020 ns             +0.020 ns
+Insertion, every sink, slow         4.689 to 4.897 ns     4.689 to 4.897 ns
+Spread, clk_upd, slow               0.208 ns              0.208 ns
+Crossing skew, both corners         0.120 ns              0.120 ns
+Sinks, clk_dsp, clk_sym, clk_upd    7,822, 1,398, 3,796   7,822, 1,398, 3,796
+Wire length (sign-off)              2,366,597 um          2,372,284 um
+Power, workload (sign-off)          127.8 mW              127.8 mW
+Static IR drop (sign-off)           0.117%                0.117%
+Placed cells, own (sign-off)        21,464                21,464
+==================================  ====================  ====================
+
+No slack fell. The worst paths of the top are those of release 1.5, and the change's
+paths have nanoseconds of slack. The wire grew by the 5,686 um that the route added.
 
 What failed on the way
 ----------------------
