@@ -313,8 +313,8 @@ complement, as in every earlier release.
 
 Software sets OFFSET once, before it enables the transmitter, by a ring write of
 ``CTRL`` that carries UPDATE_EN as it wants it and ARM at 0. The new format reaches all
-eight words on one clk_sym edge, between byte 3 of the ring frame and the moment byte 9
-leaves the block (Interface, Output format), with no alignment to a frame. It detects the
+eight words on one clk_sym edge, the second or third after the clk_ring edge that takes
+byte 3 of the ring frame (Interface, Output format), with no alignment to a frame. It detects the
 feature by writing 1 and reading bit 2 back. OFFSET is cleared only when ``rst_n`` and
 ``rst_ring_n`` are asserted together, as at power-up, so a datapath reset leaves it set.
 During a ``rst_n`` pulse the east outputs hold 0x0000 in either format, which an

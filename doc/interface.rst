@@ -346,10 +346,20 @@ captures, the engine and the taps are not affected.
 OFFSET is written in clk_upd and read by the east output register in clk_sym as a timed
 synchronous path, with no frame alignment. The new format applies from the first
 clk_sym edge after the clk_upd edge that writes OFFSET, on all eight words on the same
-edge. For a ring write the window is that of ``MUTE``: an edge of the output register at
-or before the clk_ring edge on which byte 3 of the frame is taken from ``ring_in`` keeps
-the old format, an edge after the clk_ring edge on which byte 9 of a frame answered with
-done leaves ``ring_out`` gives the new one, and an edge between the two may give either.
+edge. For a ring write of ``CTRL`` answered with done, the new format first appears on
+the second or third clk_sym edge after the clk_ring edge on which byte 3 of the frame is
+taken from ``ring_in``: the words that leave on the first clk_sym edge after it, and on
+every earlier one, are in the old format, and those that leave on the third and every
+later edge are in the new one. A clk_sym edge at the same instant as that clk_ring edge
+counts as before it. The request rises on the clk_ring edge that takes byte 3, the
+register file's two-stage synchronizer passes it on the second clk_upd edge after the
+first one that samples it, and OFFSET is written on the next clk_upd edge; with a
+metastable first stage allowed for either way, the write falls on the second to fourth
+clk_upd edge after byte 3, and clk_upd has two edges in each clk_sym cycle. The bound
+holds while the skew between clk_ring and clk_upd at the synchronizer stays under one
+clk_upd period. A frame answered late, or cut by a reset after byte 3, may write OFFSET or
+not: an edge at or before the clk_ring edge that takes byte 3 keeps the old format, and a
+later edge may give either until ``CTRL`` is read back.
 A write of ``CTRL`` sets ARM, UPDATE_EN and OFFSET together, so software writes
 UPDATE_EN as it wants it and ARM as 0 unless it requests a capture. The format must be
 set before the transmitter is enabled.

@@ -196,7 +196,7 @@ diff -ruN a/tb/prc_tb_mute.svh b/tb/prc_tb_mute.svh
          boundary = models[0].pending_outputs[i].valid && models[0].pending_outputs[i].frame;
      end
      mute_settle(boundary);
-+    offset_settle();
++    offset_settle(due);
      foreach (models[c]) begin
        foreach (models[c].pending_outputs[i]) begin
          output_sample_t sample;
@@ -224,7 +224,7 @@ diff -ruN a/tb/prc_tb_mute.svh b/tb/prc_tb_mute.svh
 diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 --- a/tb/prc_tb_offset.svh
 +++ b/tb/prc_tb_offset.svh
-@@ -0,0 +1,725 @@
+@@ -0,0 +1,820 @@
 +  // CTRL writes on their way to OFFSET
 +
 +  class offset_write;
@@ -234,11 +234,16 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +    logic [7:0] status = '0;
 +    bit         answered = 0;
 +    int         edges = 0;
-+    int         switch_edge = 0;
 +    bit         resolved = 1;
++    bit         cut = 0;
++    int         old_edge = 0;
++    int         new_edge = 0;
++    bit         judged = 0;
 +    prc_model   parents[$];
 +    prc_model   twins[$];
-+    int         twin_edges[$];
++    prc_model   fresh_parents[$];
++    prc_model   fresh_twins[$];
++    int         fresh_edge = 0;
 +  endclass
 +
 +  localparam int OFFSET_NONE = 0;
@@ -248,6 +253,15 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +  offset_write offset_flight[$];
 +  offset_write offset_switches[$];
 +  int          offset_left_open = 0;
++  int          offset_judged = 0;
++  int          offset_unjudged = 0;
++
++  // A frame answered with done raises its request on the clk_ring edge that takes byte 3.
++  // The register file writes OFFSET on the third clk_upd edge after that, or one edge
++  // either way through the synchronizer, so the new format first leaves on the second or
++  // third clk_sym edge after byte 3.
++  localparam int OFFSET_FIRST_EDGE = 2;
++  localparam int OFFSET_LAST_EDGE = 3;
 +
 +  function automatic string format_name(bit offset_binary);
 +    if (offset_binary)
@@ -266,6 +280,11 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +    entry.value = record.bytes[3][CTRL_OFFSET];
 +    offset_flight.push_back(entry);
 +  endfunction
++
++  // a write that rst_n meets on its way keeps the wide window
++  always @(negedge rst_n)
++    foreach (offset_flight[i])
++      offset_flight[i].cut = 1;
 +
 +  always @(posedge clk_ring) begin
 +    offset_write entry;
@@ -320,6 +339,54 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +    return entry.record.byte3_time + 20.0 * RING_HALF_PERIOD;
 +  endfunction
 +
++  // the format that the outputs showed on the edge of the last fork, once the candidates
++  // that did not match it are gone
++  function automatic void offset_observe(offset_write entry);
++    bit parent_alive;
++    bit twin_alive;
++    if (entry.fresh_twins.size() == 0)
++      return;
++    parent_alive = 0;
++    twin_alive = 0;
++    foreach (entry.fresh_parents[i])
++      if (offset_alive(entry.fresh_parents[i]))
++        parent_alive = 1;
++    foreach (entry.fresh_twins[i])
++      if (offset_alive(entry.fresh_twins[i]))
++        twin_alive = 1;
++    if (parent_alive && !twin_alive)
++      entry.old_edge = entry.fresh_edge;
++    if (twin_alive && !parent_alive && entry.new_edge == 0)
++      entry.new_edge = entry.fresh_edge;
++    entry.fresh_parents.delete();
++    entry.fresh_twins.delete();
++  endfunction
++
++  // A write answered with done must switch on the second or third edge after byte 3. The
++  // edges between the last one seen in the old format and the first one seen in the new
++  // must meet that window, and the verdict stands once either bound is seen to be broken
++  // or the switch is seen inside the window.
++  function automatic void offset_judge(offset_write entry);
++    if (entry.cut)
++      return;
++    if (entry.new_edge != 0 && entry.new_edge < OFFSET_FIRST_EDGE) begin
++      entry.judged = 1;
++      fail($sformatf("OFFSET %b applied on clk_sym edge %0d after byte 3, expected edge %0d or %0d", entry.value,
++                     entry.new_edge, OFFSET_FIRST_EDGE, OFFSET_LAST_EDGE));
++    end else if (entry.old_edge >= OFFSET_LAST_EDGE) begin
++      entry.judged = 1;
++      fail($sformatf("OFFSET %b not applied on clk_sym edge %0d after byte 3, expected edge %0d or %0d", entry.value,
++                     entry.old_edge, OFFSET_FIRST_EDGE, OFFSET_LAST_EDGE));
++    end else if (entry.new_edge != 0 && entry.new_edge <= OFFSET_LAST_EDGE &&
++                 entry.old_edge >= OFFSET_FIRST_EDGE - 1) begin
++      entry.judged = 1;
++    end
++    if (entry.judged)
++      offset_judged++;
++    else
++      offset_unjudged++;
++  endfunction
++
 +  function automatic void offset_finish(offset_write entry, int access);
 +    bit changed;
 +    changed = entry.parents.size() > 0;
@@ -330,8 +397,6 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +      parent_alive = offset_alive(entry.parents[i]);
 +      if (access == OFFSET_NONE && twin_alive && !parent_alive)
 +        fail($sformatf("CTRL write answered %02h changed the output format", entry.status));
-+      if (access == OFFSET_MADE && twin_alive && !parent_alive && entry.switch_edge == 0)
-+        entry.switch_edge = entry.twin_edges[i];
 +      if (access == OFFSET_MADE && twin_alive && parent_alive)
 +        entry.resolved = 0;
 +      if (access != OFFSET_EITHER && twin_alive && parent_alive)
@@ -347,27 +412,29 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +    end
 +    if (access != OFFSET_MADE)
 +      return;
++    foreach (models[c])
++      if (models[c].offset != entry.value)
++        changed = 1;
++    if (!changed)
++      return;
++    offset_judge(entry);
 +
 +    // the write is made by now, so the candidates still in the old format switch on this edge
-+    foreach (models[c]) begin
-+      if (models[c].offset != entry.value) begin
-+        changed = 1;
-+        models[c].offset = entry.value;
-+        if (entry.switch_edge == 0)
-+          entry.switch_edge = entry.edges;
-+      end
-+    end
-+    if (changed)
-+      offset_switches.push_back(entry);
++    foreach (models[c])
++      models[c].offset = entry.value;
++    offset_switches.push_back(entry);
 +  endfunction
 +
 +  // Settles the writes in flight at a clk_sym edge. Between byte 3 and the edge after byte 9
-+  // of a write, every candidate in the old format is forked, since the design may switch
-+  // on any of these edges.
-+  function automatic void offset_settle();
++  // of a write, every candidate in the old format is forked on each edge whose output shows
++  // the format, so that the edge of the switch is known. Whether it lies in the window of a
++  // frame answered with done is judged once the answer is known.
++  function automatic void offset_settle(int due);
 +    offset_write entry;
 +    int access;
 +    int count;
++    if (offset_flight.size() > 0)
++      offset_observe(offset_flight[0]);
 +    while (offset_flight.size() > 0) begin
 +      entry = offset_flight[0];
 +      if (entry.record.byte3_time == 0.0 || mute_edge_time <= entry.record.byte3_time) begin
@@ -397,7 +464,14 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +    for (int c = 0; c < count; c++) begin
 +      prc_model twin;
 +      bit forked;
++      bit shown;
 +      if (models[c].offset == entry.value)
++        continue;
++      shown = 0;
++      foreach (models[c].pending_outputs[i])
++        if (models[c].pending_outputs[i].index == due)
++          shown = models[c].pending_outputs[i].valid || models[c].applied != 0;
++      if (!shown)
 +        continue;
 +      forked = 0;
 +      foreach (entry.parents[i])
@@ -410,7 +484,9 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +      models.push_back(twin);
 +      entry.parents.push_back(models[c]);
 +      entry.twins.push_back(twin);
-+      entry.twin_edges.push_back(entry.edges);
++      entry.fresh_parents.push_back(models[c]);
++      entry.fresh_twins.push_back(twin);
++      entry.fresh_edge = entry.edges;
 +    end
 +    if (models.size() > 16)
 +      fail($sformatf("%0d candidates open at an OFFSET write", models.size()));
@@ -462,10 +538,7 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +
 +  // OFFSET written in traffic
 +
-+  int offset_first_edge = 1000;
-+  int offset_last_edge = 0;
-+  int offset_fewest_edges = 1000;
-+  int offset_most_edges = 0;
++  int offset_edge_count[OFFSET_LAST_EDGE + 1];
 +
 +  task automatic offset_switch(bit value);
 +    int count;
@@ -480,10 +553,11 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +    entry = offset_switches[$];
 +    if (!entry.resolved)
 +      fail($sformatf("no output told the edge on which OFFSET %b applied", value));
-+    offset_first_edge = entry.switch_edge < offset_first_edge ? entry.switch_edge : offset_first_edge;
-+    offset_last_edge = entry.switch_edge > offset_last_edge ? entry.switch_edge : offset_last_edge;
-+    offset_fewest_edges = entry.edges < offset_fewest_edges ? entry.edges : offset_fewest_edges;
-+    offset_most_edges = entry.edges > offset_most_edges ? entry.edges : offset_most_edges;
++    if (!entry.judged)
++      fail($sformatf("OFFSET %b switch not judged: old format last seen on edge %0d, new first on edge %0d", value,
++                     entry.old_edge, entry.new_edge));
++    else if (entry.new_edge >= OFFSET_FIRST_EDGE && entry.new_edge <= OFFSET_LAST_EDGE)
++      offset_edge_count[entry.new_edge]++;
 +  endtask
 +
 +  // With every stream muted the eight words are the zero code of their format, so the
@@ -497,6 +571,7 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +    realtime last_old_time;
 +    int edges;
 +    int switch_edge;
++    int last_old_edge;
 +    bit watching;
 +
 +    old_code = value ? 14'h0000 : 14'h2000;
@@ -505,6 +580,7 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +    last_old_time = 0.0;
 +    edges = 0;
 +    switch_edge = 0;
++    last_old_edge = 0;
 +    watching = 1;
 +    record = new_frame(0, 1, 0, REG_CTRL, {13'b0, value, models[0].update_enable, 1'b0});
 +    ring_send(record, ring_gap);
@@ -533,6 +609,7 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +            end
 +          end else if (word === old_code) begin
 +            last_old_time = mute_edge_time;
++            last_old_edge = edges;
 +            if (switch_time != 0.0)
 +              fail($sformatf("muted words back to %h after the switch to %h", old_code, new_code));
 +          end else begin
@@ -553,14 +630,21 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +    else if (switch_time <= record.byte3_time || last_old_time > byte9_time)
 +      fail($sformatf("muted words switched to %h at %0.3f ns, byte 3 taken at %0.3f ns and byte 9 left at %0.3f ns",
 +                     new_code, switch_time, record.byte3_time, byte9_time));
++    else if (switch_edge < OFFSET_FIRST_EDGE || switch_edge > OFFSET_LAST_EDGE || last_old_edge != switch_edge - 1)
++      fail($sformatf("muted words %h up to clk_sym edge %0d after byte 3 and %h from edge %0d, expected edge %0d or %0d",
++                     old_code, last_old_edge, new_code, switch_edge, OFFSET_FIRST_EDGE, OFFSET_LAST_EDGE));
 +    else
 +      note($sformatf("muted words switched to %h on clk_sym edge %0d after byte 3", new_code, switch_edge));
 +  endtask
 +
 +  task automatic test_offset_sweep();
 +    int count;
++    int on_second;
++    int on_third;
 +
 +    count = offset_switches.size();
++    on_second = offset_edge_count[OFFSET_FIRST_EDGE];
++    on_third = offset_edge_count[OFFSET_LAST_EDGE];
 +    gap_percent = 0;
 +    gap_frames = 0;
 +    traffic = 1;
@@ -572,8 +656,14 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +      offset_switch(!models[0].offset);
 +    end
 +    ring_gap = 4;
-+    $display("offset sweep: %0d switches on clk_sym edges %0d to %0d after byte 3, of %0d to %0d allowed",
-+             offset_switches.size() - count, offset_first_edge, offset_last_edge, offset_fewest_edges, offset_most_edges);
++    on_second = offset_edge_count[OFFSET_FIRST_EDGE] - on_second;
++    on_third = offset_edge_count[OFFSET_LAST_EDGE] - on_third;
++    $display("offset sweep: %0d switches, %0d on clk_sym edge %0d after byte 3 and %0d on edge %0d",
++             offset_switches.size() - count, on_second, OFFSET_FIRST_EDGE, on_third, OFFSET_LAST_EDGE);
++
++    // byte 3 must have fallen in both halves of a clk_sym cycle
++    if (on_second == 0 || on_third == 0)
++      fail("the sweep did not reach both switch edges");
 +
 +    // every stream muted
 +    write_register(REG_MUTE, 16'h000f);
@@ -950,6 +1040,11 @@ diff -ruN a/tb/prc_tb_offset.svh b/tb/prc_tb_offset.svh
 +    test_offset_reset_both();
 +    test_offset_reset_dsp();
 +  endtask
++
++  final
++    if (offset_judged + offset_unjudged > 0)
++      $display("OFFSET switches judged against clk_sym edges %0d to %0d: %0d, not told by the outputs: %0d",
++               OFFSET_FIRST_EDGE, OFFSET_LAST_EDGE, offset_judged, offset_unjudged);
 diff -ruN a/tb/prc_tb_ring.svh b/tb/prc_tb_ring.svh
 --- a/tb/prc_tb_ring.svh
 +++ b/tb/prc_tb_ring.svh

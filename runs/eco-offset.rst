@@ -204,6 +204,17 @@ What failed on the way
   With both, no wire or via above Metal4 changed.
 - The floorplan check failed on OFFSET's flop, which the first patch had made dont_touch;
   the flop is now left as released.
+- The first version of the patched bench accepted an OFFSET switch anywhere from byte 3
+  to byte 9 of the ring frame, 11 or 12 clk_sym edges, while the design switches on the
+  second or third. A planted fault that applies OFFSET one clk_sym edge late passed all
+  13 runs of that bench. The bound of two to three edges was then derived from the ring
+  node, the register file's synchronizer and the clock ratios (Interface, Output format),
+  and the bench holds every switch of a write answered with done to it: the late fault
+  now fails 7 of 13 runs, and a planted early one (OFFSET written from the request
+  before its synchronizer) fails 7 as well. The ten other planted faults (each reset
+  alone clearing OFFSET, no clear, the inversion before the mute, words or streams not
+  inverted, a data answer to a write, OFFSET not written with ARM set, no read-back, the
+  output register's reset) fail 2 to 10 runs each.
 
 Review of release 1.5
 ---------------------

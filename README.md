@@ -165,13 +165,15 @@ the top's, at both grades, since that bench may not reach inside the design;
 internal-state probes (`make mutant-probe`) show all of them ([Mutants](runs/mutants.rst)).
 The locked bench judges a ring write by its status alone and not by bytes 10 and 11 of
 the answer; the patched bench of release 1.6 checks both bytes of every write it makes.
-The patched bench accepts an OFFSET switch anywhere in the window that the interface
-chapter states (11 or 12 clk_sym edges after byte 3 of the ring frame), while the design
-switches on the second or third, so a switch up to about eight edges late would pass: a
-planted fault that applies OFFSET one edge late survived it. Its new cases run at one
-seed in sign-off (seeds 1 to 8 passed by hand), the boundary at which two reset pulses
-that just miss each other still clear OFFSET is not tested, and sign-off's mutant draw
-hits no line of the OFFSET logic. Several slacks fell with the pool and are named with their paths in
+The patched bench holds every OFFSET switch of a write answered with done to the second
+or third clk_sym edge after byte 3 of the ring frame; a first version that accepted the
+whole frame passed a planted fault that applies OFFSET one edge late, and the bench was
+tightened until that fault and one that applies it an edge early failed. The simulation
+has no delays, so the metastable and skewed cases of that bound rest on its derivation
+in the interface chapter; writes answered late or cut by a reset keep the wider rule. The
+new cases run at one seed in sign-off (seeds 1 to 8 passed by hand), the boundary at which
+two reset pulses that just miss each other still clear OFFSET is not tested, and
+sign-off's mutant draw hits no line of the OFFSET logic. Several slacks fell with the pool and are named with their paths in
 the run record: the 170 MHz flat hold at a lane's shadow-to-active tap transfer (+0.037 ns,
 shift mode +0.020 ns, against +0.082 and +0.032 ns in release 1.4), the 200 MHz lane's
 sign-off setup (+0.011 ns on a scan input, against +0.074 ns), the 200 MHz flat setup at
