@@ -217,8 +217,14 @@ tops_in_turn() {
     return $failed
 }
 
+# At grade 170 the tables are those of the ECO'd top, its netlist run on the patched bench.
 power_tables() {
-    step "$1" power-tables make $(make_flags "$1") power-tables SIM_THREADS="$own_threads"
+    local eco_flags=()
+    if [ "$1" = 170 ]; then
+        eco_flags=(POWER_TOP_NAME=prc_top_eco POWER_TOP_SRC="$build/eco/src"
+            POWER_TOP_NETLIST="$build/eco/final.v" POWER_TOP_SPEF="$build/eco/final.spef")
+    fi
+    step "$1" power-tables make $(make_flags "$1") power-tables SIM_THREADS="$own_threads" "${eco_flags[@]}"
 }
 
 summary() {
