@@ -488,6 +488,26 @@ without the macros. The record of each run follows the table.
      - 0
      - 0
      - 345,168
+   * - eco-2, 170 MHz top
+     - 554ed5e
+     - prc_top_eco, the offset-binary ECO in metal alone on release 1.5's routed top
+     - route of the changed nets, final, sign-off in parts, the project's ECO checks
+     - +0.128 (sign-off); flat +0.081
+     - 0
+     - +0.094 (sign-off); flat +0.037, +0.020 in shift mode
+     - 0
+     - 0
+     - 336,778
+   * - release 1.6 run, 170 MHz top
+     - 3cc2e13
+     - prc_top_eco, made on release 1.5's top rebuilt in the same run
+     - ECO, release sign-off, extra DRC rules, antenna deck, the ECO's checks
+     - +0.128 (sign-off); flat +0.081
+     - 0
+     - +0.094 (sign-off); flat +0.037, +0.020 in shift mode
+     - 0
+     - 0
+     - 336,778
 
 Records
 -------

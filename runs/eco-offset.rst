@@ -10,7 +10,7 @@ release 1.5 first; it checks that the four GDS equal release 1.5's (``make
 release15-identity``) and then makes the change on the routed top.
 
 The figures below come from the working build, whose release layouts are byte for byte
-those of release 1.5.
+those of release 1.5 and whose ECO'd top is byte for byte that of the release run.
 
 How the change is made
 ----------------------
@@ -275,4 +275,63 @@ its new tests make.
 Release run
 -----------
 
-The release run of release 1.6 is recorded here once it has run.
+``make release`` on a clean clone of commit ``3cc2e13``, from an empty build folder with
+sign-off 1.6d, ran from 03:01 to 04:37 (1 hour 36 minutes) with the default schedule and
+passed every step at both grades. Its ECO'd GDS (SHA-256 ``4fe6b009...``) and release 1.5's
+four GDS equal the working build's byte for byte, so the figures above are the run's.
+The 170 MHz grade's steps, wall time in seconds, from its ``build/closure/summary.md``:
+
+=========================  ======  ====
+Step                       Result  Time
+=========================  ======  ====
+layout-lane, layout-top    pass    55, 353
+release 1.5's own checks   pass    170 in all (flat timing to functional paths)
+signoff-lane               pass    585
+release14-identity         pass    0
+release15-identity         pass    1
+eco-synthesis              pass    3
+eco-layout                 pass    20
+eco-equivalence            pass    5
+eco-flat-timing            pass    20
+eco-clock-report           pass    16
+eco-clock-pairs            pass    30
+eco-lane-edge              pass    25
+eco-paths                  pass    5
+eco-floorplan              pass    2
+eco-scan-shift             pass    3
+eco-xcheck                 pass    0
+eco-latency                pass    1
+eco-divider-phase          pass    0
+eco-divider-phase-netlist  pass    3
+eco-gds-layers             pass    31
+antenna-top (ECO'd top)    pass    756
+signoff-top (ECO'd top)    pass    2784
+drc-extra-top (ECO'd top)  pass    3385
+power-tables               pass    872
+=========================  ======  ====
+
+* ``prc_lane``: SIGNOFF PASS under the release bars, 29 checks.
+* ``prc_top_eco``, the ECO'd 170 MHz top: SIGNOFF PASS under the release bars, 31 checks
+  (lock, rebuilt and faults not applicable): frozen with its goals, equiv with the
+  patched synthesis, rtl against the patched RTL, the patched bench on the RTL and on the
+  final netlist (gatesim), coverage (99.9% of lines, 99.4% of branches), mutants (28 of
+  30, 15 of 20, the seven survivors of release 1.5 in released code), DRC, LVS, IR,
+  levels, goals and record among them.
+* ``prc_lane_200`` and ``prc_top_200``, release 1.5's 200 MHz grade: SIGNOFF PASS under
+  the release bars, 29 and 30 checks.
+* The kit's extra DRC rules on both tops' GDS and the stricter antenna deck on both (0
+  markers) passed; the power tables of the 170 MHz grade are the ECO'd top's (127.82 mW
+  at sign-off against release 1.5's 127.80 mW).
+
+``make handoff`` in the same clone then wrote and read back the views of both grades,
+25 read-backs passing: the 170 MHz top's abstract equals release 1.5's (6,379 lines, the
+writer's line aside), its spare map reads back with 24 spares used and 220 free as
+wired, and ``prc_top_liberty_changes.txt`` lists the model changes. They are all
+clock-to-output arcs of east outputs: at the slow corner 17 pins change by 1 ps or more,
+at most ``out_q[42]`` by +0.053 ns; at the typical corner ``out_i[13]`` by +0.097 ns,
+where the model writer also moved the table's indices; at the fast corner at most
++0.017 ns. No pin was added or removed.
+
+The first release run of the change, on commit ``2c8882b``, passed every step up to the
+power tables, which still read the released top's sign-off report; they now take the
+ECO'd top's. Its bench was the first version described above.

@@ -33,7 +33,16 @@ patches in `eco/`, which the build applies to a copy. `make release` rebuilds re
 1.5, checks that its four GDS equal release 1.5's (`make release15-identity`), makes the
 change on the routed top and signs it off with its own configuration
 (`signoff/prc_top_eco.toml`), whose frozen table keeps the base layers and the clock
-tree.
+tree. `make release` on a clean clone of commit `3cc2e13`, from an empty build folder
+with sign-off 1.6d, ran from 03:01 to 04:37 (1 hour 36 minutes) and passed every step of
+both grades: SIGNOFF PASS under the release bars for `prc_lane`, the ECO'd top
+`prc_top_eco`, `prc_lane_200` and `prc_top_200`, the identities with release 1.4's
+netlists and release 1.5's GDS, the ECO's checks (equivalence with the patched RTL,
+flat timing, clocks, pairs, floorplan and scan, scan shift, four-state, latency, divider
+phase, the GDS layers), the extra DRC rules and the stricter antenna deck on both tops
+(0 markers) and the power tables; `make handoff` then wrote and read back the views of
+both grades. No slack of the 170 MHz top fell with the change, and the run's GDS equal
+the working build's, from which the record takes its figures.
 
 Release 1.5 is the layouts that commit `611c3ce` builds (the commits after it change
 documents and comments only): both grades of release 1.4 with a pool of spare cells in
@@ -80,15 +89,16 @@ Each earlier release is rebuilt by `make release` on a clean clone of its commit
 | 1.3 | `d468b1e` | power respin from RTL, the mute in the RTL | [Power respin](runs/power-respin.rst) |
 | 1.4 | `3736f41` | release 1.3 at 170 MHz and a 200 MHz speed grade of both levels | [200 MHz speed grade](runs/speed-grade-200.rst) |
 | 1.5 | `611c3ce` | both grades with a spare pool in the base layers of both levels | [Spare pool](runs/spares.rst) |
-| 1.6 | this commit | release 1.5 with OFFSET on the 170 MHz top in metal alone, from the spare pool | [ECO 2](runs/eco-offset.rst) |
+| 1.6 | `3cc2e13` | release 1.5 with OFFSET on the 170 MHz top in metal alone, from the spare pool | [ECO 2](runs/eco-offset.rst) |
 
 The build repeats bit for bit at the thread counts pinned in the Makefile.
 
 ## Targets and results
 
-Every figure comes from the clean-clone release run of commit `611c3ce` (Spare pool,
-Release run), whose layouts equal the working build's from which the run record takes
-its figures. Flat figures read the top's and the lanes' final netlists and
+Every figure comes from the clean-clone release run of commit `3cc2e13` (ECO 2, Release
+run), whose layouts equal the working build's from which the run record takes its
+figures. The 170 MHz top is release 1.6's, after the ECO; the other three layouts are
+release 1.5's, whose figures the run repeated. Flat figures read the top's and the lanes' final netlists and
 parasitics together (the project's own scripts, at sign-off's RC corners: maximum RC at
 the slow corner, minimum at the fast); sign-off figures come from the `signoff` command,
 which extracts the routed layout itself and times the top with the lanes' timing views.
@@ -107,7 +117,7 @@ Where the two grades' limits differ, the limit column gives both.
 | Skew within a domain, slow corner | at most 0.7 ns | | 0.208 ns | the same | | 0.336 ns |
 | Skew on crossings, launch minus capture | at most 0.7 ns | | 0.120 ns, both corners | the same | | 0.269 ns, both corners |
 | Utilization | lane 52% | 52.3% routed (52.27% by sign-off) with the spare pool | 71.9% with the lanes as macros | lane 52% | 52.6% routed (52.59% by sign-off) with the spare pool | 71.8% with the lanes as macros |
-| Spare pool | about 1% of the logic cells | 16 groups, 224 cells, 2,903 um2 | 15 groups and 4 diodes, 244 cells, 2,907 um2 | the same | 16 groups, 224 cells, 2,903 um2 | 15 groups and 4 diodes, 244 cells, 2,907 um2 |
+| Spare pool | about 1% of the logic cells | 16 groups, 224 cells, 2,903 um2 | 15 groups and 4 diodes, 244 cells, 2,907 um2; 24 used by release 1.6 | the same | 16 groups, 224 cells, 2,903 um2 | 15 groups and 4 diodes, 244 cells, 2,907 um2 |
 | Aspect | lane 1.6:1, block 1.5:1 | 1.601 | 1.497 | the same | 1.601 | 1.497 |
 | Channels | at most 25 um | | 19.68 to 20.16 um | the same | | 19.68 to 20.16 um |
 | Die area (goal) | lane 1,010,000 um2, top 7,300,000 um2, at RTL freeze | 1,008,952 um2 | 7,293,044 um2 | lane 1,028,000 um2, top 7,420,000 um2, the grade's outline | 1,027,186 um2 | 7,419,608 um2 |
@@ -116,7 +126,8 @@ Where the two grades' limits differ, the limit column gives both.
 | Scan chains | at most 500 flops, every chain shifts | 6 of 455 | 5 of 411 to 412 and the ring's 64, 30 chains shift | the same | 6 of 455 | 5 of 411 to 412 and the ring's 64, 30 chains shift |
 | Coverage of lines, branches | 90% | | 99.9%, 99.4% | 90% | | 99.9%, 99.7% |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 15 of 20 | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 15 of 20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) |
+| Change in metal (ECO'd 170 MHz top) | metal and vias only | | 0, 0, 0, 0; 52 nets rerouted, 24 spares used; Metal1 to Metal4 and Via1 to Via3 only | | | |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (31 checks, `prc_top_eco`) | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) |
 
 ## Status
 
