@@ -210,7 +210,7 @@ its floorplan and scan check, equivalence of the placed lane with the RTL, and t
 constraint checks of both levels; `make ci-grade GRADE=200` runs the 200 MHz grade's
 design and bench checks, its lane through placement with the floorplan, scan and
 equivalence checks, and its early checks of both levels. `.ci/run` runs both side by
-side (7.3 minutes, 438 s, on a clean clone of commit `ffc1d93` with an empty home folder).
+side (12.2 minutes, 731 s, on a clean clone of commit `3cc2e13` with an empty home folder).
 
 Every target builds the 170 MHz grade in `build/`; `make GRADE=200 TARGET` builds the
 200 MHz grade in `build/g200/` with the same scripts (for example `make GRADE=200
