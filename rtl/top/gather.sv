@@ -6,6 +6,7 @@ module gather (
   input  logic        lane_valid,
   input  logic        lane_frame,
   input  logic [3:0]  mute,
+  input  logic        offset,
   input  logic        window_start,
   input  logic        window_write,
   output logic [55:0] out_i,
@@ -21,6 +22,7 @@ module gather (
   logic [55:0] muted_q;
   logic [3:0]  write_delay;
   logic        window_output;
+  logic [55:0] offset_flip;
 
   // transmit mute
   // A sample with its frame flag high is a boundary and already uses the new setting.
@@ -43,6 +45,11 @@ module gather (
     end
   end
 
+  // offset binary: bit 13 of every word inverted after the mute select, so that a muted
+  // stream leaves as 0x2000. offset is a clk_upd register, taken here as a timed
+  // synchronous path.
+  assign offset_flip = {4{offset, 13'b0}};
+
   always_ff @(posedge clk_sym or negedge rst_n) begin
     if (!rst_n) begin
       out_i <= '0;
@@ -50,8 +57,8 @@ module gather (
       out_valid <= 1'b0;
       out_frame <= 1'b0;
     end else begin
-      out_i <= muted_i;
-      out_q <= muted_q;
+      out_i <= muted_i ^ offset_flip;
+      out_q <= muted_q ^ offset_flip;
       out_valid <= lane_valid;
       out_frame <= lane_frame;
     end

@@ -31,6 +31,7 @@ module prc_control (
   output logic [7:0]   loop_thr,
   input  logic [3:0]   loop_lock,
   output logic [3:0]   mute,
+  output logic         offset,
   input  logic [3:0]   mute_applied,
   input  logic         mute_record
 );
@@ -41,6 +42,7 @@ module prc_control (
   logic        ring_handshake_rst_n;
   logic        upd_handshake_rst_n;
   logic        frame_rst_n;
+  logic        offset_rst_n;
 
   logic        req;
   logic        ack;
@@ -91,6 +93,8 @@ module prc_control (
   assign ring_handshake_rst_n = ring_rst_n & datapath_ring_rst_n;
   assign upd_handshake_rst_n = rst_upd_n & ring_upd_rst_n;
   assign frame_rst_n = ring_rst_n | datapath_ring_rst_n;
+  // OFFSET clears only while both resets are asserted, each as released in clk_upd.
+  assign offset_rst_n = rst_upd_n | ring_upd_rst_n;
 
   ring_node u_ring (
     .clk             (clk_ring),
@@ -113,6 +117,7 @@ module prc_control (
     .clk             (clk_upd),
     .rst_n           (rst_upd_n),
     .handshake_rst_n (upd_handshake_rst_n),
+    .offset_rst_n    (offset_rst_n),
     .req             (req),
     .access_write    (access_write),
     .access_addr     (access_addr),
@@ -138,6 +143,7 @@ module prc_control (
     .tap_i           (tap_i),
     .tap_q           (tap_q),
     .mute            (mute),
+    .offset          (offset),
     .mute_applied    (mute_applied),
     .mute_record     (mute_record)
   );

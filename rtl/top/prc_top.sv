@@ -86,6 +86,7 @@ module prc_top (
   logic [3:0]   lane_frame;
 
   logic [3:0]   mute;
+  logic         offset;
   logic [3:0]   mute_applied;
   logic         mute_record;
 
@@ -419,6 +420,7 @@ module prc_top (
     .lane_valid   (lane_valid[0]),
     .lane_frame   (lane_frame[0]),
     .mute         (mute),
+    .offset       (offset),
     .window_start (window_start),
     .window_write (in_cap_writing[0]),
     .out_i        (out_i),
@@ -463,6 +465,7 @@ module prc_top (
     .loop_thr      (loop_thr),
     .loop_lock     (loop_lock),
     .mute          (mute),
+    .offset        (offset),
     .mute_applied  (mute_applied),
     .mute_record   (mute_record)
   );

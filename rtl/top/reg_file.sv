@@ -2,6 +2,7 @@ module reg_file (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        handshake_rst_n,
+  input  logic        offset_rst_n,
   input  logic        req,
   input  logic        access_write,
   input  logic [7:0]  access_addr,
@@ -27,6 +28,7 @@ module reg_file (
   input  logic [15:0] tap_i,
   input  logic [15:0] tap_q,
   output logic [3:0]  mute,
+  output logic        offset,
   input  logic [3:0]  mute_applied,
   input  logic        mute_record
 );
@@ -112,6 +114,17 @@ module reg_file (
     end
   end
 
+  // CTRL bit 2, OFFSET, selects offset binary at the east output register, which reads
+  // it as a timed synchronous path. It is cleared only while both the datapath reset and
+  // the ring reset are asserted, so that a datapath reset alone leaves the format as set.
+  always_ff @(posedge clk or negedge offset_rst_n) begin
+    if (!offset_rst_n) begin
+      offset <= 1'b0;
+    end else if (write && access_addr == ADDR_CTRL) begin
+      offset <= access_wdata[2];
+    end
+  end
+
   // The mute is pending while MUTE differs from the setting that the east output
   // register applies. mute_applied is a clk_sym register, read here as a timed
   // synchronous path.
@@ -123,7 +136,7 @@ module reg_file (
     bad_address = 1'b0;
     case (access_addr)
       ADDR_ID: read_data = ID_VALUE;
-      ADDR_CTRL: read_data = {14'b0, update_en, arm_pending};
+      ADDR_CTRL: read_data = {13'b0, offset, update_en, arm_pending};
       ADDR_STATUS: read_data = {mute_pending, status};
       ADDR_STEP: read_data = {8'b0, step_smooth, step_mu};
       ADDR_LEVEL: read_data = {3'b0, level_limit};

@@ -254,6 +254,9 @@ module update_engine
           end
         end
 
+        // A pending tap fetch goes before the next report: every return to this state
+        // raises rpt_ready only while no fetch is pending, and a fetch pending here is
+        // served before rpt_ready rises.
         ST_IDLE: begin
           if (take_report) begin
             state <= ST_INTAKE;
@@ -261,6 +264,8 @@ module update_engine
           end else if (fetch_pending) begin
             state <= ST_FETCH;
             rpt_ready <= 1'b0;
+          end else begin
+            rpt_ready <= 1'b1;
           end
         end
 
@@ -269,7 +274,7 @@ module update_engine
             state <= ST_DEROTATE;
           end else begin
             state <= ST_IDLE;
-            rpt_ready <= 1'b1;
+            rpt_ready <= !fetch_pending;
             drop_count <= drop_count + 16'd1;
           end
         end
@@ -278,7 +283,7 @@ module update_engine
           step <= step + 4'd1;
           if (step == 4'd3) begin
             state <= ST_IDLE;
-            rpt_ready <= 1'b1;
+            rpt_ready <= !fetch_pending;
             step <= '0;
           end
         end
@@ -302,7 +307,7 @@ module update_engine
                 state <= ST_LEVEL;
               end else begin
                 state <= ST_IDLE;
-                rpt_ready <= 1'b1;
+                rpt_ready <= !fetch_pending;
               end
             end
           end
@@ -355,14 +360,14 @@ module update_engine
           end else begin
             state <= ST_IDLE;
             init_done <= 1'b1;
-            rpt_ready <= 1'b1;
+            rpt_ready <= !fetch_pending;
           end
         end
 
         ST_SWAP_WAIT: begin
           if (!swap_pending) begin
             state <= ST_IDLE;
-            rpt_ready <= 1'b1;
+            rpt_ready <= !fetch_pending;
             update_count <= update_count + 16'd1;
           end
         end
