@@ -218,36 +218,40 @@ clean-top:
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: test test-lane test-top test-eco mutants coverage early-lane early-top signoff-lane signoff-top ci
+# the project's bench
+# The locked bench and model with the patches in bench/, in this order, in build/bench,
+# where the design files of both levels and grades name them.
+BENCH_PATCHES := bench/offset.patch bench/fetch.patch
 
-test: test-lane test-top $(if $(filter 170,$(GRADE)),test-eco)
+.PHONY: bench-src test test-lane test-top mutants coverage early-lane early-top signoff-lane signoff-top ci
 
-test-lane:
+bench-src:
+	scripts/bench_copy.sh $(BENCH_PATCHES)
+
+test: test-lane test-top
+
+test-lane: bench-src
 	$(SIGNOFF) run $(CONFIG_lane) --only lock,design,bench --out $(SIGNOFF_OUT)/$(NAME_lane).test
 
-test-top:
+test-top: bench-src
 	$(SIGNOFF) run $(CONFIG_top) --only lock,design,bench --out $(SIGNOFF_OUT)/$(NAME_top).test
 
-# the offset-binary change of release 1.6 on the patched copy of the RTL, model and bench
-test-eco: eco-src
-	$(SIGNOFF) run signoff/prc_top_eco.toml --only design,bench --out $(SIGNOFF_OUT)/prc_top_eco.test
-
-mutants:
+mutants: bench-src
 	$(SIGNOFF) run $(CONFIG_top) --only mutants --out $(SIGNOFF_OUT)/$(NAME_top).mutants
 
-coverage:
+coverage: bench-src
 	$(SIGNOFF) run $(CONFIG_top) --only coverage --out $(SIGNOFF_OUT)/$(NAME_top).coverage
 
-early-lane: $(LANE_DIR)/place.odb
+early-lane: $(LANE_DIR)/place.odb bench-src
 	$(SIGNOFF) run $(CONFIG_lane) --early $(LANE_DIR)/place.def --out $(SIGNOFF_OUT)/$(NAME_lane).early
 
-early-top: $(TOP_DIR)/synth.v views-lane
+early-top: $(TOP_DIR)/synth.v views-lane bench-src
 	$(SIGNOFF) run $(CONFIG_top) --early $(TOP_DIR)/synth.v --out $(SIGNOFF_OUT)/$(NAME_top).early
 
-signoff-lane: final-lane
+signoff-lane: final-lane bench-src
 	$(SIGNOFF) run $(CONFIG_lane) --out $(SIGNOFF_OUT)/$(NAME_lane)
 
-signoff-top:
+signoff-top: bench-src
 	$(SIGNOFF) run $(CONFIG_top) --out $(SIGNOFF_OUT)/$(NAME_top)
 
 # closure from an empty build folder
@@ -312,6 +316,3 @@ include tests/functional_paths.mk
 include flow/clock_pairs.mk
 include doc/doc.mk
 include flow/handoff.mk
-include flow/eco.mk
-include flow/eco_route.mk
-include flow/eco_checks.mk

@@ -7,16 +7,11 @@
 HANDOFF := $(BUILD)/handoff
 
 # the layout that each level hands off
-# The 170 MHz top is handed off after its change in metal, from the ECO's folder, and its
-# spare map marks the spares that the change used. The lanes and the 200 MHz top are
-# release 1.5's.
+# HANDOFF_SOURCE_prc_top names another folder for a top changed in metal after its
+# layout, and HANDOFF_SPARES_USED_prc_top the change's list of used spares.
 HANDOFF_SOURCE_prc_lane := $(BUILD)/prc_lane
-ifeq ($(GRADE),170)
-HANDOFF_SOURCE_prc_top ?= $(BUILD)/eco
-else
 HANDOFF_SOURCE_prc_top ?= $(BUILD)/prc_top
-endif
-HANDOFF_SPARES_USED_prc_top := $(if $(filter $(BUILD)/eco,$(HANDOFF_SOURCE_prc_top)),$(BUILD)/eco/spares_used.tsv)
+HANDOFF_SPARES_USED_prc_top ?=
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_LEVELS := prc_lane prc_top
 HANDOFF_CORNERS := slow typ fast
@@ -61,8 +56,8 @@ define spare_map
 	  $(PNR_TOOL) $(PNR_FLAGS) scripts/spare_map.tcl 2>&1 | grep -E '^(INFO|PASS|FAIL|spare map)'; exit $${PIPESTATUS[0]}
 endef
 
-# release 1.5's abstract and models of a level handed off from another layout
-# They are written from the release's database by the same sessions into the work folder.
+# the released abstract and models of a level handed off from another layout
+# They are written from the released database by the same sessions into the work folder.
 # The read-back requires the abstract to be the same, and lists what changed in the
 # models at each corner in LEVEL_liberty_changes.txt.
 HANDOFF_RELEASE_prc_lane := $(LANE_DIR)

@@ -3,9 +3,7 @@
 # sign-off of the lane and the top, the project's own checks on both routed layouts, the
 # power tables, and one summary. Grade 170 builds in BUILD, grade 200 in BUILD/g200; each
 # grade's steps and summary go to its own closure folder, and a step of grade 200 is
-# named with the suffix -200. At grade 170 the released top is release 1.5's top after
-# the offset-binary ECO: once both grades' layouts equal release 1.5's, the ECO is made
-# on the routed top and checked, and it takes the top's sign-off.
+# named with the suffix -200.
 set -u
 
 build=$1
@@ -97,9 +95,8 @@ signoff_lane() {
         --out "$(grade_build "$grade")/signoff/prc_lane$suffix"
 }
 
-# the released top's configuration of a grade
 top_config() {
-    if [ "$1" = 170 ]; then echo prc_top_eco; else echo "prc_top$(grade_suffix "$1")"; fi
+    echo "prc_top$(grade_suffix "$1")"
 }
 
 signoff_top() {
@@ -119,41 +116,7 @@ drc_extra_top() {
 }
 
 antenna_top() {
-    if [ "$1" = 170 ]; then
-        step "$1" antenna-top make $(make_flags "$1") eco-antenna
-    else
-        step "$1" antenna-top make $(make_flags "$1") antenna-top
-    fi
-}
-
-# the offset-binary ECO on release 1.5's routed 170 MHz top, then the project's checks on it
-eco_and_checks() {
-    step 170 eco-synthesis make $(make_flags 170) eco-compare THREADS="$own_threads" || return 1
-    step 170 eco-layout make $(make_flags 170) eco-final THREADS="$top_threads" || return 1
-    local failed=0
-    local checks=(
-        "eco-equivalence eco-equivalence-final"
-        "eco-flat-timing eco-flat-timing"
-        "eco-clock-report eco-clock-report"
-        "eco-clock-pairs eco-clock-pairs"
-        "eco-lane-edge eco-lane-edge"
-        "eco-paths eco-paths"
-        "eco-floorplan eco-check-floorplan-final"
-        "eco-scan-shift eco-scan-shift-final"
-        "eco-xcheck eco-xcheck"
-        "eco-latency eco-latency"
-        "eco-divider-phase eco-divider-phase"
-        "eco-divider-phase-netlist eco-divider-phase-netlist"
-        "eco-gds-layers eco-gds-layers"
-    )
-    for check in "${checks[@]}"; do
-        set -- $check
-        local name=$1
-        shift
-        step 170 "$name" make -k $(make_flags 170) "$@" THREADS="$own_threads" SIM_THREADS="$own_threads" \
-            || failed=1
-    done
-    return $failed
+    step "$1" antenna-top make $(make_flags "$1") antenna-top
 }
 
 # a grade's lane to GDS and its views
@@ -198,13 +161,9 @@ lane_signoff_and_top() {
     side_by_side "signoff_lane $grade" "top_and_checks $grade"
 }
 
-# a grade's top sign-off beside its extra DRC rules and antenna check, at grade 170 after
-# the ECO and its checks
+# a grade's top sign-off beside its extra DRC rules and antenna check
 top_signoff() {
     local grade=$1
-    if [ "$grade" = 170 ]; then
-        eco_and_checks || return 1
-    fi
     side_by_side "signoff_top $grade" "drc_extra_top $grade" "antenna_top $grade"
 }
 
@@ -217,23 +176,20 @@ tops_in_turn() {
     return $failed
 }
 
-# At grade 170 the tables are those of the ECO'd top, its netlist run on the patched bench.
 power_tables() {
-    local eco_flags=()
-    if [ "$1" = 170 ]; then
-        eco_flags=(POWER_TOP_NAME=prc_top_eco POWER_TOP_SRC="$build/eco/src"
-            POWER_TOP_NETLIST="$build/eco/final.v" POWER_TOP_SPEF="$build/eco/final.spef")
-    fi
-    step "$1" power-tables make $(make_flags "$1") power-tables SIM_THREADS="$own_threads" "${eco_flags[@]}"
+    step "$1" power-tables make $(make_flags "$1") power-tables SIM_THREADS="$own_threads"
 }
 
 summary() {
     local grade=$1 gbuild
     gbuild=$(grade_build "$grade")
     step "$grade" summary python3 scripts/closure_summary.py "$gbuild" "$gbuild/closure/summary.md" \
-        --grade="$grade" $( [ "$grade" = 170 ] && echo --eco )
+        --grade="$grade"
 }
 
+# The project's bench is made once for both grades' sign-off runs.
+first_grade=${grades%% *}
+step "$first_grade" bench make $(make_flags "$first_grade") bench-src || stop bench
 # The lanes are laid out one after the other at their pinned thread count.
 for grade in $grades; do
     layout_lane "$grade" || stop "layout-lane of grade $grade"
@@ -243,7 +199,7 @@ for grade in $grades; do
     jobs+=("lane_signoff_and_top $grade")
 done
 side_by_side "${jobs[@]}"
-# Every grade's synthesized netlists must be release 1.4's, and its layouts release 1.5's.
+# Every grade's lane must have release 1.4's synthesized netlist and release 1.5's layout.
 step 170 release14-identity make $(make_flags 170) release14-identity IDENTITY_GRADES="$grades" \
     || stop release14-identity
 step 170 release15-identity make $(make_flags 170) release15-identity IDENTITY_GRADES="$grades" \
@@ -255,9 +211,6 @@ if [ "$tops_together" = 1 ]; then
     done
     side_by_side "${jobs[@]}"
 else
-    case " $grades " in
-        *" 170 "*) eco_and_checks || stop eco-and-checks ;;
-    esac
     jobs=("tops_in_turn")
     for grade in $grades; do
         jobs+=("drc_extra_top $grade" "antenna_top $grade")

@@ -100,3 +100,10 @@ max = 7420000
 # they would take over an hour on the 7.4 mm2 die, so the top runs the main rules.
 [decks]
 extra_rules = false
+
+# faults
+# An update engine that takes offered reports ahead of a pending tap fetch must fail the
+# bench's fetch run.
+[[fault]]
+patch = "tests/cases/fetch_behind_reports.patch"
+fails = "bench"

@@ -1,19 +1,17 @@
 # spare pool
 # The floorplan and scan check holds the pool of every placed and final layout, and the
 # hand-off writes each level's spare map and reads it back. A spare that a change in metal
-# used is named in the change's list (SPARE_USED, the ECO's spares_used.tsv), and both
-# scripts take it as in use; without a list every spare is free. Both -fault targets must
-# fail. check-spares-fault moves one spare's input off its tie in a copy of the placed
-# lane, whose check passes otherwise (SPARE_FAULT=removed deletes the spare instead,
-# SPARE_FAULT_STAGE=final takes the routed lane). spare-map-fault reads back a map with one
-# fault, SPARE_MAP_FAULT: moved, the final lane's map with one spare moved by a site
-# (0.48 um); used, the ECO'd top's map with its first used spare marked free; free, the
-# same map with a free nand2 marked used.
+# uses is named in that change's list (SPARE_USED), and both scripts take it as in use;
+# without a list every spare is free. Both -fault targets must fail. check-spares-fault
+# moves one spare's input off its tie in a copy of the placed lane, whose check passes
+# otherwise (SPARE_FAULT=removed deletes the spare instead, SPARE_FAULT_STAGE=final takes
+# the routed lane). spare-map-fault reads back a map with one fault, SPARE_MAP_FAULT:
+# moved, the final lane's map with one spare moved by a site (0.48 um); free, the final
+# top's map with a free nand2 marked used.
 SPARE_DIR := $(OWN_DIR)/spares
 SPARE_FAULT ?= input
 SPARE_FAULT_STAGE ?= place
 SPARE_MAP_FAULT ?= moved
-SPARE_ECO := $(BUILD)/eco
 
 .PHONY: check-spares-fault spare-map-fault
 
@@ -25,19 +23,14 @@ check-spares-fault: $(LANE_DIR)/$(SPARE_FAULT_STAGE).odb tests/plant_spare_fault
 	$(call check_layout,prc_lane,$(SPARE_DIR)/planted/$(SPARE_FAULT_STAGE).odb)
 
 SPARE_MAP_EDIT_moved := !done && /^spare_.*_nand2_/ {$$3 = sprintf("%.3f", $$3 + 0.48); done = 1}
-SPARE_MAP_EDIT_used := !done && /^spare_/ && $$8 != "-" {$$8 = "-"; done = 1}
 SPARE_MAP_EDIT_free := !done && /^spare_.*_nand2_/ && $$8 == "-" {$$8 = "planted"; done = 1}
 SPARE_MAP_LEVEL := $(if $(filter moved,$(SPARE_MAP_FAULT)),prc_lane,prc_top)
-SPARE_MAP_LAYOUT := $(if $(filter moved,$(SPARE_MAP_FAULT)),$(LANE_DIR),$(SPARE_ECO))/final.odb
-SPARE_MAP_USED := $(if $(filter moved,$(SPARE_MAP_FAULT)),,$(SPARE_ECO)/spares_used.tsv)
+SPARE_MAP_LAYOUT := $(if $(filter moved,$(SPARE_MAP_FAULT)),$(LANE_DIR),$(TOP_DIR))/final.odb
 
-spare-map-fault: $(SPARE_MAP_LAYOUT) $(SPARE_MAP_USED) scripts/spare_map.tcl
-	@test -n '$(SPARE_MAP_EDIT_$(SPARE_MAP_FAULT))' || { echo "SPARE_MAP_FAULT is moved, used or free"; exit 1; }
+spare-map-fault: $(SPARE_MAP_LAYOUT) scripts/spare_map.tcl
+	@test -n '$(SPARE_MAP_EDIT_$(SPARE_MAP_FAULT))' || { echo "SPARE_MAP_FAULT is moved or free"; exit 1; }
 	@mkdir -p $(SPARE_DIR)
-	$(call spare_map,$(SPARE_MAP_LEVEL),$<,$(SPARE_DIR)/$(SPARE_MAP_LEVEL)_spares.tsv,write,$(SPARE_MAP_USED))
+	$(call spare_map,$(SPARE_MAP_LEVEL),$<,$(SPARE_DIR)/$(SPARE_MAP_LEVEL)_spares.tsv,write)
 	awk -F '\t' -v OFS='\t' '$(SPARE_MAP_EDIT_$(SPARE_MAP_FAULT)) {print}' \
 	  $(SPARE_DIR)/$(SPARE_MAP_LEVEL)_spares.tsv > $(SPARE_DIR)/fault_$(SPARE_MAP_FAULT).tsv
 	$(call spare_map,$(SPARE_MAP_LEVEL),$<,$(SPARE_DIR)/fault_$(SPARE_MAP_FAULT).tsv,check)
-
-# The floorplan checks of an ECO made with spare cells read its list of used spares.
-eco-check-floorplan eco-check-floorplan-final: export SPARE_USED = $(if $(filter spares,$(ECO_METHOD)),$(SPARE_ECO)/spares_used.tsv)

@@ -86,10 +86,10 @@ scan-shift-top-fault: $(TOP_DIR)/$(SCAN_TOP_STAGE).odb $(LANE_DIR)/$(SCAN_LANE_S
 	  $(SIM_ONE_PORT) $(SIM_CELLS) tests/scan_shift_top_tb.sv > $(OWN_DIR)/scan_top_fault.f
 	$(call simulate,scan_shift_top_tb,$(OWN_DIR)/scan_top_fault.f,$(OWN_DIR)/scan_top_fault.log,+chain_file=$(OWN_DIR)/top_chains.txt)
 
-# release 1.4's synthesized netlists
-# The RTL, constraints and synthesis are release 1.4's, so both grades' synthesized
-# netlists of both levels equal release 1.4's byte for byte. The fault run must fail: it
-# holds the 200 MHz grade's netlists to the 170 MHz grade's sums.
+# release 1.4's synthesized lane netlists
+# The lane's RTL, constraints and synthesis are release 1.4's, so both grades' synthesized
+# lane netlists equal release 1.4's byte for byte. The fault run must fail: it holds the
+# 200 MHz grade's netlist to the 170 MHz grade's sum.
 .PHONY: release14-identity release14-identity-fault
 
 IDENTITY_GRADES ?= 170 200
@@ -98,22 +98,22 @@ release14-identity:
 	@test "$(GRADE)" = 170 || { echo "release14-identity runs from the 170 MHz grade's build folder"; exit 1; }
 	{ $(if $(filter 170,$(IDENTITY_GRADES)),grep -v g200/ tests/release14/identity.sha256;) \
 	  $(if $(filter 200,$(IDENTITY_GRADES)),grep g200/ tests/release14/identity.sha256;) } | \
-	  (cd $(BUILD) && sha256sum -c -)
+	  grep ' prc_lane/\| g200/prc_lane/' | (cd $(BUILD) && sha256sum -c -)
 
 release14-identity-fault:
-	grep -v g200/ $(CURDIR)/tests/release14/identity.sha256 | (cd $(BUILD)/g200 && sha256sum -c -)
+	grep -v g200/ $(CURDIR)/tests/release14/identity.sha256 | grep ' prc_lane/' | (cd $(BUILD)/g200 && sha256sum -c -)
 
-# release 1.5's layouts
-# A rebuild of release 1.5's sources gives its final GDS of both levels and grades byte
-# for byte. The fault run must fail: it holds the 200 MHz grade's GDS to the 170 MHz
-# grade's sums.
+# release 1.5's lane layouts
+# The lane's sources are release 1.5's, so both grades' final lane GDS equal release
+# 1.5's byte for byte. The fault run must fail: it holds the 200 MHz grade's GDS to the
+# 170 MHz grade's sum.
 .PHONY: release15-identity release15-identity-fault
 
 release15-identity:
 	@test "$(GRADE)" = 170 || { echo "release15-identity runs from the 170 MHz grade's build folder"; exit 1; }
 	{ $(if $(filter 170,$(IDENTITY_GRADES)),grep -v g200/ tests/release15/identity.sha256;) \
 	  $(if $(filter 200,$(IDENTITY_GRADES)),grep g200/ tests/release15/identity.sha256;) } | \
-	  (cd $(BUILD) && sha256sum -c -)
+	  grep ' prc_lane/\| g200/prc_lane/' | (cd $(BUILD) && sha256sum -c -)
 
 release15-identity-fault:
-	grep -v g200/ $(CURDIR)/tests/release15/identity.sha256 | (cd $(BUILD)/g200 && sha256sum -c -)
+	grep -v g200/ $(CURDIR)/tests/release15/identity.sha256 | grep ' prc_lane/' | (cd $(BUILD)/g200 && sha256sum -c -)
