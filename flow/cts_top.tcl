@@ -304,6 +304,24 @@ foreach buffer $balance_buffers {
 foreach buffer [concat [dict values $trunk_buffers] [dict values $top_buffers]] {
     set_dont_touch [get_cells [$buffer getName]]
 }
+
+# balanced nets
+# The nets that the clock cells drive, from the root to each site's large buffer, are
+# held as well. The repair after the tree otherwise splits the clk_dsp net behind the
+# balancing chain for fanout, and its buffer delayed two lanes' clk_dsp pins and the
+# top's own clk_dsp tree by 0.1 ns. The port nets ahead of the chains stay free, so that
+# the router can put diodes on clk_ring's wire from the north edge.
+set balanced_pins [get_pins {u_clock_reset.u_*_mux.u_cell/X u_clock_reset.u_balance.u_cell/X}]
+foreach buffer [concat $balance_buffers \
+    [lmap buffer [concat [dict values $trunk_buffers] [dict values $top_buffers]] {get_cells [$buffer getName]}]] {
+    lappend balanced_pins [get_pins -of_objects $buffer -filter "direction == output"]
+}
+foreach pin $balanced_pins {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+        set_dont_touch $net
+    }
+}
 detailed_placement
 estimate_clock_wires
 puts [join [insertion_summary] \n]
