@@ -578,7 +578,8 @@ release 1.4's.
        budget, release 1.4's view, so the lane's new layout leaves the top's netlist as
        it was.
      - ``make release14-identity`` in the release run, and
-       ``release14-identity-fault``, which must fail
+       ``release14-identity-fault``, which must fail; from release 1.7, whose top RTL
+       changed, they compare the lanes' netlists alone
    * - S5
      - A gather fix in metal alone needs antenna diodes that a metal change cannot add,
        and groups near the gather's outputs and the register file that holds a new bit.
@@ -589,7 +590,7 @@ release 1.4's.
      - the spare map of the top; the offset-binary change of release 1.6, made with the
        gather groups' gates and one of their diodes, checked by sign-off's frozen table
        with ``keep`` including ``base_layers`` and by the stricter antenna deck on the
-       whole GDS (``make eco-antenna``, 0 markers)
+       whole GDS (``make eco-antenna`` at commit ``3cc2e13``, 0 markers)
 
 Offset-binary output (release 1.6)
 ----------------------------------
@@ -599,6 +600,10 @@ The outline of the offset-binary change, made in metal alone on release 1.5's ro
 records and the sign-off command's notes before any work (E1 to E4). Spare counts, the
 slew of the net across the band, the antenna case with a diode, the clk_upd to clk_sym
 timing and the frozen table's names were found sound.
+
+From release 1.7 OFFSET is part of the RTL of both grades. The ECO's own checks named
+below (``eco-*``) run at commit ``3cc2e13``, where the change is made in metal, and the
+bench cases run in the project's bench at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -661,3 +666,52 @@ timing and the frozen table's names were found sound.
      - ``make eco-check-floorplan-final`` in the release run; the spare map's read-back
        in ``make handoff``; ``make spare-map-fault SPARE_MAP_FAULT=used`` and ``free``,
        which must fail
+
+Tap fetch and the new tops (release 1.7)
+----------------------------------------
+
+These cases were found on release 1.6 and while the tops of release 1.7 were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With ``rpt_valid`` held high, a ``TAP_SEL`` write is never served: the idle state
+       takes an offered report ahead of a pending fetch, and every return to idle raises
+       ``rpt_ready``, so a report is taken on every idle cycle and ``STATUS`` bit 13
+       stays set while reports come, with or without a closed window.
+     - high
+     - Every return to idle raises ``rpt_ready`` only while no fetch is pending, and the
+       idle state raises it once the fetch is served. A fetch now waits for the report
+       in progress and at most one more.
+     - ``+test=fetch`` cases, reports on every clk_upd cycle with no window and with a
+       closed window, each with its stated bound; sign-off's fault
+       ``tests/cases/fetch_behind_reports.patch``, the engine that takes reports first,
+       which the bench must fail
+   * - F2
+     - The repair after the top's clock tree split the balanced clk_dsp net behind the
+       balancing chain for fanout. Its buffer delayed the clk_dsp pins of lanes 1 and 2
+       and the top's own clk_dsp tree by 0.1 ns at the slow corner, which gave flat
+       hold -0.005 ns (shift mode -0.020 ns) at a lane's shadow-to-active transfer at
+       170 MHz and put a serializer register 0.13 ns past the 5.1 ns insertion limit at
+       200 MHz.
+     - high
+     - The clock tree stage holds every net from the root to each site's large buffer
+       against later repair.
+     - ``make flat-timing`` and ``make clock-report`` at both grades
+   * - F3
+     - At 200 MHz clk_sym's 20 ns divides the ring's 40 ns, so every ring frame of the
+       bench meets clk_sym at one phase, and the OFFSET sweep, which must see the switch
+       on both the second and the third clk_sym edge after byte 3, fails in the
+       ``swap`` and ``lock_lost`` runs.
+     - medium
+     - In the 200 MHz grade the project's bench runs clk_ring 0.25% slow (40.1 ns,
+       within sign-off's 1% of the stated period), so that the frames drift across
+       every clk_sym phase.
+     - the OFFSET sweep in ``+test=swap`` and ``+test=lock_lost`` at 200 MHz

@@ -8,16 +8,15 @@ south edge. The block contains four hardened copies of ``prc_lane`` in a row alo
 north side and ten SRAMs of the kit. The ports and their timing in cycles are specified
 in the Interface chapter.
 
-The layouts described here are those of release 1.3, the power respin of both levels
-from RTL (run record Power respin), and every figure taken from a layout comes from its
-build. The project's timing figures are read at sign-off's extraction corners, maximum
+The layouts described here are those of release 1.7, whose tops were laid out again for
+the tap-fetch fix with the lanes of release 1.5 (run record Tap fetch respin), and every
+figure taken from a layout comes from its build. The project's timing figures are read at sign-off's extraction corners, maximum
 RC at the slow corner and minimum RC at the fast one.
 
-Against release 1.2 a neighbour sees the same pins, outline, port budgets, supply straps
-and function, the transmit mute included, which is now part of the RTL. What differs is
-the power (130.3 mW for the workload, against 154.2 mW), the clock arrivals at the port
-registers (table below), the lanes' scan chains, which hold 452 or 453 flops where they
-held 432, and the top's own chains, which hold 408 or 409.
+Against release 1.6 a neighbour sees the same pins, outline, port budgets and supply
+straps. A ``TAP_SEL`` fetch is served between reports even when they come on every
+clk_upd cycle, the 200 MHz grade has OFFSET, and the clock arrivals at the port registers
+(table below) and the top's chains (411 or 412 flops, one more flop in all) differ.
 
 Pin map
 -------
@@ -57,25 +56,25 @@ macro of clk_dsp, clk_sym and clk_upd, the lanes' registers included. The specif
 holds every such sink between 4.4 and 5.1 ns at the slow corner. Only the divider
 registers and their reset synchronizer are exempt. They follow the 2.2 ns common delay
 after the root mux and are clocked about 2.1 ns after the pin at the slow corner. The flat
-clock report of the top and the lanes together, on the 170 MHz layout of release 1.5
+clock report of the top and the lanes together, on the 170 MHz layout of release 1.7
 (spare flops included), gives:
 
 ==============================  ===============  ===============
 Sinks                           Slow (ns)        Fast (ns)
 ==============================  ===============  ===============
-clk_dsp, 7,822 sinks            4.693 to 4.865   1.969 to 2.095
-clk_sym, 1,398 sinks            4.699 to 4.850   1.947 to 2.031
-clk_upd, 3,796 sinks            4.689 to 4.897   1.972 to 2.091
-clk_ring, 68 sinks              4.729 to 4.736   2.003 to 2.006
-west port registers (clk_sym)   4.732 to 4.846   1.973 to 2.023
-east port registers (clk_sym)   4.732 to 4.815   1.973 to 2.016
-report port registers           4.839 to 4.888   2.014 to 2.032
-ring port registers             4.729 to 4.736   2.003 to 2.006
-``div_sync_`` registers         4.781 to 4.852   2.026 to 2.036
+clk_dsp, 7,821 sinks            4.729 to 4.843   1.981 to 2.087
+clk_sym, 1,398 sinks            4.723 to 4.860   1.965 to 2.042
+clk_upd, 3,798 sinks            4.693 to 4.871   1.983 to 2.067
+clk_ring, 68 sinks              4.750 to 4.755   2.023 to 2.025
+west port registers (clk_sym)   4.726 to 4.842   1.989 to 2.040
+east port registers (clk_sym)   4.731 to 4.809   1.995 to 2.024
+report port registers           4.820 to 4.870   2.023 to 2.031
+ring port registers             4.751 to 4.755   2.023 to 2.025
+``div_sync_`` registers         4.792 to 4.818   2.033 to 2.045
 ==============================  ===============  ===============
 
 clk_ring is asynchronous to the rest and has no window of its own, but its tree is
-delayed toward the same target of 4.8 ns and reaches about 4.7 ns.
+delayed toward the same target of 4.8 ns and reaches about 4.75 ns.
 
 The neighbours' interface flops are balanced to 5.1 ns, counted from the point of the
 chip's clock tree that feeds the block's ``clk_dsp`` pin. The chip must therefore reach
@@ -186,8 +185,8 @@ first valid output                            7 clk_sym cycles after the first v
 
 Until ``rpt_ready`` rises no report is taken. The ``div_sync_`` outputs, ``out_valid``,
 ``out_frame`` and ``rpt_ready`` are low throughout reset. After ``rst_ring_n`` alone the
-register file keeps its contents, and a ring frame whose header arrives before the third
-clk_ring edge after release is dropped.
+register file keeps its contents, and a ring frame whose header comes too soon after the
+release is dropped (Interface, Reset).
 
 Test mode and scan
 ------------------
@@ -216,7 +215,7 @@ bits 24 to 28                  the top's own flops  411 or 412  2
 bit 29                         the ring node        64          none
 =============================  ===================  ==========  ==============
 
-The lengths are those of the stitching reports of release 1.5's layouts, 13,040
+The lengths are those of the stitching reports of release 1.7's layouts, 13,041
 flops in all, the spare flops included (16 in each lane, 15 at the top). Each chain is ordered by clock domain (clk_dsp, clk_upd, clk_sym),
 with a lockup latch (``sg13g2_dllrq_1``) at each change of domain. The ring node's flops
 have a chain of their own on clk_ring. The divider registers and the reset synchronizers
@@ -240,7 +239,7 @@ and east edges, by TopMetal2 straps on the same tracks or by a ring that takes i
 strap ends.
 
 Over the testbench's workload run at the typical corner a lane takes 28.0 mW and the
-block, its four lanes included, 127.8 mW, by the sign-off command on release 1.5's
+block, its four lanes included, 127.8 mW, by the sign-off command on release 1.7's
 layouts (release 1.3: 28.6 and 130.3 mW; release 1.2: 34.6 and 154.2 mW). About 13 mW of
 a lane's figure is its flops and 3.7 mW its clock tree. The run
 record Power respin breaks both down by unit and cell class, and gives the power of the
@@ -252,8 +251,8 @@ since their drops add:
 =======  ======  ============================  =============  ==================================
 Level    Share   Drop at sign-off              Run            Supplied at
 =======  ======  ============================  =============  ==================================
-lane     1.5%    0.058%                        release 1.5    its TopMetal1 pins
-top      1.5%    0.117%                        release 1.5    every TopMetal2 strap, over its
+lane     1.5%    0.058%                        release 1.7    its TopMetal1 pins
+top      1.5%    0.114%                        release 1.7    every TopMetal2 strap, over its
                                                               whole length
 =======  ======  ============================  =============  ==================================
 
@@ -292,8 +291,8 @@ leaves with ``out_frame`` high, on all four streams at once, and a muted stream 
 on its ``out_i`` and ``out_q`` bits. ``out_valid`` and ``out_frame`` run on as before.
 ``STATUS`` bit 15 stays high from the write until that boundary, so software polls it
 before it starts a measurement that needs the antenna silent (or transmitting again).
-Where a frame boundary falls between byte 3 of the ring frame and the moment byte 9
-leaves the block, the boundary may take either setting (Interface, Transmit mute).
+A boundary that falls within the window in which the write lands may take either setting
+(Interface, Ring node and Transmit mute).
 
 A silent antenna disturbs the errors that the far receiver reports for every row, so an
 update must not learn from such a window. Each capture window keeps a mute record, set
@@ -305,11 +304,11 @@ unmuting, the first window whose outputs all left unmuted adapts again. ``rst_n`
 Output format
 -------------
 
-From release 1.6 the 170 MHz grade can drive offset binary to a DAC that takes it.
-``CTRL`` bit 2 (OFFSET) at 1 inverts bit 13 of each of the eight 14-bit output words, so
-that the words leave as offset binary, and a muted stream drives 0x2000 instead of 0.
-The 200 MHz grade has no OFFSET yet: its ``CTRL`` bit 2 reads 0 and its outputs are two's
-complement, as in every earlier release.
+The block can drive offset binary to a DAC that takes it, in the 170 MHz grade from
+release 1.6 and in the 200 MHz grade from release 1.7. ``CTRL`` bit 2 (OFFSET) at 1
+inverts bit 13 of each of the eight 14-bit output words, so that the words leave as
+offset binary, and a muted stream drives 0x2000 instead of 0. Earlier releases read
+``CTRL`` bit 2 as 0 and drive two's complement.
 
 Software sets OFFSET once, before it enables the transmitter, by a ring write of
 ``CTRL`` that carries UPDATE_EN as it wants it and ARM at 0. The new format reaches all
@@ -320,10 +319,6 @@ feature by writing 1 and reading bit 2 back. OFFSET is cleared only when ``rst_n
 During a ``rst_n`` pulse the east outputs hold 0x0000 in either format, which an
 offset-binary DAC reads as negative full scale, so the transmitter must stay disabled
 while the datapath is in reset.
-
-The setting was made in metal and vias alone on release 1.5's routed top, with 24 cells
-of the spare pool, and the lanes and the base layers are release 1.5's. The spare map of
-the top marks those cells as used.
 
 Spare cells
 -----------
@@ -371,27 +366,7 @@ final database. It lists every spare with its cell, placement origin in um, orie
 group, for a flop its clock domain, and its use in a change made in metal. The
 read-back of the hand-off holds the map to the database again.
 
-Release 1.6 used these spares of the 170 MHz top (the run record, ECO 2, names each
-pin that moved):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Spares
-     - Use
-   * - ``spare_regs0_flop_0``, ``spare_regs0_mux2_0``
-     - OFFSET and its write select
-   * - ``spare_regs0_nor2_0``, ``spare_regs0_inv_0``
-     - OFFSET's reset, the two clk_upd resets ORed
-   * - ``spare_regs0_nand2_0``, ``spare_regs0_inv_1``, ``spare_regs0_nor2_1``,
-       ``spare_regs0_a21oi_0``, ``spare_regs0_nand2_1``
-     - read-back of OFFSET into bit 2 of the answer
-   * - ``spare_regs0_buf4_0``, ``spare_gather1_buf4_0``
-     - OFFSET across the band to the east output stage
-   * - ``xor2_0``, or ``mux2_0`` with ``inv_0``, of ``gather0`` to ``gather3``
-     - bit 13 of one output word each
-   * - ``spare_gather1_diode_0``
-     - antenna diode on the net across the band
+No spare of either level or grade is in use: every spare map lists them all as free.
 
 A fix in metal uses the pool as follows:
 
@@ -426,10 +401,6 @@ Hand-off views
 ``make handoff`` writes the views that integration reads, for the lane and for the top,
 into ``build/handoff/prc_lane/`` and ``build/handoff/prc_top/``. Every view comes from the
 level's routed database and the files written with it, and no layout stage runs again.
-From release 1.6 the 170 MHz top's views come from the top after the offset-binary ECO.
-Its abstract must equal release 1.5's byte for byte, the first line (the writer's
-version) aside, and the changes in its timing models against release 1.5's, written from
-release 1.5's database in the same way, are listed with the views.
 
 ==========================================================  ==========================================
 File                                                        Contents
@@ -445,8 +416,6 @@ File                                                        Contents
 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``                     constraints of the two modes
 ``LEVEL_spares.tsv``                                        spare map: every spare's cell, place,
                                                             group, clock and use
-``prc_top_liberty_changes.txt``                             170 MHz top only: what changed in its
-                                                            timing models against release 1.5's
 ``MANIFEST.txt``                                            name, size and SHA-256 of each file
 ==========================================================  ==========================================
 
@@ -472,7 +441,7 @@ model cut short, and must fail.
 200 MHz speed grade
 -------------------
 
-The 200 MHz grade of releases 1.4 and 1.5 has the same pins, pin order, function, latency, scan
+The 200 MHz grade has the same pins, pin order, function, latency, scan
 chains and supply straps as the 170 MHz design; its outline is larger, since its lanes
 hold their own cells at 52% (Specification, 200 MHz speed grade), and its hand-off views
 are its own (``make handoff GRADE=200``, in ``build/g200/handoff``).
@@ -480,11 +449,11 @@ are its own (``make handoff GRADE=200``, in ``build/g200/handoff``).
 - **Clocks.** The chip drives ``clk_dsp`` at 200 MHz (5.0 ns) from the same south-edge
   pin; clk_sym (20 ns) and clk_upd (10 ns) are made on the block as before. ``clk_ring``
   stays at 25 MHz and ``scan_clk`` at 20 MHz in shift mode.
-- **Insertion.** In release 1.5's layouts (commit ``611c3ce``), flat, every sink of
-  clk_dsp, clk_sym and clk_upd is clocked 4.709 to 5.045 ns after the ``clk_dsp`` pin at
-  the slow corner and 1.964 to 2.135 ns at the fast corner; the west port registers 4.796
-  to 4.896 ns, the east 4.805 to 4.925 ns, the report registers 4.866 to 4.899 ns and the
-  ``div_sync_`` registers 4.742 to 4.804 ns (slow). ``clk_ring`` reaches 4.70 ns.
+- **Insertion.** In release 1.7's layouts, flat, every sink of clk_dsp, clk_sym and
+  clk_upd is clocked 4.682 to 5.084 ns after the ``clk_dsp`` pin at the slow corner and
+  1.973 to 2.123 ns at the fast corner; the west port registers 4.864 to 4.938 ns, the
+  east 4.858 to 4.923 ns, the report registers 4.856 to 4.920 ns and the ``div_sync_``
+  registers 4.852 to 4.890 ns (slow). ``clk_ring`` reaches 4.06 ns.
 - **Port budgets.** The neighbours' budgets stay in ns: 10.6 ns in for the samples and
   9.4 ns for the phase words on clk_sym, 11.8 ns out for the DAC samples on clk_sym, 5.9 ns
   in and out for the reports on clk_upd and 16 ns on clk_ring, so a neighbour keeps its
@@ -497,17 +466,17 @@ are its own (``make handoff GRADE=200``, in ``build/g200/handoff``).
   the first output it rotates, as at 170 MHz: 140 ns at 200 MHz. Throughput is one
   sample a stream every four clk_dsp cycles, 200 MS/s in all.
 - **Power.** Over the bench's workload at 200 MHz at the typical corner a lane takes
-  32.8 mW and the block with its four lanes 150.7 mW by sign-off (goals 35.3 and
-  160.9 mW): 0.164 and 0.754 nJ per clk_dsp cycle, against 0.164 and 0.752 nJ for the
-  170 MHz grade of release 1.5. The static drop at sign-off is 0.060% of 1.2 V in the lane
-  and 0.134% in the top, each with its straps held at the supply as for the 170 MHz design
-  (Power, above). Figures from the sign-off runs of release 1.5's layouts.
+  33.1 mW and the block with its four lanes 151.2 mW by sign-off (goals 35.3 and
+  160.9 mW): 0.166 and 0.756 nJ per clk_dsp cycle, against 0.165 and 0.751 nJ for the
+  170 MHz grade. The static drop at sign-off is 0.062% of 1.2 V in the lane and 0.153% in
+  the top, each with its straps held at the supply as for the 170 MHz design (Power,
+  above). Figures from the sign-off runs of release 1.7's layouts.
 
 Not covered by sign-off
 -----------------------
 
-Both levels of release 1.3 are signed off with the release bars in its closure run (run
-record Power respin). The runs leave out the following, as they report or as their
+Both levels of release 1.7 are signed off with the release bars in its release run (run
+record Tap fetch respin). The runs leave out the following, as they report or as their
 set-up implies:
 
 - A release of over 10,000 cells leaves out the kit's extra DRC rules, at both levels.

@@ -3,8 +3,8 @@ Interface
 
 This chapter specifies what is seen at the ports of ``prc_top`` and ``prc_lane``, the
 register map of the ring node, and the formats and arithmetic that a testbench needs to
-predict every output bit. The reference model (``model/prc_model_pkg.sv``) implements exactly
-the rules given here.
+predict every output bit. The reference model (``model/prc_model_pkg.sv`` with the
+project's patches in ``bench/``) implements exactly the rules given here.
 
 Numbers are two's complement unless stated. ``>>>`` is an arithmetic right shift, which
 rounds towards minus infinity. ``sat(v, b)`` limits ``v`` to the symmetric range
@@ -75,7 +75,10 @@ Input samples
 The input register samples the west ports on every clk_sym edge. A cycle with ``in_valid``
 low enters the datapath and every capture as a zero sample of all four streams and counts
 as one sample index, and ``in_frame`` is ignored in it. The filter history is therefore
-indexed by clk_sym cycles, never by valid samples.
+indexed by clk_sym cycles, never by valid samples. A gap cycle's output leaves with
+``out_valid`` and ``out_frame`` low and its words computed as for any other sample index
+(filter, rotator, mute and OFFSET). Between the end of reset and the first valid output
+the words are free.
 
 Filter
 ------
@@ -191,15 +194,17 @@ same edge, two clk_sym cycles after the top.
 
 The first input sample taken is the one at the second clk_sym edge after the domains leave
 reset, the first edge at which the lanes have also left reset. Samples offered earlier
-are dropped. The filter history and the captures start from zero at that sample. Outputs become
+are dropped. The phase input register takes its first word on the first clk_sym edge after
+the domains leave reset, one edge before the first input sample. The filter history and the captures start from zero at that sample. Outputs become
 valid 7 clk_sym cycles after the first valid input sample, as in normal operation.
 
 ``rst_ring_n`` resets the ring node alone, through its own two-stage synchronizer on
 clk_ring. The register file lives in clk_upd, so the running configuration stays in place.
 While the ring node is in reset ``ring_out`` is 0x00. The handshake registers between the
 ring node and the register file are reset by either reset, each synchronized into its own
-domain. A ring frame whose header byte reaches ``ring_in`` before the third clk_ring edge
-after ``rst_ring_n`` rises is dropped, and the next frame is served.
+domain. A ring frame whose header byte is taken from ``ring_in`` on the first or second
+clk_ring edge after ``rst_ring_n`` rises (on the third too, if the synchronizer's first
+stage resolves low) is dropped, and the next frame is served.
 
 After ``rst_n`` the update engine clears both memories, writes identity master taps, loads
 them into the shadow bank of every lane and arms a swap, then raises ``rpt_ready``. A report
@@ -231,11 +236,21 @@ Each byte leaves ``ring_out`` one clk_ring cycle after it arrives. A frame with 
 hop count is forwarded with the hop count decreased by one. A frame with hop count zero is
 for this node: it is forwarded with bit 2 of the header set, bytes 9 to 11 replaced, and
 the access made in the register file. Frames with bit 2 already set are forwarded
-unchanged.
+unchanged, whatever their hop count.
 
 The node crosses into clk_upd by a four-phase handshake. A request starts after byte 3,
 only while the acknowledge is low. The access is made in clk_upd, and the answer is taken
 back into clk_ring before byte 9 leaves.
+
+A write answered with done reaches its register on the second to fourth clk_upd edge after
+the clk_ring edge on which byte 3 of the frame is taken from ``ring_in``. The request
+rises on that clk_ring edge, the register file's two-stage synchronizer passes it on the
+second clk_upd edge after the first one that samples it, and the register is written on
+the next clk_upd edge. The bound allows for a metastable first stage either way, and a
+clk_upd edge at the same instant as that clk_ring edge counts as before it. It holds while
+the skew between clk_ring and clk_upd at the synchronizer stays under one clk_upd period.
+A frame answered late, or cut by a reset after byte 3, may write or not, so software reads
+such a register back.
 
 =====  ==============  =========================================================================
 Bit    Status field    Meaning
@@ -250,7 +265,11 @@ A status with done clear and no other bit means that the answer came too late fo
 frame. A write may still have been made, so software reads it back. An access to an
 unmapped address answers 0x90 (done and bad address). The reset status is given when the
 datapath is in reset as byte 3 arrives, and busy when a request or acknowledge is still up
-then. Bytes 10 and 11 are 0x00 for a write and whenever done is clear.
+then. After ``rst_n`` the node answers with the reset status until the domain reset has
+passed its clk_ring synchronizer (two stages): a frame whose byte 3 is taken on the first
+or second clk_ring edge after the domains leave reset gets the reset status, one on the
+third may get it, and a later one is served. Bytes 10 and 11 are 0x00 for a write and
+whenever done is clear.
 
 The node keeps track of frame boundaries through either reset alone, so a frame that a
 reset interrupts, or whose header arrives while the node is in reset, leaves as 0x00 for
@@ -282,10 +301,11 @@ Address   Name         Mode  Reset     Fields
 ========  ===========  ====  ========  =============================================================
 
 ``STATUS`` bits: 3:0 lock of loops 0 to 3; 7:4 lock-lost record of the last closed
-window; 8 capture request pending, in ``CTRL`` or accepted and waiting for its frame
-strobe; 9 window open (started, not yet closed in all captures); 10 window closed and
-held until the engine releases it; 11 engine busy; 12 initialization done; 13 tap fetch
-pending; 14 swap pending; 15 mute pending.
+window, copied when it closes; 8 capture request pending, in ``CTRL`` or accepted and
+waiting for its frame strobe; 9 window open (started, not yet closed in all captures); 10
+window closed and held until the engine releases it; 11 engine busy: initializing, taking
+a report, serving a fetch or updating, and ``rpt_ready`` is low while it is set; 12
+initialization done; 13 tap fetch pending; 14 swap pending; 15 mute pending.
 
 ARM reads back as 1 while the request is pending. Writing 1 sets it, writing 0 leaves it.
 The request is accepted only when no window is held: a window is held from the
@@ -295,8 +315,14 @@ starts the window. If a ring write sets ARM in the cycle in which the engine acc
 earlier request, the new request stays pending.
 
 A ``TAP_SEL`` write starts a fetch of that master tap into ``TAP_I`` and ``TAP_Q``, which
-the engine serves when it is idle, between reports. A second write before the fetch ends
-replaces the index.
+the engine serves between reports. Once the write has landed, the engine ends the report
+in progress, holds ``rpt_ready`` low and serves the fetch before it takes another report,
+so reports offered on every clk_upd cycle delay a fetch by one report at most (two, if
+the write lands on the edge on which the engine becomes idle). A write during an
+initialization or an update is served when it ends, before ``rpt_ready`` rises. The fetch
+itself takes four clk_upd cycles (Channel reports), after which ``STATUS`` bit 13 is clear
+and ``TAP_I`` and ``TAP_Q`` hold the tap. A second write before the fetch ends replaces
+the index. An index with t of T or more reads 0.
 
 Transmit mute
 -------------
@@ -316,14 +342,13 @@ sample uses the applied setting as it stands. A write that reaches ``MUTE`` on t
 of a boundary therefore applies at the next one. ``STATUS`` bit 15 is high while
 ``MUTE`` bits 3:0 differ from the applied setting.
 
-A ring write reaches ``MUTE`` on a clk_upd edge after the clk_ring edge on which byte 3
-of its frame is taken from ``ring_in`` and, for a frame answered with done, before the
-clk_ring edge on which byte 9 leaves ``ring_out``. A boundary at or before the first of
-these two edges keeps the old setting, a boundary after the second takes the new one, and
-a boundary between them may take either. A frame answered with the reset or busy status
-makes no access. After ``rst_n`` the ring node answers with the reset status until the
-domain reset has passed its clk_ring synchronizer, so the first frame that can write
-``MUTE`` is the first whose byte 3 is not answered with the reset status.
+A ring write answered with done reaches ``MUTE`` on the second to fourth clk_upd edge
+after the clk_ring edge that takes byte 3 of its frame (Ring node). A boundary at or
+before the second of these clk_upd edges keeps the old setting, a boundary after the
+fourth takes the new one, and a boundary between them may take either. A frame answered
+with the reset or busy status makes no access, so the first frame that can write
+``MUTE`` after ``rst_n`` is the first whose byte 3 is not answered with the reset status
+(Ring node).
 
 ``MUTE`` is written in clk_upd and read by the east output register in clk_sym as a timed
 synchronous path. The applied setting returns to clk_upd for the pending bit in the same
@@ -335,49 +360,43 @@ must not rely on it there: address 0x0B is unmapped and ``STATUS`` bit 15 reads 
 Output format
 -------------
 
-In the 170 MHz grade from release 1.6, ``CTRL`` bit 2 (OFFSET) sets the format of the
-eight output words. With OFFSET at 0 they are two's complement, as in earlier releases.
-With OFFSET at 1 each 14-bit word of ``out_i`` and ``out_q`` leaves with its bit 13
-inverted, which gives the offset-binary code of the same value (the value plus 8192).
-The inversion comes after the mute, so a muted stream drives 0x2000, the zero-signal
-code of offset binary, on both words. ``out_valid``, ``out_frame``, the lanes, their
-captures, the engine and the taps are not affected.
+``CTRL`` bit 2 (OFFSET) sets the format of the eight output words. With OFFSET at 0 they
+are two's complement. With OFFSET at 1 each 14-bit word of ``out_i`` and ``out_q`` leaves
+with its bit 13 inverted, which gives the offset-binary code of the same value (the value
+plus 8192). The inversion comes after the mute, so a muted stream drives 0x2000, the
+zero-signal code of offset binary, on both words. ``out_valid``, ``out_frame``, the lanes,
+their captures, the engine and the taps are not affected.
 
 OFFSET is written in clk_upd and read by the east output register in clk_sym as a timed
 synchronous path, with no frame alignment. The new format applies from the first
 clk_sym edge after the clk_upd edge that writes OFFSET, on all eight words on the same
-edge. For a ring write of ``CTRL`` answered with done, the new format first appears on
-the second or third clk_sym edge after the clk_ring edge on which byte 3 of the frame is
-taken from ``ring_in``: the words that leave on the first clk_sym edge after it, and on
-every earlier one, are in the old format, and those that leave on the third and every
-later edge are in the new one. A clk_sym edge at the same instant as that clk_ring edge
-counts as before it. The request rises on the clk_ring edge that takes byte 3, the
-register file's two-stage synchronizer passes it on the second clk_upd edge after the
-first one that samples it, and OFFSET is written on the next clk_upd edge; with a
-metastable first stage allowed for either way, the write falls on the second to fourth
-clk_upd edge after byte 3, and clk_upd has two edges in each clk_sym cycle. The bound
-holds while the skew between clk_ring and clk_upd at the synchronizer stays under one
-clk_upd period. A frame answered late, or cut by a reset after byte 3, may write OFFSET or
-not: an edge at or before the clk_ring edge that takes byte 3 keeps the old format, and a
-later edge may give either until ``CTRL`` is read back.
+edge. A ring write of ``CTRL`` answered with done writes OFFSET on the second to fourth
+clk_upd edge after the clk_ring edge that takes byte 3 of the frame (Ring node), and
+clk_upd has two edges in each clk_sym cycle, so the new format first appears on the
+second or third clk_sym edge after that clk_ring edge: the words that leave on the first
+clk_sym edge after it, and on every earlier one, are in the old format, and those that
+leave on the third and every later edge are in the new one. A clk_sym edge at the same
+instant as that clk_ring edge counts as before it. For a frame answered late, or cut by a
+reset after byte 3, an edge at or before the clk_ring edge that takes byte 3 keeps the
+old format, and a later edge may give either until ``CTRL`` is read back.
 A write of ``CTRL`` sets ARM, UPDATE_EN and OFFSET together, so software writes
 UPDATE_EN as it wants it and ARM as 0 unless it requests a capture. The format must be
 set before the transmitter is enabled.
 
 OFFSET is cleared only while ``rst_n`` and ``rst_ring_n`` are both asserted, as the ring
 node's frame tracker is, so the power-up reset clears it and either reset alone leaves
-it set. Both count as clk_upd sees them after their synchronizers, whose release lags the
-pins (Reset), so two pulses that miss each other at the pins by up to about 40 ns can
-still clear it. While ``rst_n`` is asserted the east output register holds 0x0000 in either
-format, which is negative full scale in offset binary, because the register's reset
-value is that of release 1.5 and a change in metal cannot alter it. Once the domains
-leave reset the words follow OFFSET again. ``CTRL`` reads OFFSET back in bit 2, and a
-write of ``CTRL`` is answered with 0x0000 in bytes 10 and 11, as every write is.
+it set. Both count as clk_upd sees them after their synchronizers: OFFSET is cleared if
+``rst_ring_n`` falls before the domains leave reset after ``rst_n`` (Reset) and ``rst_n``
+falls before the second clk_upd edge after ``rst_ring_n`` rises (the third, if that
+synchronizer's first stage resolves low); otherwise it is kept. While ``rst_n`` is
+asserted the east output register holds 0x0000 in either format, which is negative full
+scale in offset binary. Once the domains leave reset the words follow OFFSET again.
+``CTRL`` reads OFFSET back in bit 2, and a write of ``CTRL`` is answered with 0x0000 in
+bytes 10 and 11, as every write is.
 
-Releases 1.0 to 1.5 and the 200 MHz grade have no OFFSET: ``CTRL`` bit 2 reads 0 and
-the words are two's complement. Software detects the feature by writing 1 to bit 2 and
-reading it back. The release 1.6 reference model and bench that check OFFSET ship with
-the change in ``eco/``, as a patch of ``model/`` and ``tb/``.
+OFFSET came with release 1.6 in the 170 MHz grade and with release 1.7 in the 200 MHz
+grade. Earlier releases read ``CTRL`` bit 2 as 0 and drive two's complement, so software
+detects the feature by writing 1 to bit 2 and reading it back.
 
 Captures
 --------
@@ -396,7 +415,9 @@ lock at any sample index of the window, judged with the lock flag registered wit
 correction that was applied to that sample.
 
 Each window also keeps a mute record, which is cleared when the window starts, together
-with the lock-lost record. It is set once the output of any of the window's sample
+with the loops' running lock-lost record. ``STATUS`` bits 7:4 are not that record but the
+copy made when the last window closed, which they keep while the next window is open,
+unlike ``MUTE`` bit 8, which shows the running mute record. It is set once the output of any of the window's sample
 indices 0 to 511 leaves the east pins with a non-zero applied setting, and it then holds
 until the next window starts. Sample index a leaves the east pins 7 clk_sym cycles after
 the west pins take it. Software reads the record as ``MUTE`` bit 8.
@@ -414,7 +435,8 @@ Bits       Field      Meaning
 9:0        err_q      error, quadrature, 10 bits signed
 =========  =========  ==============================================================
 
-``rpt_ready`` is high while the engine is initialized and idle. A report taken while no
+``rpt_ready`` is high while the engine is initialized and idle and no tap fetch is
+pending (Registers). A report taken while no
 window is closed is dropped and counted in ``DROPS``. A report taken with a closed window
 is processed as follows, with ``phi`` the upper byte of input capture k at index n and
 ``C``, ``S`` the rotator's table at ``p = 4 phi``::
@@ -435,15 +457,46 @@ clear and the window's mute record clear, for every s and t::
     d     = est' >>> MU
     h'    = sat(h - d - (over[k] ? h >>> 3 : 0), 16)       (I and Q apart)
 
-and ``est`` and ``h`` take the new values. UPDATE_EN, MU, SMOOTH and LEVEL are taken when
-the last report is processed and hold for the whole update, so a ring write during an
-update acts on the next one. Rows that are held keep ``h`` and ``est``. A window with its
+and ``est`` and ``h`` take the new values. UPDATE_EN, MU, SMOOTH and LEVEL are taken on
+the clk_upd edge that ends the last report's processing, the 144th after the edge that
+takes the report, and hold for the whole update, so a ring write that lands later acts
+on the next one. Rows that are held keep ``h`` and ``est``. A window with its
 mute record set holds every row, since a silent antenna disturbs the errors that the far
 receiver reports for all rows. The record is final once the window's last output has
 left, more than 500 clk_upd cycles before the engine reaches its row updates.
 Every accumulator is cleared. The engine then loads all master taps into the lanes' shadow
 banks, arms a swap, waits until every lane reports it, releases the window, and counts the
 update. Reports offered meanwhile wait, since ``rpt_ready`` is low.
+
+The engine's timing, in clk_upd edges, is fixed but for the swap, which waits for the
+next frame:
+
+=============================================================  ==========================================
+Event                                                          clk_upd edge
+=============================================================  ==========================================
+report taken with no closed window: dropped, idle again        u+1 after the edge u that takes it, so
+                                                               back-to-back reports are taken every
+                                                               second edge
+report taken with a closed window, not the last: processed,    u+144; the next report can be taken on
+idle again                                                     u+145
+last report: processing ends, update settings taken            u+144
+swap requested (``tap_swap`` toggles)                          u+1141 after the edge that takes the
+                                                               last report
+window released, ``UPDATES`` counts, engine idle               the second after the common edge on which
+                                                               the last lane's swap takes effect
+pending ARM accepted                                           the first on which ARM is pending and no
+                                                               window is held, one after the later of
+                                                               the write and the release
+tap fetch: ``TAP_I``, ``TAP_Q`` loaded, ``STATUS`` bit 13       f+4 after the edge f on which the engine
+clear, idle again                                              leaves idle for it
+report counts against the closed window                        taken on the 16th edge or later after the
+                                                               clk_sym edge on which the west pins take
+                                                               sample index 511; one taken earlier is
+                                                               dropped
+=============================================================  ==========================================
+
+On each return to idle ``rpt_ready`` rises on that edge unless a tap fetch is pending, in
+which case the fetch comes first (Registers).
 
 Lane ports
 ----------

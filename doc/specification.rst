@@ -198,13 +198,10 @@ ahead of the east output register, and keeps the window's mute record, which the
 reads to hold every row of the update. The Interface chapter gives the exact behaviour
 (Transmit mute, Captures, Channel reports).
 
-From release 1.6 the 170 MHz grade can drive offset binary to the DAC interface (``CTRL``
-bit 2, OFFSET). The setting was added to release 1.5's routed top in metal and vias
-alone, from its spare cells: the register file's spare flop holds OFFSET, spares beside
-it write it, clear it on the two resets together and read it back, and the gather's spare
-groups invert bit 13 of each output word ahead of the east output register. The 200 MHz
-grade takes the setting at its next change of RTL. The Interface chapter gives the
-behaviour (Output format).
+The block can drive offset binary to the DAC interface (``CTRL`` bit 2, OFFSET). The
+register file holds OFFSET, clears it only while both resets are asserted and reads it
+back, and the gather inverts bit 13 of each output word after the mute, ahead of the east
+output register. The Interface chapter gives the behaviour (Output format).
 
 Memories
 --------
