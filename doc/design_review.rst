@@ -690,8 +690,8 @@ These cases were found on release 1.6 and while the tops of release 1.7 were bui
      - Every return to idle raises ``rpt_ready`` only while no fetch is pending, and the
        idle state raises it once the fetch is served. A fetch now waits for the report
        in progress and at most one more.
-     - ``+test=fetch`` cases, reports on every clk_upd cycle with no window and with a
-       closed window, each with its stated bound; sign-off's fault
+     - the fetch cases at the end of ``+test=phase``, reports on every clk_upd cycle
+       with no window and with a closed window, each with its stated bound; sign-off's fault
        ``tests/cases/fetch_behind_reports.patch``, the engine that takes reports first,
        which the bench must fail
    * - F2
