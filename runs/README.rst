@@ -508,6 +508,46 @@ without the macros. The record of each run follows the table.
      - 0
      - 0
      - 336,778
+   * - respin-1, 170 MHz top
+     - f3dc6a0
+     - prc_top, tap-fetch fix and OFFSET in the RTL, first layout from synthesis
+     - GDS, flat timing and clock report at the RC corners
+     - flat +0.045
+     - 0
+     - flat -0.005 (fast), -0.020 in shift mode, at lane 2's shadow-to-active transfer
+     - 0
+     - not run
+     - 338,288
+   * - respin-1, 200 MHz top
+     - f3dc6a0
+     - prc_top_200, the same RTL, first layout from synthesis
+     - GDS, flat timing and clock report at the RC corners
+     - flat +0.057
+     - 0
+     - passed
+     - 0
+     - not run
+     - 343,067
+   * - respin-3, 170 MHz top
+     - 5cd3bae
+     - prc_top, balanced clock nets held, port nets free
+     - GDS, whole sign-off, the project's checks
+     - +0.162 (sign-off); flat +0.039
+     - 0
+     - +0.094 (sign-off); flat +0.050, +0.037 in shift mode
+     - 0
+     - 0
+     - 337,440
+   * - respin-3, 200 MHz top
+     - 5cd3bae
+     - prc_top_200, the same flow
+     - GDS, whole sign-off, the project's checks
+     - +0.163 (sign-off); flat +0.057
+     - 0
+     - +0.083 (sign-off); flat +0.081, +0.083 in shift mode
+     - 0
+     - 0
+     - 341,367
 
 Records
 -------
@@ -533,3 +573,4 @@ Records
 * `Release 1.4 review: energy per cycle and functional paths <release-1.4-review.rst>`_
 * `Spare pool, release 1.5 <spares.rst>`_
 * `ECO 2: offset-binary output in metal alone, release 1.6 <eco-offset.rst>`_
+* `Tap fetch respin (release 1.7) <fetch-respin.rst>`_

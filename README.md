@@ -18,31 +18,36 @@ grade's top ([picture](doc/images/prc_top_200_final.png)) has the same plan on a
 
 ## Releases
 
-Release 1.6 is release 1.5 with an output format setting, OFFSET (`CTRL` bit 2), added to
-the routed 170 MHz top in metal and vias alone ([ECO 2](runs/eco-offset.rst)). With OFFSET
-set, bit 13 of each of the eight output words is inverted, so the words leave as offset
-binary for a DAC that takes it (Interface, Output format). The change uses 24 cells of
-the top's spare pool (a flop, its write select, reset and read-back at the register file,
-a buffer pair across the band, eight inverting gates in the gather's groups and one
-antenna diode) and moves 75 pins on 52 nets. No cell was added, removed, moved or
-resized: the base layers, fill included, equal release 1.5's, and only the Metal1, Via1,
-Metal2, Via2, Metal3, Via3 and Metal4 masks change. The lanes and the whole 200 MHz grade
-are release 1.5's, and the 200 MHz grade has no OFFSET. The released RTL, bench, model,
-constraints and layout scripts are unchanged; the change's RTL, model and bench are the
-patches in `eco/`, which the build applies to a copy. `make release` rebuilds release
-1.5, checks that its four GDS equal release 1.5's (`make release15-identity`), makes the
-change on the routed top and signs it off with its own configuration
-(`signoff/prc_top_eco.toml`), whose frozen table keeps the base layers and the clock
-tree. `make release` on a clean clone of commit `3cc2e13`, from an empty build folder
-with sign-off 1.6d, ran from 03:01 to 04:37 (1 hour 36 minutes) and passed every step of
-both grades: SIGNOFF PASS under the release bars for `prc_lane`, the ECO'd top
-`prc_top_eco`, `prc_lane_200` and `prc_top_200`, the identities with release 1.4's
-netlists and release 1.5's GDS, the ECO's checks (equivalence with the patched RTL,
-flat timing, clocks, pairs, floorplan and scan, scan shift, four-state, latency, divider
-phase, the GDS layers), the extra DRC rules and the stricter antenna deck on both tops
-(0 markers) and the power tables; `make handoff` then wrote and read back the views of
-both grades. No slack of the 170 MHz top fell with the change, and the run's GDS equal
-the working build's, from which the record takes its figures.
+Release 1.7 is the layouts that commit `5cd3bae` builds
+([Tap fetch respin](runs/fetch-respin.rst)). The update engine now serves a `TAP_SEL`
+fetch between channel reports even when they are offered on every clk_upd cycle: it ends
+the report in progress, holds `rpt_ready` low and fetches the tap before it takes
+another, where release 1.6 took a report on every idle cycle and left the fetch pending
+for as long as the reports came (Interface, Registers). The offset-binary setting of
+release 1.6, OFFSET (`CTRL` bit 2), is part of the RTL of both grades, so the 200 MHz
+grade has it too. Both tops are laid out again from synthesis, with the same floorplans,
+pins and spare pool, and no spare is in use. The lanes' RTL, netlists and GDS are
+release 1.5's (`make release14-identity`, `make release15-identity`). The top's clock
+tree stage now holds the nets that its balanced clock cells drive, which kept the lanes'
+clock pins within 0.04 ns of each other (design review F2). Both levels and grades run
+the project's bench, the locked bench and model with the patches in `bench/`, which adds
+the OFFSET cases and the tap-fetch cases. `make release` on a clean clone of commit
+`5cd3bae`, from an empty build folder with sign-off 1.6d, passed every step of both grades
+but one check of each top's sign-off, the record, which the next commit had renewed; both
+tops' release sign-offs, run again in that clone at commit `2c692b1` (documents, the
+record and a bench comment changed), gave SIGNOFF PASS with 31 checks each. The lanes' release sign-offs in the same run gave
+SIGNOFF PASS with 29 checks each, and `make handoff` then wrote and read back the views of
+both grades (24 read-backs passed, every spare free). The commits after
+`5cd3bae` change documents, records and comments only.
+
+Release 1.6 (commit `3cc2e13`, [ECO 2](runs/eco-offset.rst)) added OFFSET to the routed
+170 MHz top of release 1.5 in metal and vias alone, with 24 cells of the spare pool, and
+left the lanes and the 200 MHz grade as release 1.5's. Its RTL and bench patches
+(`eco/offset_rtl.patch`, the bench patch now in `bench/`), its spare-cell and routing
+scripts (`flow/eco_*.tcl`, `flow/eco*.mk`, `tools/eco*`), its sign-off configuration
+(`signoff/prc_top_eco.toml`) and its checks stay in the tree outside the build and CI:
+they run at commit `3cc2e13`, where `make release` rebuilt release 1.5, made the ECO and
+signed it off in 1 hour 36 minutes with every step passed.
 
 Release 1.5 is the layouts that commit `611c3ce` builds (the commits after it change
 documents and comments only): both grades of release 1.4 with a pool of spare cells in
@@ -90,15 +95,15 @@ Each earlier release is rebuilt by `make release` on a clean clone of its commit
 | 1.4 | `3736f41` | release 1.3 at 170 MHz and a 200 MHz speed grade of both levels | [200 MHz speed grade](runs/speed-grade-200.rst) |
 | 1.5 | `611c3ce` | both grades with a spare pool in the base layers of both levels | [Spare pool](runs/spares.rst) |
 | 1.6 | `3cc2e13` | release 1.5 with OFFSET on the 170 MHz top in metal alone, from the spare pool | [ECO 2](runs/eco-offset.rst) |
+| 1.7 | `5cd3bae` | tap fetch served between reports, OFFSET in the RTL of both grades, both tops laid out again | [Tap fetch respin](runs/fetch-respin.rst) |
 
 The build repeats bit for bit at the thread counts pinned in the Makefile.
 
 ## Targets and results
 
-Every figure comes from the clean-clone release run of commit `3cc2e13` (ECO 2, Release
-run), whose layouts equal the working build's from which the run record takes its
-figures. The 170 MHz top is release 1.6's, after the ECO; the other three layouts are
-release 1.5's, whose figures the run repeated. Flat figures read the top's and the lanes' final netlists and
+Every figure comes from the release run of release 1.7 (Tap fetch respin, Release run),
+whose layouts equal the working build's byte for byte; the lanes are release 1.5's, whose
+figures the run repeated. Flat figures read the top's and the lanes' final netlists and
 parasitics together (the project's own scripts, at sign-off's RC corners: maximum RC at
 the slow corner, minimum at the fast); sign-off figures come from the `signoff` command,
 which extracts the routed layout itself and times the top with the lanes' timing views.
@@ -109,25 +114,24 @@ Where the two grades' limits differ, the limit column gives both.
 | Throughput, clk_dsp cycles per output sample | at most 4.0 | | 4.000 (bench `test=workload`) | at most 4.0 | | 4.000 |
 | Latency port to port, clk_sym cycles | at most 8, equal on all streams | | 7, 7, 7, 7 | the same | | 7, 7, 7, 7 |
 | Latency phase word to output, clk_sym cycles | at most 7 | | 7, 7, 7, 7 | the same | | 7, 7, 7, 7 |
-| Power, workload, typical corner (goal) | lane 31.1 mW, top 138.8 mW | 28.0 mW | 127.8 mW with the lanes | lane 35.3 mW, top 160.9 mW | 32.8 mW | 150.7 mW with the lanes |
-| Setup slack, slow corner, 5% OCV | not negative | +0.401 ns (sign-off) | +0.128 ns (sign-off); flat +0.081 ns | not negative | +0.011 ns (sign-off) | +0.158 ns (sign-off); flat +0.057 ns |
-| Worst functional setup path (scan left out), slow corner | not negative | +0.357 ns, `tag_sum[4]` to `u_accumulator.acc_q[32]` | +1.012 ns, engine; flat +0.277 ns, lane 0's reset recovery | not negative | +0.057 ns, the same lane path | +0.193 ns, input sample to serializer; flat +0.057 ns, lane 3's accumulator |
-| Hold slack, fast corner | not negative | +0.086 ns (sign-off) | +0.094 ns (sign-off); flat +0.037 ns, shift mode +0.020 ns | not negative | +0.106 ns (sign-off) | +0.056 ns (sign-off); flat +0.050 ns, shift mode +0.039 ns |
-| Clock insertion, slow corner | 4.4 to 5.1 ns | | 4.689 to 4.897 ns, every sink, flat | the same | | 4.709 to 5.045 ns, every sink, flat |
-| Skew within a domain, slow corner | at most 0.7 ns | | 0.208 ns | the same | | 0.336 ns |
-| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.120 ns, both corners | the same | | 0.269 ns, both corners |
-| Utilization | lane 52% | 52.3% routed (52.27% by sign-off) with the spare pool | 71.9% with the lanes as macros | lane 52% | 52.6% routed (52.59% by sign-off) with the spare pool | 71.8% with the lanes as macros |
-| Spare pool | about 1% of the logic cells | 16 groups, 224 cells, 2,903 um2 | 15 groups and 4 diodes, 244 cells, 2,907 um2; 24 used by release 1.6 | the same | 16 groups, 224 cells, 2,903 um2 | 15 groups and 4 diodes, 244 cells, 2,907 um2 |
+| Power, workload, typical corner (goal) | lane 31.1 mW, top 138.8 mW | 28.0 mW | 127.8 mW with the lanes | lane 35.3 mW, top 160.9 mW | 33.1 mW | 151.2 mW with the lanes |
+| Setup slack, slow corner, 5% OCV | not negative | +0.401 ns (sign-off) | +0.162 ns (sign-off); flat +0.039 ns | not negative | +0.011 ns (sign-off) | +0.163 ns (sign-off); flat +0.057 ns |
+| Worst functional setup path (scan left out), slow corner | not negative | +0.357 ns, `tag_sum[4]` to `u_accumulator.acc_q[32]` | +0.600 ns, the domain reset's recovery at the broadcast register; flat +0.254 ns, lane 1's reset recovery | not negative | +0.057 ns, the same lane path | +0.663 ns, the domain reset's recovery at the serializer; flat +0.057 ns, lane 0's accumulator |
+| Hold slack, fast corner | not negative | +0.086 ns (sign-off) | +0.094 ns (sign-off); flat +0.050 ns, shift mode +0.037 ns | not negative | +0.106 ns (sign-off) | +0.083 ns (sign-off); flat +0.081 ns, shift mode +0.083 ns |
+| Clock insertion, slow corner | 4.4 to 5.1 ns | | 4.693 to 4.871 ns, every sink, flat | the same | | 4.682 to 5.084 ns, every sink, flat |
+| Skew within a domain, slow corner | at most 0.7 ns | | 0.178 ns | the same | | 0.362 ns |
+| Skew on crossings, launch minus capture | at most 0.7 ns | | 0.103 ns, both corners | the same | | 0.215 ns, both corners |
+| Utilization | lane 52% | 52.3% routed (52.27% by sign-off) with the spare pool | 72.0% with the lanes as macros | lane 52% | 52.6% routed (52.59% by sign-off) with the spare pool | 71.8% with the lanes as macros |
+| Spare pool | about 1% of the logic cells | 16 groups, 224 cells, 2,903 um2 | 15 groups and 4 diodes, 244 cells, 2,907 um2, none used | the same | 16 groups, 224 cells, 2,903 um2 | 15 groups and 4 diodes, 244 cells, 2,907 um2 |
 | Aspect | lane 1.6:1, block 1.5:1 | 1.601 | 1.497 | the same | 1.601 | 1.497 |
 | Channels | at most 25 um | | 19.68 to 20.16 um | the same | | 19.68 to 20.16 um |
 | Die area (goal) | lane 1,010,000 um2, top 7,300,000 um2, at RTL freeze | 1,008,952 um2 | 7,293,044 um2 | lane 1,028,000 um2, top 7,420,000 um2, the grade's outline | 1,027,186 um2 | 7,419,608 um2 |
-| Static IR drop per level | 1.5% | 0.058% | 0.117% | 1.5% | 0.060% | 0.134% |
-| Placed cells | estimates: 84,500 in all, lane 18,000 | 22,364 (18,694 logic) | 21,464 own; 87,002 over both levels | the same | 23,252 (18,750 logic) | 22,165 own; 87,397 over both levels |
+| Static IR drop per level | 1.5% | 0.058% | 0.114% | 1.5% | 0.062% | 0.153% |
+| Placed cells | estimates: 84,500 in all, lane 18,000 | 22,364 (18,694 logic) | 21,734 own; 87,010 over both levels | the same | 23,252 (18,750 logic) | 21,846 own; 87,320 over both levels |
 | Scan chains | at most 500 flops, every chain shifts | 6 of 455 | 5 of 411 to 412 and the ring's 64, 30 chains shift | the same | 6 of 455 | 5 of 411 to 412 and the ring's 64, 30 chains shift |
 | Coverage of lines, branches | 90% | | 99.9%, 99.4% | 90% | | 99.9%, 99.7% |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 15 of 20 | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 15 of 20 |
-| Change in metal (ECO'd 170 MHz top) | metal and vias only | | 0, 0, 0, 0; 52 nets rerouted, 24 spares used; Metal1 to Metal4 and Via1 to Via3 only | | | |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (31 checks, `prc_top_eco`) | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (30 checks) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (31 checks) | SIGNOFF PASS | SIGNOFF PASS, release (29 checks) | SIGNOFF PASS, release (31 checks) |
 
 ## Status
 
@@ -146,14 +150,17 @@ paths of every clock pair at placement and after the tree, before and after, and
 review rows G1 to G5 ([200 MHz speed grade](runs/speed-grade-200.rst)); the spare pool
 of both levels and grades, its spare maps and checks, the 170 MHz lane's area recovery
 and review rows S1 to S5 ([Spare pool](runs/spares.rst)); the offset-binary change of
-release 1.6 in metal alone on the 170 MHz top, its patches, bench cases, sign-off
-configuration with the frozen table, checks, hand-off and review rows E1 to E4
-([ECO 2](runs/eco-offset.rst)). `tb/pending` lists no open item.
+release 1.6 in metal alone on the 170 MHz top and review rows E1 to E4
+([ECO 2](runs/eco-offset.rst)); the tap-fetch fix of release 1.7, OFFSET in the RTL of
+both grades, the fetch cases of the project's bench with their bounds, the sign-off fault
+of the old engine, both tops laid out again and review rows F1 to F3
+([Tap fetch respin](runs/fetch-respin.rst)). `tb/pending` lists no open item.
 
 The RTL was frozen for release 1.0 at commit `aab2536` and changed after freeze for
 release 1.3 (commits `04c7559`, the mute folded in, and `e80d121`, the power measures),
-for the reasons set out in the power record; releases 1.4 and 1.5 changed no RTL, and
-release 1.6 changes it only in the ECO's patch (`eco/offset_rtl.patch`). RTL changes
+for the reasons set out in the power record; releases 1.4 and 1.5 changed no RTL,
+release 1.6 changed it only in the ECO's patch (`eco/offset_rtl.patch`), and release 1.7
+changes the update engine and takes OFFSET into the RTL (commit `f3dc6a0`). RTL changes
 for the 200 MHz grade alone would sit behind the define `PRC_GRADE_200`, which its design
 files and synthesis set. The transmit mute's ECO scripts, which add cells, stay beside the
 spare-cell patch step (`ECO_METHOD=cones`); the mute's patch and its sign-off
@@ -175,22 +182,24 @@ Open and thin: four mutants survive the sign-off bench at the lane's level and s
 the top's, at both grades, since that bench may not reach inside the design;
 internal-state probes (`make mutant-probe`) show all of them ([Mutants](runs/mutants.rst)).
 The locked bench judges a ring write by its status alone and not by bytes 10 and 11 of
-the answer; the patched bench of release 1.6 checks both bytes of every write it makes.
-The patched bench holds every OFFSET switch of a write answered with done to the second
+the answer; the project's bench checks both bytes of every write it makes.
+The project's bench holds every OFFSET switch of a write answered with done to the second
 or third clk_sym edge after byte 3 of the ring frame; a first version that accepted the
 whole frame passed a planted fault that applies OFFSET one edge late, and the bench was
 tightened until that fault and one that applies it an edge early failed. The simulation
 has no delays, so the metastable and skewed cases of that bound rest on its derivation
-in the interface chapter; writes answered late or cut by a reset keep the wider rule. The
-new cases run at one seed in sign-off (seeds 1 to 8 passed by hand), the boundary at which
-two reset pulses that just miss each other still clear OFFSET is not tested, and
-sign-off's mutant draw hits no line of the OFFSET logic. Several slacks fell with the pool and are named with their paths in
-the run record: the 170 MHz flat hold at a lane's shadow-to-active tap transfer (+0.037 ns,
-shift mode +0.020 ns, against +0.082 and +0.032 ns in release 1.4), the 200 MHz lane's
-sign-off setup (+0.011 ns on a scan input, against +0.074 ns), the 200 MHz flat setup at
-a lane's accumulator (+0.057 ns, against +0.158 ns) and the 200 MHz top's sign-off hold
-(+0.056 ns on a scan input, against +0.094 ns). Placed cells over both levels
-exceed the specification's estimate of 84,500.
+in the interface chapter; writes answered late or cut by a reset keep the wider rule. At
+200 MHz the bench runs clk_ring at 40.1 ns so that its frames meet every clk_sym phase.
+The OFFSET and tap-fetch cases run at one seed in sign-off, the boundary at which two
+reset pulses that just miss each other still clear OFFSET is not tested, and sign-off's
+mutant draw hits no line of the OFFSET logic or of the tap-fetch fix; the fault of the
+old engine and the fetch cases' bounds stand for the fix. Thin margins, each named with
+its path in its record: the 200 MHz lane's sign-off setup (+0.011 ns on a scan input),
+the 200 MHz flat setup at a lane's accumulator (+0.057 ns), the 170 MHz flat setup at a
+scan output (+0.039 ns; the worst functional path keeps +0.254 ns), the 170 MHz flat hold
+at a lane's shadow-to-active tap transfer (+0.050 ns, shift mode +0.037 ns), and the
+200 MHz top's serializer register, clocked 5.084 ns after the clk_dsp pin against the
+5.1 ns limit. Placed cells over both levels exceed the specification's estimate of 84,500.
 
 ## Use
 
@@ -203,14 +212,15 @@ The test command is
 
     make test
 
-which runs the sign-off command's lock, design and bench checks on both levels of the
-170 MHz grade, and the design and bench checks of the ECO'd top's configuration on a
-copy of the RTL, model and bench with the patches in `eco/` applied. `make ci` adds the mutant check, the lane's flow through placement with
+which makes the project's bench (`make bench-src`: the locked bench and model in `tb/`
+and `model/` with the patches in `bench/`, in `build/bench/`) and runs the sign-off
+command's lock, design and bench checks on both levels of the 170 MHz grade. `make ci` adds the mutant check, the lane's flow through placement with
 its floorplan and scan check, equivalence of the placed lane with the RTL, and the early
 constraint checks of both levels; `make ci-grade GRADE=200` runs the 200 MHz grade's
 design and bench checks, its lane through placement with the floorplan, scan and
 equivalence checks, and its early checks of both levels. `.ci/run` runs both side by
-side (12.2 minutes, 731 s, on a clean clone of commit `3cc2e13` with an empty home folder).
+side (31.4 minutes, 1,884 s, on a clean clone of commit `87b15ae` with an empty home
+folder, beside the release run's top sign-offs).
 
 Every target builds the 170 MHz grade in `build/`; `make GRADE=200 TARGET` builds the
 200 MHz grade in `build/g200/` with the same scripts (for example `make GRADE=200
@@ -218,17 +228,15 @@ final-top`, `make GRADE=200 flat-timing`, `make GRADE=200 signoff-top`).
 
 `make signoff` (or `make release`, with the release bars) starts from an empty build
 folder and builds both grades: each grade's lane to GDS and its views, each lane's
-sign-off beside its top's layout and the project's checks, the identity of the
-synthesized netlists with release 1.4's and of the GDS with release 1.5's, then the
-offset-binary ECO on the 170 MHz top and the project's checks on it (`build/eco/`), then
-the sign-offs of the ECO'd 170 MHz top and the 200 MHz top side by side (`TOPS_TOGETHER=0` runs them one after the other), each with its DRC
-under the kit's extra rules and the stricter antenna deck beside it, and last the power
-tables (`make power-tables`). `CLOSURE_GRADES=170` builds one grade. It stops at the
+sign-off beside its top's layout and the project's checks, the identity of the lanes'
+synthesized netlists with release 1.4's and of their GDS with release 1.5's, then the
+sign-offs of both tops side by side (`TOPS_TOGETHER=0` runs them one after the other),
+each with its DRC under the kit's extra rules and the stricter antenna deck beside it,
+and last the power tables (`make power-tables`). `CLOSURE_GRADES=170` builds one grade. It stops at the
 first failed step, names it, and writes each grade's `closure/summary.md` (`build/` and
-`build/g200/`), from which the table above is taken. At commit `611c3ce` it took 1 hour
-33 minutes with the power tables, the tops' sign-offs side by side (the default since
-release 1.5, the schedule that release 1.4's run used); release 1.4's run of the same
-schedule took 3 hours 4 minutes in at most 40 GB of memory. `TOPS_TOGETHER=0` runs the
+`build/g200/`), from which the table above is taken. At commit `5cd3bae` it ran from
+19:53 to 21:21 (1 hour 28 minutes) and stopped at the tops' record check (Tap fetch
+respin, Release run). `TOPS_TOGETHER=0` runs the
 tops' sign-offs one after the other and has not run whole.
 
 `make handoff` writes the views for chip integration of the lane and the top of both
@@ -237,9 +245,7 @@ GDS, LEF with supply pins, Liberty at the slow, typical and fast corners, netlis
 and without supply pins, SPEF at three extraction corners, the SDC of both modes and a
 manifest of checksums, and the spare map of each level (every spare's cell, place, group,
 clock and use), and reads every view back with KLayout and OpenSTA and the spare maps
-against the databases. The 170 MHz top is handed off after the ECO: its abstract must
-equal release 1.5's byte for byte, and `prc_top_liberty_changes.txt` lists what changed
-in its timing models (clock-to-output arcs of some east outputs, by at most 0.1 ns). The
+against the databases. The
 [integration notes](doc/integration.rst) describe them.
 
 Other targets: `make final-lane`, `make final-top`, `make flat-timing`,
@@ -249,10 +255,9 @@ Other targets: `make final-lane`, `make final-top`, `make flat-timing`,
 `make power-tables`, `make release14-identity`, `make release15-identity`,
 `make functional-paths`, `make path-cells-lane` (one lane path cell by cell, its ends in
 `PATH_FROM` and `PATH_TO`), `make check-spares-fault`, `make spare-map-fault`
-(`SPARE_MAP_FAULT=moved`, `used` or `free`), `make release15-identity-fault` and
-`make eco-gds-layers-fault` (all must fail), `make stage-pairs-lane-place` (and the
-other levels and stages), and for the ECO `make test-eco`, `make eco-final`,
-`make eco-checks`, `make eco-gds-layers`, `make eco-antenna` and `make signoff-eco`.
+(`SPARE_MAP_FAULT=moved` or `free`), `make release14-identity-fault` and
+`make release15-identity-fault` (all must fail), and `make stage-pairs-lane-place` (and
+the other levels and stages).
 
 ## Documents
 
@@ -263,7 +268,7 @@ other levels and stages), and for the ECO `make test-eco`, `make eco-final`,
 - [Integration notes](doc/integration.rst): pins, clocks and insertion, port budgets,
   resets, scan, power and the hand-off views.
 - [Design review](doc/design_review.rst): findings R1 to R17, I1 to I10, M1 to M6, P1 to
-  P6, W1 to W4, G1 to G5, S1 to S5 and E1 to E4, and their tests.
+  P6, W1 to W4, G1 to G5, S1 to S5, E1 to E4 and F1 to F3, and their tests.
 - [Power measures of release 1.3](doc/power_measures.rst): the lane's datapath measures,
   their timing and their estimates.
 - [Runs](runs/README.rst): the run table and records.
