@@ -200,6 +200,9 @@ scan output (+0.039 ns; the worst functional path keeps +0.254 ns), the 170 MHz 
 at a lane's shadow-to-active tap transfer (+0.050 ns, shift mode +0.037 ns), and the
 200 MHz top's serializer register, clocked 5.084 ns after the clk_dsp pin against the
 5.1 ns limit. Placed cells over both levels exceed the specification's estimate of 84,500.
+`.ci/run` passed in 31.4 minutes beside the release run's sign-offs, over the 20 minutes
+aimed at; its time goes mostly to building the bench for each sign-off check, and a run
+on an idle machine had not ended when these figures were written.
 
 ## Use
 
