@@ -218,40 +218,32 @@ clean-top:
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 
-# the project's bench
-# The locked bench and model with the patches in bench/, in this order, in build/bench,
-# where the design files of both levels and grades name them.
-BENCH_PATCHES := bench/offset.patch bench/fetch.patch
-
-.PHONY: bench-src test test-lane test-top mutants coverage early-lane early-top signoff-lane signoff-top ci
-
-bench-src:
-	scripts/bench_copy.sh $(BENCH_PATCHES)
+.PHONY: test test-lane test-top mutants coverage early-lane early-top signoff-lane signoff-top ci
 
 test: test-lane test-top
 
-test-lane: bench-src
+test-lane:
 	$(SIGNOFF) run $(CONFIG_lane) --only lock,design,bench --out $(SIGNOFF_OUT)/$(NAME_lane).test
 
-test-top: bench-src
+test-top:
 	$(SIGNOFF) run $(CONFIG_top) --only lock,design,bench --out $(SIGNOFF_OUT)/$(NAME_top).test
 
-mutants: bench-src
+mutants:
 	$(SIGNOFF) run $(CONFIG_top) --only mutants --out $(SIGNOFF_OUT)/$(NAME_top).mutants
 
-coverage: bench-src
+coverage:
 	$(SIGNOFF) run $(CONFIG_top) --only coverage --out $(SIGNOFF_OUT)/$(NAME_top).coverage
 
-early-lane: $(LANE_DIR)/place.odb bench-src
+early-lane: $(LANE_DIR)/place.odb
 	$(SIGNOFF) run $(CONFIG_lane) --early $(LANE_DIR)/place.def --out $(SIGNOFF_OUT)/$(NAME_lane).early
 
-early-top: $(TOP_DIR)/synth.v views-lane bench-src
+early-top: $(TOP_DIR)/synth.v views-lane
 	$(SIGNOFF) run $(CONFIG_top) --early $(TOP_DIR)/synth.v --out $(SIGNOFF_OUT)/$(NAME_top).early
 
-signoff-lane: final-lane bench-src
+signoff-lane: final-lane
 	$(SIGNOFF) run $(CONFIG_lane) --out $(SIGNOFF_OUT)/$(NAME_lane)
 
-signoff-top: bench-src
+signoff-top:
 	$(SIGNOFF) run $(CONFIG_top) --out $(SIGNOFF_OUT)/$(NAME_top)
 
 # closure from an empty build folder

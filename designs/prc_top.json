@@ -67,11 +67,11 @@
   "bench": {
     "top": "prc_tb",
     "files": [
-      "build/bench/model/prc_model_pkg.sv",
-      "build/bench/tb/prc_tb.sv"
+      "model/prc_model_pkg.sv",
+      "tb/prc_tb.sv"
     ],
     "inc": [
-      "build/bench/tb"
+      "tb"
     ],
     "data": [],
     "seconds": 40,
@@ -91,7 +91,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/bench/model/prc_model_pkg.sv",
+  "model": "model/prc_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",

@@ -38,6 +38,9 @@ package prc_model_pkg;
   // MUTE bits
   localparam int MUTE_RECORD = 8;
 
+  // CTRL bits
+  localparam int CTRL_OFFSET = 2;
+
   // arithmetic helpers
 
   function automatic longint saturate(longint value, int bits);
@@ -72,6 +75,11 @@ package prc_model_pkg;
     if (value >= 0.0)
       return int'($floor(value + 0.5));
     return -int'($floor(-value + 0.5));
+  endfunction
+
+  // a 14-bit word at the east pins, with bit 13 inverted in offset binary
+  function automatic logic [13:0] east_word(int value, bit offset_binary);
+    return 14'(value) ^ {offset_binary, 13'b0};
   endfunction
 
   // sine table
@@ -156,6 +164,7 @@ package prc_model_pkg;
     int  correction[STREAMS];
     bit  lock[STREAMS];
     bit  muted[STREAMS];
+    bit  offset_binary;
   } output_sample_t;
 
   typedef enum int {WINDOW_NONE, WINDOW_WAIT, WINDOW_OPEN, WINDOW_CLOSED} window_state_t;
@@ -175,6 +184,7 @@ package prc_model_pkg;
     int   tap_i;
     int   tap_q;
     logic [3:0] mute;
+    bit   offset;
 
     // datapath
     int   index;
@@ -221,10 +231,13 @@ package prc_model_pkg;
       build_table();
       foreach (loops[k])
         loops[k] = new();
-      reset_datapath();
+      reset_datapath(1);
     endfunction
 
-    function void reset_datapath();
+    // rst_n alone leaves OFFSET, which clears only while rst_ring_n is asserted as well
+    function void reset_datapath(bit ring_reset = 0);
+      if (ring_reset)
+        offset = 0;
       arm = 0;
       update_enable = 1;
       step_reg = 'h0018;
@@ -285,6 +298,7 @@ package prc_model_pkg;
       twin.tap_i = tap_i;
       twin.tap_q = tap_q;
       twin.mute = mute;
+      twin.offset = offset;
       twin.applied = applied;
       twin.mute_record = mute_record;
       twin.mute_changes = mute_changes;
@@ -451,7 +465,8 @@ package prc_model_pkg;
       return result;
     endfunction
 
-    // a sample leaving the east pins, with the applied mute setting
+    // a sample leaving the east pins, with the applied mute setting and the format that
+    // OFFSET selects on this edge
 
     function void east_output(inout output_sample_t sample);
       if (sample.valid && sample.frame) begin
@@ -468,6 +483,7 @@ package prc_model_pkg;
           sample.y_q[k] = 0;
         end
       end
+      sample.offset_binary = offset;
       if (applied != 0 && window_start >= 0 && sample.index >= window_start && sample.index < window_start + WINDOW)
         mute_record = 1;
     endfunction
@@ -587,7 +603,7 @@ package prc_model_pkg;
     function logic [15:0] register_mask(int address);
       case (address)
         REG_ID:      return 16'hffff;
-        REG_CTRL:    return 16'h0003;
+        REG_CTRL:    return 16'h0007;
         REG_STATUS:  return 16'hffff;
         REG_STEP:    return 16'h00ff;
         REG_LEVEL:   return 16'h1fff;
@@ -623,7 +639,7 @@ package prc_model_pkg;
     function logic [15:0] read_register(int address);
       case (address)
         REG_ID:      return ID_VALUE;
-        REG_CTRL:    return {14'b0, update_enable, arm};
+        REG_CTRL:    return {13'b0, offset, update_enable, arm};
         REG_STATUS:  return status_value();
         REG_STEP:    return 16'(step_reg);
         REG_LEVEL:   return 16'(level_reg);
@@ -642,6 +658,7 @@ package prc_model_pkg;
       case (address)
         REG_CTRL: begin
           update_enable = data[1];
+          offset = data[CTRL_OFFSET];
           if (data[0]) begin
             if (window_held() || arm)
               arm = 1;
@@ -671,6 +688,9 @@ package prc_model_pkg;
       if (t < TAPS) begin
         tap_i = master_i[k][s][t] & 'hffff;
         tap_q = master_q[k][s][t] & 'hffff;
+      end else begin
+        tap_i = 0;
+        tap_q = 0;
       end
     endfunction
 

@@ -187,9 +187,6 @@ summary() {
         --grade="$grade"
 }
 
-# The project's bench is made once for both grades' sign-off runs.
-first_grade=${grades%% *}
-step "$first_grade" bench make $(make_flags "$first_grade") bench-src || stop bench
 # The lanes are laid out one after the other at their pinned thread count.
 for grade in $grades; do
     layout_lane "$grade" || stop "layout-lane of grade $grade"

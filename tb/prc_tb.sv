@@ -5,7 +5,13 @@ module prc_tb;
   import prc_model_pkg::*;
 
   real period_ns = 5.882;
+`ifdef PRC_GRADE_200
+  // clk_sym's 20 ns divides the ring period, so the ring runs 0.25% slow to meet every
+  // clk_sym phase
+  localparam real RING_HALF_PERIOD = 20.05;
+`else
   localparam real RING_HALF_PERIOD = 20.0;
+`endif
 
   logic        clk_dsp = 0;
   logic        clk_ring = 0;
@@ -71,6 +77,7 @@ module prc_tb;
   int    ring_bytes_judged = 0;
   int    registers_judged = 0;
   int    saturated_outputs = 0;
+  int    reset_words_judged = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -213,14 +220,14 @@ module prc_tb;
       return 0;
     end
     for (int k = 0; k < 4; k++) begin
-      int got_i;
-      int got_q;
-      got_i = int'($signed(out_i[14 * k +: 14]));
-      got_q = int'($signed(out_q[14 * k +: 14]));
-      if ($isunknown(out_i[14 * k +: 14]) || $isunknown(out_q[14 * k +: 14]) ||
-          got_i != expected.y_i[k] || got_q != expected.y_q[k]) begin
-        detail = $sformatf("index %0d stream %0d: out (%0d, %0d), expected (%0d, %0d)", expected.index, k, got_i,
-                           got_q, expected.y_i[k], expected.y_q[k]);
+      logic [13:0] word_i;
+      logic [13:0] word_q;
+      word_i = east_word(expected.y_i[k], expected.offset_binary);
+      word_q = east_word(expected.y_q[k], expected.offset_binary);
+      if (out_i[14 * k +: 14] !== word_i || out_q[14 * k +: 14] !== word_q) begin
+        detail = $sformatf("index %0d stream %0d: out %h %h, expected %h %h, that is (%0d, %0d) in %s", expected.index,
+                           k, out_i[14 * k +: 14], out_q[14 * k +: 14], word_i, word_q, expected.y_i[k],
+                           expected.y_q[k], format_name(expected.offset_binary));
         return 0;
       end
       if (expected.y_i[k] == 8191 || expected.y_i[k] == -8191 || expected.y_q[k] == 8191 || expected.y_q[k] == -8191)
@@ -438,6 +445,9 @@ module prc_tb;
           fail("rpt_ready high during reset");
         if ({div_sync_w, div_sync_e, div_sync_n} !== 3'b000)
           fail($sformatf("div_sync_ %b%b%b during reset", div_sync_w, div_sync_e, div_sync_n));
+        if (out_i !== '0 || out_q !== '0)
+          fail($sformatf("out_i %h out_q %h during reset, expected zero in either format", out_i, out_q));
+        reset_words_judged++;
       end
       drive_idle_inputs();
       return;
@@ -485,7 +495,7 @@ module prc_tb;
 
   // resets
 
-  task automatic assert_datapath_reset();
+  task automatic assert_datapath_reset(bit ring_reset = 0);
     rst_n = 0;
     datapath_reset = 1;
     release_edge = -1;
@@ -493,7 +503,7 @@ module prc_tb;
     access_history_state.push_back(0);
     while (models.size() > 1)
       models.delete(models.size() - 1);
-    models[0].reset_datapath();
+    models[0].reset_datapath(ring_reset);
     models[0].pending_outputs.delete();
     frame_pending = 0;
     report_queue.delete();
@@ -558,6 +568,8 @@ module prc_tb;
   `include "prc_tb_engine.svh"
   `include "prc_tb_tests.svh"
   `include "prc_tb_mute.svh"
+  `include "prc_tb_offset.svh"
+  `include "prc_tb_fetch.svh"
 
   // end of run
 

@@ -27,7 +27,7 @@
 
   task automatic arm_capture();
     logic [15:0] value;
-    write_register(REG_CTRL, {14'b0, models[0].update_enable, 1'b1});
+    write_register(REG_CTRL, {13'b0, models[0].offset, models[0].update_enable, 1'b1});
     check_register(REG_CTRL);
     check_register(REG_STATUS, 16'h0100);
   endtask

@@ -163,6 +163,7 @@
         boundary = models[0].pending_outputs[i].valid && models[0].pending_outputs[i].frame;
     end
     mute_settle(boundary);
+    offset_settle(due);
     foreach (models[c]) begin
       foreach (models[c].pending_outputs[i]) begin
         output_sample_t sample;
@@ -175,13 +176,16 @@
     end
   endfunction
 
-  // a muted stream is zero also while out_valid is low
+  // a muted stream drives the zero code of its format also while out_valid is low
   function automatic bit mute_idle_matches(output_sample_t expected, output string detail);
+    logic [13:0] zero;
     detail = "";
+    zero = east_word(0, expected.offset_binary);
     for (int k = 0; k < 4; k++) begin
-      if (expected.muted[k] && (out_i[14 * k +: 14] !== 14'd0 || out_q[14 * k +: 14] !== 14'd0)) begin
-        detail = $sformatf("index %0d stream %0d: out (%0d, %0d) while muted and not valid", expected.index, k,
-                           $signed(out_i[14 * k +: 14]), $signed(out_q[14 * k +: 14]));
+      if (expected.muted[k] && (out_i[14 * k +: 14] !== zero || out_q[14 * k +: 14] !== zero)) begin
+        detail = $sformatf("index %0d stream %0d: out %h %h while muted and not valid, expected %h in %s",
+                           expected.index, k, out_i[14 * k +: 14], out_q[14 * k +: 14], zero,
+                           format_name(expected.offset_binary));
         return 0;
       end
     end

@@ -5,6 +5,7 @@
     logic [7:0] bytes[12] = '{default: '0};
     bit         dropped = 0;
     bit         done = 0;
+    bit         own_at_byte3 = 0;
     logic [7:0] status = '0;
     logic [7:0] rdata_hi = '0;
     logic [7:0] rdata_lo = '0;
@@ -83,6 +84,8 @@
     end
     if (node_mode == NODE_DROPPED && node_frame >= 0 && ring_frames.exists(node_frame))
       ring_frames[node_frame].dropped = 1;
+    if (record != null && ring_driven.position == 3 && node_mode == NODE_OWN)
+      record.own_at_byte3 = 1;
 
     // what must leave on the next cycle
     ring_expect_valid = 1;
@@ -204,6 +207,7 @@
     record.id = ring_next_id++;
     ring_frames[record.id] = record;
     mute_track(record);
+    offset_track(record);
     for (int p = 0; p < 12; p++)
       ring_queue.push_back('{record.bytes[p], record.id, p});
     repeat (gap)
@@ -423,6 +427,9 @@
         end
         request.made = judge_status(record, request.address);
         ring_irregular = record.status[7:4] != 4'b1000;
+        if ((write || record.status[7:4] != 4'b1000) && request.value !== 16'h0000)
+          fail($sformatf("access of %02h answered %02h with bytes 10 and 11 %04h, expected 0000", request.address,
+                         record.status, request.value));
         if (!models[0].register_exists(request.address) && record.status[4] && !write &&
             request.value !== 16'h0000)
           fail($sformatf("read of unmapped address %02h gave %04h", request.address, request.value));

@@ -142,6 +142,7 @@
     end
     wait_samples(20);
     test_mute_reset();
+    test_offset_reset_dsp();
   endtask
 
   // rst_ring_n alone across ring transfers while the datapath runs
@@ -232,6 +233,8 @@
     // the engine still serves after the ring resets
     run_update(12);
     wait_samples(30);
+    test_offset_reset_ring();
+    test_offset_reset_both();
   endtask
 
   // hitless swap with delayed samples across the frame boundary
@@ -309,6 +312,7 @@
       fail("swap not taken on the first of two frames");
     wait_rpt_ready();
     wait_samples(24);
+    test_offset_sweep();
   endtask
 
   // capture window, reports, update and the master taps
@@ -426,6 +430,9 @@
       note("loops never came to rest, loop gains left unchanged");
     end
     wait_samples(30);
+
+    // tap fetches among back-to-back reports, in this run to keep within the runs allowed
+    test_fetch();
   endtask
 
   // register access over the ring
@@ -523,6 +530,7 @@
     end
     wait_samples(20);
     test_mute_registers();
+    test_offset_registers();
   endtask
 
   // rst_n released at offsets across a clk_dsp period
@@ -621,6 +629,7 @@
     if (saturated_outputs < 200)
       fail("too few saturated outputs to judge the limits");
     test_mute_streams();
+    test_offset_mute();
   endtask
 
   // arm in every clk_sym cycle around a frame strobe
@@ -648,7 +657,7 @@
       int swap_index;
 
       ring_idle(2);
-      record = new_frame(0, 1, 0, REG_CTRL, {14'b0, models[0].update_enable, 1'b1});
+      record = new_frame(0, 1, 0, REG_CTRL, {13'b0, models[0].offset, models[0].update_enable, 1'b1});
       ring_send(record, 4);
       wait_ring_sampled(record, 0);
       @(sym_tick);
@@ -740,6 +749,7 @@
     complete_update(swap_index);
     check_master_taps(4'b0010);
     wait_samples(20);
+    test_offset_sweep();
   endtask
 
   // gaps in in_valid, also inside a window
@@ -787,6 +797,7 @@
       "arm_sweep": test_arm_sweep();
       "lock_lost": test_lock_lost();
       "gaps":      test_gaps();
+      "offset":    test_offset();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -26,9 +26,9 @@ POWER_PS = awk '{ printf "%d", $$1 * 1000 + 0.5 }'
 # The list is rewritten only when its text changes, so that the runs behind it are not redone.
 define power_list
 	mkdir -p $(dir $(1))
-	printf '%s\n' -DFUNCTIONAL $(SIM_GRADE_FLAGS) -I$(2)/rtl/common -Ibuild/bench/tb $(2)/rtl/prc_pkg.sv \
+	printf '%s\n' -DFUNCTIONAL $(SIM_GRADE_FLAGS) -I$(2)/rtl/common -I$(2)/tb $(2)/rtl/prc_pkg.sv \
 	  $(sort $(wildcard $(2)/rtl/common/*.sv)) $(3) $(SIM_TWO_PORT) $(SIM_ONE_PORT) $(SIM_CELLS) \
-	  build/bench/model/prc_model_pkg.sv build/bench/tb/prc_tb.sv tests/power_window_tb.sv > $(1).new
+	  $(2)/model/prc_model_pkg.sv $(2)/tb/prc_tb.sv tests/power_window_tb.sv > $(1).new
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -53,10 +53,10 @@ endef
 # lane
 POWER_LANE := $(POWER_DIR)/prc_lane
 
-$(POWER_LANE)/rtl.f: FORCE | bench-src
+$(POWER_LANE)/rtl.f: FORCE
 	$(call power_list,$@,$(POWER_SRC),$(sort $(wildcard $(POWER_SRC)/rtl/lane/*.sv $(POWER_SRC)/rtl/top/*.sv)))
 
-$(POWER_LANE)/gates.f: FORCE | bench-src
+$(POWER_LANE)/gates.f: FORCE
 	test -f $(POWER_LANE_NETLIST)
 	$(call power_list,$@,$(POWER_SRC),$(POWER_LANE_NETLIST) $(sort $(wildcard $(POWER_SRC)/rtl/top/*.sv)))
 
@@ -81,10 +81,10 @@ power-lane: $(POWER_LANE)/whole/power/instances.tsv $(POWER_LANE)/steady/power/i
 # top
 POWER_TOP := $(POWER_DIR)/$(POWER_TOP_NAME)
 
-$(POWER_TOP)/rtl.f: FORCE | bench-src
+$(POWER_TOP)/rtl.f: FORCE
 	$(call power_list,$@,$(POWER_TOP_SRC),$(sort $(wildcard $(POWER_TOP_SRC)/rtl/lane/*.sv $(POWER_TOP_SRC)/rtl/top/*.sv)))
 
-$(POWER_TOP)/gates.f: FORCE | bench-src
+$(POWER_TOP)/gates.f: FORCE
 	test -f $(POWER_TOP_NETLIST)
 	$(call power_list,$@,$(POWER_TOP_SRC),$(POWER_TOP_NETLIST) $(sort $(wildcard $(POWER_TOP_SRC)/rtl/lane/*.sv)))
 
