@@ -627,7 +627,7 @@ bench cases run in the project's bench at both grades.
        inverter), so the hold and the zero answer stay as released.
      - sign-off's equiv and rtl checks on the ECO'd top and ``make eco-equivalence``;
        ``+test=ring``, whose CTRL writes with OFFSET set must answer 0x0000 in bytes
-       10 and 11, and every write of the patched bench's register tasks; sign-off's
+       10 and 11, and every write of the bench's register tasks; sign-off's
        crossings check (qualified by the request)
    * - E2
      - With OFFSET set, a ``rst_n`` pulse resets the east register to 0x0000, negative

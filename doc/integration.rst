@@ -13,6 +13,10 @@ the tap-fetch fix with the lanes of release 1.5 (run record Tap fetch respin), a
 figure taken from a layout comes from its build. The project's timing figures are read at sign-off's extraction corners, maximum
 RC at the slow corner and minimum RC at the fast one.
 
+Both levels and grades are simulated with the project's testbench and reference model,
+``tb/`` and ``model/``, run as they stand, in the sign-off runs and in the project's own
+power runs.
+
 Against release 1.6 a neighbour sees the same pins, outline, port budgets and supply
 straps. A ``TAP_SEL`` fetch is served between reports even when they come on every
 clk_upd cycle, the 200 MHz grade has OFFSET, and the clock arrivals at the port registers

@@ -3,8 +3,8 @@ Interface
 
 This chapter specifies what is seen at the ports of ``prc_top`` and ``prc_lane``, the
 register map of the ring node, and the formats and arithmetic that a testbench needs to
-predict every output bit. The reference model (``model/prc_model_pkg.sv`` with the
-project's patches in ``bench/``) implements exactly the rules given here.
+predict every output bit. The reference model (``model/prc_model_pkg.sv``) implements
+exactly the rules given here.
 
 Numbers are two's complement unless stated. ``>>>`` is an arithmetic right shift, which
 rounds towards minus infinity. ``sat(v, b)`` limits ``v`` to the symmetric range

@@ -29,21 +29,20 @@ grade has it too. Both tops are laid out again from synthesis, with the same flo
 pins and spare pool, and no spare is in use. The lanes' RTL, netlists and GDS are
 release 1.5's (`make release14-identity`, `make release15-identity`). The top's clock
 tree stage now holds the nets that its balanced clock cells drive, which kept the lanes'
-clock pins within 0.04 ns of each other (design review F2). Both levels and grades run
-the project's bench, the locked bench and model with the patches in `bench/`, which adds
-the OFFSET cases and the tap-fetch cases. `make release` on a clean clone of commit
+clock pins within 0.04 ns of each other (design review F2). `make release` on a clean clone of commit
 `5cd3bae`, from an empty build folder with sign-off 1.6d, passed every step of both grades
 but one check of each top's sign-off, the record, which the next commit had renewed; both
 tops' release sign-offs, run again in that clone at commit `2c692b1` (documents, the
 record and a bench comment changed), gave SIGNOFF PASS with 31 checks each. The lanes' release sign-offs in the same run gave
 SIGNOFF PASS with 29 checks each, and `make handoff` then wrote and read back the views of
-both grades (24 read-backs passed, every spare free). The commits after
-`5cd3bae` change documents, records and comments only.
+both grades (24 read-backs passed, every spare free). The commits after `5cd3bae` change
+documents, records and comments, and which bench files run ([Locked bench](runs/locked-bench.rst));
+the layouts are the same.
 
 Release 1.6 (commit `3cc2e13`, [ECO 2](runs/eco-offset.rst)) added OFFSET to the routed
 170 MHz top of release 1.5 in metal and vias alone, with 24 cells of the spare pool, and
-left the lanes and the 200 MHz grade as release 1.5's. Its RTL and bench patches
-(`eco/offset_rtl.patch`, the bench patch now in `bench/`), its spare-cell and routing
+left the lanes and the 200 MHz grade as release 1.5's. Its RTL patch
+(`eco/offset_rtl.patch`), its spare-cell and routing
 scripts (`flow/eco_*.tcl`, `flow/eco*.mk`, `tools/eco*`), its sign-off configuration
 (`signoff/prc_top_eco.toml`) and its checks stay in the tree outside the build and CI:
 they run at commit `3cc2e13`, where `make release` rebuilt release 1.5, made the ECO and
@@ -152,7 +151,7 @@ of both levels and grades, its spare maps and checks, the 170 MHz lane's area re
 and review rows S1 to S5 ([Spare pool](runs/spares.rst)); the offset-binary change of
 release 1.6 in metal alone on the 170 MHz top and review rows E1 to E4
 ([ECO 2](runs/eco-offset.rst)); the tap-fetch fix of release 1.7, OFFSET in the RTL of
-both grades, the fetch cases of the project's bench with their bounds, the sign-off fault
+both grades, the fetch cases of the bench with their bounds, the sign-off fault
 of the old engine, both tops laid out again and review rows F1 to F3
 ([Tap fetch respin](runs/fetch-respin.rst)). `tb/pending` lists no open item.
 
@@ -181,9 +180,7 @@ the 170 MHz grade's; the 200 MHz grade's sign-off runs both on the same RTL.
 Open and thin: four mutants survive the sign-off bench at the lane's level and seven at
 the top's, at both grades, since that bench may not reach inside the design;
 internal-state probes (`make mutant-probe`) show all of them ([Mutants](runs/mutants.rst)).
-The locked bench judges a ring write by its status alone and not by bytes 10 and 11 of
-the answer; the project's bench checks both bytes of every write it makes.
-The project's bench holds every OFFSET switch of a write answered with done to the second
+The bench holds every OFFSET switch of a write answered with done to the second
 or third clk_sym edge after byte 3 of the ring frame; a first version that accepted the
 whole frame passed a planted fault that applies OFFSET one edge late, and the bench was
 tightened until that fault and one that applies it an edge early failed. The simulation
@@ -193,7 +190,10 @@ in the interface chapter; writes answered late or cut by a reset keep the wider 
 The OFFSET and tap-fetch cases run at one seed in sign-off, the boundary at which two
 reset pulses that just miss each other still clear OFFSET is not tested, and sign-off's
 mutant draw hits no line of the OFFSET logic or of the tap-fetch fix; the fault of the
-old engine and the fetch cases' bounds stand for the fix. Thin margins, each named with
+old engine and the fetch cases' bounds stand for the fix. The bench fetches no index with t of T
+or more, which reads 0 in the RTL and the model, and its model sets `STATUS` bit 11 only
+during the swap and never bit 13, so the fetch cases mask both in reads made while the
+engine is busy. Thin margins, each named with
 its path in its record: the 200 MHz lane's sign-off setup (+0.011 ns on a scan input),
 the 200 MHz flat setup at a lane's accumulator (+0.057 ns), the 170 MHz flat setup at a
 scan output (+0.039 ns; the worst functional path keeps +0.254 ns), the 170 MHz flat hold
@@ -215,9 +215,10 @@ The test command is
 
     make test
 
-which makes the project's bench (`make bench-src`: the locked bench and model in `tb/`
-and `model/` with the patches in `bench/`, in `build/bench/`) and runs the sign-off
-command's lock, design and bench checks on both levels of the 170 MHz grade. `make ci` adds the mutant check, the lane's flow through placement with
+which runs the sign-off command's lock, design and bench checks on both levels of the
+170 MHz grade (`make test GRADE=200` on the 200 MHz grade's). The bench of every level
+and grade is the testbench in `tb/` with the reference model in `model/`, run as they
+stand; the lock check holds both equal to their locked copies. `make ci` adds the mutant check, the lane's flow through placement with
 its floorplan and scan check, equivalence of the placed lane with the RTL, and the early
 constraint checks of both levels; `make ci-grade GRADE=200` runs the 200 MHz grade's
 design and bench checks, its lane through placement with the floorplan, scan and
