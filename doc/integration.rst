@@ -479,8 +479,8 @@ are its own (``make handoff GRADE=200``, in ``build/g200/handoff``).
 Not covered by sign-off
 -----------------------
 
-Both levels of release 1.7 are signed off with the release bars in its release run (run
-record Tap fetch respin). The runs leave out the following, as they report or as their
+Both levels of release 1.7 are signed off with the release bars in the release run of
+commit ``ed93e19`` (run record Locked bench). The runs leave out the following, as they report or as their
 set-up implies:
 
 - A release of over 10,000 cells leaves out the kit's extra DRC rules, at both levels.

@@ -548,6 +548,26 @@ without the macros. The record of each run follows the table.
      - 0
      - 0
      - 341,367
+   * - locked-bench release, 170 MHz
+     - ed93e19
+     - prc_lane and prc_top, the bench in ``tb/`` and ``model/`` as they stand
+     - clean-clone ``make release``, whole sign-off of both levels, the project's checks
+     - +0.162 (sign-off, top); flat +0.039
+     - 0
+     - +0.094 (sign-off, top); flat +0.050, +0.037 in shift mode
+     - 0
+     - 0
+     - 337,440
+   * - locked-bench release, 200 MHz
+     - ed93e19
+     - prc_lane_200 and prc_top_200, the same bench
+     - clean-clone ``make release``, whole sign-off of both levels, the project's checks
+     - +0.163 (sign-off, top); flat +0.057
+     - 0
+     - +0.083 (sign-off, top); flat +0.081, +0.083 in shift mode
+     - 0
+     - 0
+     - 341,367
 
 Records
 -------
@@ -574,3 +594,4 @@ Records
 * `Spare pool, release 1.5 <spares.rst>`_
 * `ECO 2: offset-binary output in metal alone, release 1.6 <eco-offset.rst>`_
 * `Tap fetch respin (release 1.7) <fetch-respin.rst>`_
+* `Locked bench <locked-bench.rst>`_

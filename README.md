@@ -29,15 +29,18 @@ grade has it too. Both tops are laid out again from synthesis, with the same flo
 pins and spare pool, and no spare is in use. The lanes' RTL, netlists and GDS are
 release 1.5's (`make release14-identity`, `make release15-identity`). The top's clock
 tree stage now holds the nets that its balanced clock cells drive, which kept the lanes'
-clock pins within 0.04 ns of each other (design review F2). `make release` on a clean clone of commit
-`5cd3bae`, from an empty build folder with sign-off 1.6d, passed every step of both grades
-but one check of each top's sign-off, the record, which the next commit had renewed; both
-tops' release sign-offs, run again in that clone at commit `2c692b1` (documents, the
-record and a bench comment changed), gave SIGNOFF PASS with 31 checks each. The lanes' release sign-offs in the same run gave
-SIGNOFF PASS with 29 checks each, and `make handoff` then wrote and read back the views of
-both grades (24 read-backs passed, every spare free). The commits after `5cd3bae` change
-documents, records and comments, and which bench files run ([Locked bench](runs/locked-bench.rst));
-the layouts are the same.
+clock pins within 0.04 ns of each other (design review F2).
+
+Commit `ed93e19` builds the same layouts and runs the bench as it now stands
+([Locked bench](runs/locked-bench.rst)); the commits after it change documents and
+records only. `make release` on a clean clone of `ed93e19`, from an empty build folder
+with sign-off 1.6d, passed every step of both grades in one run of 1 hour 41 minutes:
+SIGNOFF PASS under the release bars for both lanes (29 checks each) and both tops (31
+checks each), the project's checks, the identities with release 1.4's lane netlists and
+release 1.5's lane GDS, the kit's extra DRC rules and the stricter antenna deck on both
+tops (0 markers), and the power tables. Its four GDS equal release 1.7's byte for byte,
+and `make handoff` in the same clone wrote and read back the views of both grades (24
+read-backs passed, every spare free).
 
 Release 1.6 (commit `3cc2e13`, [ECO 2](runs/eco-offset.rst)) added OFFSET to the routed
 170 MHz top of release 1.5 in metal and vias alone, with 24 cells of the spare pool, and
@@ -94,15 +97,15 @@ Each earlier release is rebuilt by `make release` on a clean clone of its commit
 | 1.4 | `3736f41` | release 1.3 at 170 MHz and a 200 MHz speed grade of both levels | [200 MHz speed grade](runs/speed-grade-200.rst) |
 | 1.5 | `611c3ce` | both grades with a spare pool in the base layers of both levels | [Spare pool](runs/spares.rst) |
 | 1.6 | `3cc2e13` | release 1.5 with OFFSET on the 170 MHz top in metal alone, from the spare pool | [ECO 2](runs/eco-offset.rst) |
-| 1.7 | `5cd3bae` | tap fetch served between reports, OFFSET in the RTL of both grades, both tops laid out again | [Tap fetch respin](runs/fetch-respin.rst) |
+| 1.7 | `5cd3bae` | tap fetch served between reports, OFFSET in the RTL of both grades, both tops laid out again; `ed93e19` builds the same layouts with the bench as it now stands | [Tap fetch respin](runs/fetch-respin.rst), [Locked bench](runs/locked-bench.rst) |
 
 The build repeats bit for bit at the thread counts pinned in the Makefile.
 
 ## Targets and results
 
-Every figure comes from the release run of release 1.7 (Tap fetch respin, Release run),
-whose layouts equal the working build's byte for byte; the lanes are release 1.5's, whose
-figures the run repeated. Flat figures read the top's and the lanes' final netlists and
+Every figure comes from the release run of commit `ed93e19` (Locked bench, Release run),
+whose layouts equal release 1.7's and the working build's byte for byte; the lanes are
+release 1.5's, whose figures the run repeated. Flat figures read the top's and the lanes' final netlists and
 parasitics together (the project's own scripts, at sign-off's RC corners: maximum RC at
 the slow corner, minimum at the fast); sign-off figures come from the `signoff` command,
 which extracts the routed layout itself and times the top with the lanes' timing views.
@@ -153,7 +156,9 @@ release 1.6 in metal alone on the 170 MHz top and review rows E1 to E4
 ([ECO 2](runs/eco-offset.rst)); the tap-fetch fix of release 1.7, OFFSET in the RTL of
 both grades, the fetch cases of the bench with their bounds, the sign-off fault
 of the old engine, both tops laid out again and review rows F1 to F3
-([Tap fetch respin](runs/fetch-respin.rst)). `tb/pending` lists no open item.
+([Tap fetch respin](runs/fetch-respin.rst)); the bench of every level and grade run from
+`tb/` and `model/` as they stand, with one passing clean-clone release run of both grades
+([Locked bench](runs/locked-bench.rst)). `tb/pending` lists no open item.
 
 The RTL was frozen for release 1.0 at commit `aab2536` and changed after freeze for
 release 1.3 (commits `04c7559`, the mute folded in, and `e80d121`, the power measures),
@@ -200,9 +205,9 @@ scan output (+0.039 ns; the worst functional path keeps +0.254 ns), the 170 MHz 
 at a lane's shadow-to-active tap transfer (+0.050 ns, shift mode +0.037 ns), and the
 200 MHz top's serializer register, clocked 5.084 ns after the clk_dsp pin against the
 5.1 ns limit. Placed cells over both levels exceed the specification's estimate of 84,500.
-`.ci/run` passed in 31.4 minutes beside the release run's sign-offs, over the 20 minutes
-aimed at; its time goes mostly to building the bench for each sign-off check, and a run
-on an idle machine had not ended when these figures were written.
+`.ci/run` passed in 25.4 minutes on an otherwise idle machine, over the 20 minutes aimed
+at; its time goes mostly to the sign-off command's bench runs (325 to 331 s for each of
+the four) and, for the 170 MHz grade, its mutant and coverage runs (444 and 347 s).
 
 ## Use
 
@@ -223,8 +228,8 @@ its floorplan and scan check, equivalence of the placed lane with the RTL, and t
 constraint checks of both levels; `make ci-grade GRADE=200` runs the 200 MHz grade's
 design and bench checks, its lane through placement with the floorplan, scan and
 equivalence checks, and its early checks of both levels. `.ci/run` runs both side by
-side (31.4 minutes, 1,884 s, on a clean clone of commit `87b15ae` with an empty home
-folder, beside the release run's top sign-offs).
+side (25.4 minutes, 1,525 s, on a clean clone of commit `ed93e19` with an empty home
+folder, the machine otherwise idle).
 
 Every target builds the 170 MHz grade in `build/`; `make GRADE=200 TARGET` builds the
 200 MHz grade in `build/g200/` with the same scripts (for example `make GRADE=200
@@ -238,9 +243,9 @@ sign-offs of both tops side by side (`TOPS_TOGETHER=0` runs them one after the o
 each with its DRC under the kit's extra rules and the stricter antenna deck beside it,
 and last the power tables (`make power-tables`). `CLOSURE_GRADES=170` builds one grade. It stops at the
 first failed step, names it, and writes each grade's `closure/summary.md` (`build/` and
-`build/g200/`), from which the table above is taken. At commit `5cd3bae` it ran from
-19:53 to 21:21 (1 hour 28 minutes) and stopped at the tops' record check (Tap fetch
-respin, Release run). `TOPS_TOGETHER=0` runs the
+`build/g200/`), from which the table above is taken. At commit `ed93e19` `make release`
+ran from 00:45 to 02:26 (1 hour 41 minutes) and passed every step (Locked bench, Release
+run). `TOPS_TOGETHER=0` runs the
 tops' sign-offs one after the other and has not run whole.
 
 `make handoff` writes the views for chip integration of the lane and the top of both
