@@ -27,8 +27,8 @@ fetches such an index, so the change is not exercised.
 Runs
 ----
 
-``make test`` and ``make test GRADE=200`` in the working tree at the change (commit
-``5c5c274``): LOCK PASS (3 of 3 items), design 14 of 14 and bench 17 of 17 items on
+``make test`` and ``make test GRADE=200`` in the working tree with the change of commit
+``e64b20e``: LOCK PASS (3 of 3 items), design 14 of 14 and bench 17 of 17 items on
 ``prc_lane``, ``prc_top``, ``prc_lane_200`` and ``prc_top_200``, each bench in 325 to
 339 s. The fetch cases of the 170 MHz top's phase run gave the same edges as in release
 1.7: with no window the fetch by edges 10 and 9 after byte 3 (bound 11), with a closed
