@@ -156,9 +156,8 @@ release 1.6 in metal alone on the 170 MHz top and review rows E1 to E4
 ([ECO 2](runs/eco-offset.rst)); the tap-fetch fix of release 1.7, OFFSET in the RTL of
 both grades, the fetch cases of the bench with their bounds, the sign-off fault
 of the old engine, both tops laid out again and review rows F1 to F3
-([Tap fetch respin](runs/fetch-respin.rst)); the bench of every level and grade run from
-`tb/` and `model/` as they stand, with one passing clean-clone release run of both grades
-([Locked bench](runs/locked-bench.rst)). `tb/pending` lists no open item.
+([Tap fetch respin](runs/fetch-respin.rst)); a clean-clone release run of both grades that
+passed every step ([Locked bench](runs/locked-bench.rst)). `tb/pending` lists no open item.
 
 The RTL was frozen for release 1.0 at commit `aab2536` and changed after freeze for
 release 1.3 (commits `04c7559`, the mute folded in, and `e80d121`, the power measures),
